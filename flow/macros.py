@@ -6,12 +6,11 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from south_band import MACRO_HALO, band_top, snap  # noqa: E402
+from south_band import MACRO_HALO, snap  # noqa: E402
 
-READ_CHANNEL = 35.0     # um between a read-buffer pair, for line registers and the drain
 LOOP_CHANNEL = 20.0     # um between a tag pair, for the lookup loop
-WRITE_CHANNEL = 15.0    # um between the write-buffer pair
-TAG_PAIR_GAP = LOOP_CHANNEL
+WRITE_CHANNEL = 15.0    # um in front of the write-buffer column
+TAG_PAIR_GAP = 10.8     # um between the tag pairs, two M8 strap pitches
 
 TAG_SRAM = "fakeram_256x64"
 BUFFER_SRAM = "fakeram7_64x256"
@@ -109,27 +108,43 @@ def place_pair(pair, x, y, channel):
     return pair[1].getBBox().xMax() / dbu
 
 
-# READ-BUFFER ROW
-# Two bank pairs on the south band, with equal space west, between and east.
-banks = [read_buffer[0:2], read_buffer[2:4]]
-row_y = band_top(core_y0, row_height)
-used = sum(pair_width(bank, READ_CHANNEL) for bank in banks)
-gap = (core_x1 - core_x0 - used) / 3
-x = core_x0 + gap
-for bank in banks:
-    x = place_pair(bank, x, row_y, READ_CHANNEL) + gap
+# MACRO ROWS
+# Both rows stand against the north edge, so that the south half of the core,
+# where every wide interface enters and leaves, keeps M2 to M7 for its
+# east-west traffic; over an SRAM only M5 to M7 remain. West to east:
+# - the write buffer as one column of its two SRAMs, facing east onto its
+#   channel;
+# - the read buffer as two columns, one bank each, facing one channel that
+#   takes the rest of the width. Every SRAM of the read buffer then opens onto
+#   the same channel, so its line registers, drain and half-line reads need
+#   not cross an SRAM to reach another bank;
+# - the tag group as two facing pairs with their loop channels, flush with the
+#   east edge.
+GROUP_GAP = 10.8     # um between groups, two M8 strap pitches for the power grid
 
-# NORTH ROW
-# Write-buffer pair, then the tag group of two pairs, flush with the core top.
+
+def column(insts, x, facing, up=False):
+    """Macros stacked from the core top down, two keep-outs apart; returns the east edge."""
+    y = core_y1
+    for inst in insts:
+        y = snap_y(y - height(inst))
+        put(inst, x, y, facing, up)
+        y -= 2 * MACRO_HALO
+    return max(inst.getBBox().xMax() for inst in insts) / dbu
+
+
 tag_pairs = [tags[0:2], tags[2:4]]
-tag_y = core_y1 - max(height(inst) for inst in tags)
-write_y = core_y1 - max(height(inst) for inst in write_buffer)
-used = (pair_width(write_buffer, WRITE_CHANNEL) + TAG_PAIR_GAP
-        + sum(pair_width(pair, LOOP_CHANNEL) for pair in tag_pairs))
-gap = (core_x1 - core_x0 - used) / 3
-x = core_x0 + gap
-x = place_pair(write_buffer, x, write_y, WRITE_CHANNEL) + gap
-x = place_pair(tag_pairs[0], x, tag_y, LOOP_CHANNEL) + TAG_PAIR_GAP
+tag_width = sum(pair_width(pair, LOOP_CHANNEL) for pair in tag_pairs) + TAG_PAIR_GAP
+tag_x = snap_x(core_x1 - tag_width)
+write_east = column(write_buffer, core_x0, "east")
+read_x = write_east + WRITE_CHANNEL
+read_west_end = column(read_buffer[0:2], read_x, "east", up=True)
+read_east_x = tag_x - GROUP_GAP - width(read_buffer[2])
+column(read_buffer[2:4], read_east_x, "west")
+print(f"macros: read-buffer channel {read_buffer[2].getBBox().xMin() / dbu - read_west_end:.3f} um")
+
+tag_y = snap_y(core_y1 - max(height(inst) for inst in tags))
+x = place_pair(tag_pairs[0], tag_x, tag_y, LOOP_CHANNEL) + TAG_PAIR_GAP
 place_pair(tag_pairs[1], x, tag_y, LOOP_CHANNEL)
 
 for inst in read_buffer + write_buffer + tags:
