@@ -32,7 +32,15 @@ repair_timing -setup -repair_tns $tns_share -setup_margin 0 {*}$iterations
 # would also widen the lane's spread. Their window is judged one corner at a
 # time by sign-off and flow/targets.tcl.
 set_false_path -hold -to [get_ports {pc0_wr_* pc1_wr_*}]
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the xp exclusion
+# above, which leaves hold repair only plain buffers of about 15 ps each. The
+# SRAM inputs and the read lanes need up to five of those a pin. A delay cell
+# does the work of several, so hold repair alone may use them: on the third
+# pass's database they took the hold buffers from 8,845 to 1,308 at the same
+# slack (runs/09_routable_floorplan.rst).
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 report_worst_slack -max
 report_worst_slack -min
