@@ -255,10 +255,12 @@ def input_net(block, name):
 
 def connect_output(bterm, net, port):
     # A port buffer already in front of the scan output is kept, and only its
-    # input moves to the chain.
+    # input moves to the chain. Once the chain's last flop also feeds logic
+    # through that buffer, the buffer stays with the logic and the port moves.
     old_net = bterm.getNet()
     drivers = [term for term in old_net.getITerms() if term.isOutputSignal()] if old_net else []
-    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF"):
+    shared = old_net is not None and any(term.isInputSignal() for term in old_net.getITerms())
+    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF") and not shared:
         buffer_input = drivers[0].getInst().findITerm("A")
         old_net = buffer_input.getNet()
         buffer_input.disconnect()
