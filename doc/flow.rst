@@ -28,7 +28,7 @@ Stages
    * - ``macros``
      - ``2_3_macros.odb``
      - ``macros.py``
-     - two macro rows of facing pairs, keep-outs, rows cut under them
+     - two macro rows against the north edge, keep-outs, rows cut under them
    * - ``regions``
      - ``2_4_regions.odb``
      - ``regions.py create``
@@ -133,7 +133,7 @@ Rows use the ``asap7sc7p5t`` site, and the routing tracks are the platform's own
 South band and lanes
 ~~~~~~~~~~~~~~~~~~~~
 
-A band of 130 rows (35.1 um) along the south edge holds the port registers under their pins, and the read-buffer row stands on it. ``south_band.py`` lays out the south edge from the netlist and is shared by the pin, region and check scripts.
+A band of 130 rows (35.1 um) along the south edge holds the port registers under their pins. ``south_band.py`` lays out the south edge from the netlist and is shared by the pin, region and check scripts.
 
 - Each read lane's ``rd_fclk`` domain (``u_pc_rdN/u_lane``) gets an exclusive region directly above its pins. It is at least 45 um wide and at most as tall as the band less the SRAM keep-out, and holds its cells at 70% fill, with plain flops counted at the size of ``SDFHx1`` and one port buffer for each pin.
 - Each write lane (``u_pc_wrN``) gets an exclusive launch block under its pins, 13 rows tall where the edge has room, at 70% fill counting one port buffer a pin. The forwarding gate is fixed at the block's centre.
@@ -195,25 +195,25 @@ Each read lane holds 5,959 cells after the scan swap, which at 70% fill need 51.
 Macros
 ~~~~~~
 
-``macros.py`` finds the SRAMs by master and hierarchy (``u_rbuf``, ``u_wbuf``, ``u_tag_pipe``) and orders them by bank, half, beat and way from their instance names. Every pair is placed facing, with the pin edges of both SRAMs toward the channel between them, and each SRAM gets a 2.16 um keep-out. The rows under the SRAMs and their keep-outs are removed, so no cell can land there. Positions are snapped to the site grid in x and to the rows in y, and the SRAMs are ``FIRM``.
+``macros.py`` finds the SRAMs by master and hierarchy (``u_rbuf``, ``u_wbuf``, ``u_tag_pipe``) and orders them by bank, half, beat and way from their instance names. Each SRAM faces its pin edge onto a channel and gets a 2.16 um keep-out. The rows under the SRAMs and their keep-outs are removed, so no cell can land there. Positions are snapped to the site grid in x and to the rows in y, and the SRAMs are ``FIRM``. Both rows stand against the north edge, west to east:
 
 .. list-table::
    :header-rows: 1
 
-   * - row
-     - content
+   * - group
+     - arrangement
      - channel
-     - spacing
-   * - read-buffer row, on the band
-     - bank 0 pair (lower, upper), bank 1 pair
-     - 35 um, line registers and drain
-     - equal gaps west, between and east
-   * - north row, flush with the core top
-     - write-buffer pair (beat 0, beat 1), tag pair (ways 0 and 1), tag pair (ways 2 and 3)
-     - 15 um for the write buffer, 20 um loop channels
-     - 20 um between the tag pairs, equal gaps elsewhere
+   * - write buffer
+     - one column, beat 0 over beat 1, flush with the west edge
+     - 15 um to the east
+   * - read buffer
+     - a column for each bank (lower half over upper half), bank 0 facing east and bank 1 facing west
+     - the width that is left, 86 um
+   * - tag group
+     - tag pair (ways 0 and 1) and tag pair (ways 2 and 3), 10.8 um apart, flush with the east edge
+     - 20 um loop channels
 
-In the run below the read-buffer row spans y = 37.26 to 84.06 um with its pairs at x = 50.0 to 151.5 um and 197.2 to 298.7 um. In the north row the write-buffer pair spans x = 48.2 to 129.7 um (y from 125.28 um) and the tag group x = 173.7 to 300.5 um (y from 130.14 um), both ending at the core top. Between the two rows 41 to 46 um remain for the queue, the miss control and the lookup logic.
+Groups stand 10.8 um apart, two M8 strap pitches, which the power grid needs between macros. In the run of commit e1fb1d7 the columns span y = 68.58 to 166.68 um, with the write buffer at x = 4.32 to 37.57 um, the read buffer's columns at x = 52.60 to 85.85 um and 171.94 to 205.19 um, and the tag group at x = 216.00 to 333.65 um (y from 124.74 um). The south half of the core, from the band up to y = 66.4 um, has no macro.
 
 Regions after each step
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,8 +290,8 @@ Clock trees
 Routing
 -------
 
-- Global routing uses M2 to M7, with clocks on M4 to M7 and a resource adjustment of 0.25 on every layer. After it, slew, capacitance and hold are repaired again on the routed estimates at SS and FF, and the moved and new cells are routed incrementally.
-- ``make -f flow/flow.mk congestion_probe PROBE_DB=...`` runs one pass of global routing without extra iterations (``congestion_probe.tcl``, adjustment ``PROBE_ADJUSTMENT``, 0.25 by default) and prints each layer's overflow and a map of the overflow summed over 24 um bins (``congestion_map.py``). ``PROBE_BOX="x0 y0 x1 y1"`` also lists the net groups most often named in that box. A pass takes about a minute, so floorplans and placements are judged with it before a full route.
+- Global routing uses M2 to M7, with clocks on M4 to M7 and a resource adjustment of 0.15 on every layer. The kit's 0.25 did not converge on this design. After it, slew, capacitance and hold are repaired again on the routed estimates at SS and FF, and the moved and new cells are routed incrementally.
+- ``make -f flow/flow.mk congestion_probe PROBE_DB=...`` runs one pass of global routing without extra iterations (``congestion_probe.tcl``, adjustment ``PROBE_ADJUSTMENT``, 0.15 by default, as in the flow) and prints each layer's overflow and a map of the overflow summed over 24 um bins (``congestion_map.py``). ``PROBE_BOX="x0 y0 x1 y1"`` also lists the net groups most often named in that box. A pass takes about a minute, so floorplans and placements are judged with it before a full route.
 - Detailed routing runs up to 64 iterations and writes its violations to ``reports/route_drc.rpt``. The kit's technology LEF has no antenna rules, so ``check_antennas`` only confirms that no rule applies. The sign-off command judges antennas on the GDS.
 
 Finishing

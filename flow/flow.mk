@@ -212,7 +212,7 @@ ci-place: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/3_3_scan_stitch.odb
 # CONGESTION PROBE
 # One pass of global routing on PROBE_DB, and a map of its overflow.
 PROBE_DB         ?= $(FLOW_DIR)/4_2_cts_repaired.odb
-PROBE_ADJUSTMENT ?= 0.25
+PROBE_ADJUSTMENT ?= 0.15
 PROBE_REPORT      = $(FLOW_REPORTS)/congestion_$(basename $(notdir $(PROBE_DB))).rpt
 
 congestion_probe:

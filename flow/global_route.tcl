@@ -11,7 +11,9 @@ set report_dir $::env(REPORT_DIR)
 # M1 holds the cell pins and rails, M8 and M9 carry only power. Clocks stay
 # on M4 and above, where the wires are wider.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The kit's 0.25 reserve still overflowed after 50 extra iterations on this
+# design. At 0.15 the route converged in 27, with M2 to M4 about half used.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # GLOBAL ROUTE
 pin_access
@@ -26,8 +28,12 @@ report_tns
 # the wires as routed. Moved and new cells are routed again incrementally.
 global_route -start_incremental
 repair_design
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
-detailed_placement
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# Hold cells beside a read-lane region may have to travel over 100 rows to
+# a free site, as after the tree's repair.
+detailed_placement -max_displacement {2000 600}
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
