@@ -75,7 +75,7 @@ First review
    * - DR-12
      - The tag group, stacked two high against the north edge, starts at y = 59 um, which leaves no room for a 64x256 SRAM under it (35 + 46.8 + 84 > 143 um). The three 64x256 pairs then need 333 um of width with their channels.
      - serious
-     - Two macro rows: the read buffer on the south band with 35 um channels, and the tag SRAMs as two facing pairs with 20 um channels beside the write-buffer pair in the north row.
+     - Two macro rows against the north edge: the read buffer as two bank columns around one channel, the write buffer as one column, and the tag SRAMs as two facing pairs with 20 um channels. The read buffer first stood on the south band, where global routing overflowed (see "Macro rows" in the plan).
      - ``flow/check_floorplan.py``
    * - DR-13
      - A write lane's 305 launch flops in one row of ``SDFHx1`` are 412 um long, wider than the 285 um core.

@@ -678,32 +678,30 @@ Regions
 - A south band of 130 rows (35.1 um) holds the port registers under their pins.
 - Each read lane's ``rd_fclk`` domain (capture register, FIFO storage, write pointer) sits in an exclusive region directly above its pins. It holds about 2,310 flops, or 2,310 x 0.3645 = 842 um2 of ``SDFHx1``. At 70% fill that needs 1,200 um2, a region 45 um wide and 27 um tall. Buffers that the tools add for these cells join the region after each step.
 - Each write lane's 305 launch flops form a block of 13 rows under its pins, with the forwarding gate at its centre. In one row they would be 305 x 1.35 = 412 um long. In 13 rows they are 24 flops or 32 um of row, about 40 um wide at 80% fill and 3.5 um tall.
-- The 512-bit response bus runs west from the read-buffer row to the mesh response pins, with its register under the pins. At half the M4 and M6 tracks it needs 512 / (0.5 x (1 / 0.048 + 1 / 0.064)) = 28 um of the band's height.
-- The fabric port logic sits in the south-east. The queue, steering and miss control sit between the macro rows and beside the tag group, and the AXI4-Lite slave sits under its north pins beside the tag group.
+- The 512-bit response bus runs south-west from the read-buffer channel to the mesh response pins, with its register under the pins. At half the M4 and M6 tracks it needs 512 / (0.5 x (1 / 0.048 + 1 / 0.064)) = 28 um of height where it runs west.
+- The fabric port logic sits in the south-east. The queue, steering and miss control sit south of the tag group and the read-buffer channel, and the AXI4-Lite pins on the north edge are reached on M5 and M7, which pass over the macros.
 
 Macro rows
 ~~~~~~~~~~
 
-The macros stand in two rows. Every macro has its pins on one edge, and each pair is placed facing, pins toward a common channel that holds the hold buffers on its inputs and the logic that serves it. Macros sit on the manufacturing grid and are placed by script from queries.
+The macros stand in two rows against the north edge. Every macro has its pins on one edge and faces them onto a channel that holds the hold buffers on its inputs and the logic that serves it. Macros sit on the manufacturing grid and are placed by script from queries.
 
 .. list-table::
    :header-rows: 1
 
-   * - row
-     - content
+   * - group, west to east
+     - arrangement
      - width
-     - height (y)
-   * - read-buffer row, on the south band
-     - two facing pairs, one per bank, with 35 um channels for line registers and drain
-     - 2 x (33.25 + 35 + 33.25) = 203 um
-     - 35.1 to 81.9 um
-   * - north row, tag group
-     - two facing pairs with 20 um loop channels
-     - 2 x (16.72 + 20 + 16.72) = 107 um
-     - 100.6 to 142.56 um
-   * - north row, write buffer
-     - one facing pair with a 15 um channel
-     - 33.25 + 15 + 33.25 = 82 um
-     - 95.8 to 142.56 um
+   * - write buffer
+     - one column, beat 0 over beat 1, pins east onto a 15 um channel
+     - 33.25 + 15 = 48.25 um
+   * - read buffer
+     - two columns, bank 0 facing east and bank 1 facing west across one channel, lower half over upper half
+     - 2 x 33.25 + channel
+   * - tag group
+     - two facing pairs with 20 um loop channels, 10.8 um apart, flush with the east edge
+     - 2 x (16.72 + 20 + 16.72) + 10.8 = 117.7 um
 
-Both rows fit the 285 um core with room at their ends, and 14 um to 19 um of rows remain between them for the queue and miss control. Stacking the tag SRAMs in two levels instead would put them from y = 59 um, where no 64x256 SRAM fits under them (35 + 46.8 + 84 > 143 um).
+The read-buffer channel takes the width that is left, 86 um on the 329.4 um core less 10.8 um between it and the tag group. The columns are two SRAMs and two keep-outs tall, 98 um, so the rows start at y = 68.6 um and the south half of the core is free of macros.
+
+We first placed the read buffer as two facing pairs on the south band, one pair for each bank. Global routing of that floorplan overflowed on the horizontal layers (run record "Third pass through the clock trees to global routing"). The SRAMs block M1 to M4, which leaves M6 as the only horizontal layer over them. The read buffer's SRAM data, its 512-bit response and its fills ran east and west across the SRAM bodies between its two channels and along the band, where every wide interface also enters. With both rows at the north edge, the south half keeps M2 to M7 for the east-west traffic. All four read-buffer SRAMs open onto one channel, so the line registers, the drain and the half-line reads reach both banks without crossing an SRAM. The first pass of global routing at placement fell from 94,943 to 9,582 overflowing edges (run record "Routable floorplan"). The tag SRAMs stay in one row along the north edge, as the IR budget above assumes.

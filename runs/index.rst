@@ -121,3 +121,21 @@ Runs
      - not run
      - 21,219
      - 08_clock_trees_and_global_route.rst
+   * - north macro rows (2a24208), placement
+     - detailed placement
+     - -739 (``core_clk``, SS, ideal clocks)
+     - -1,044,206
+     - not run
+     - 8,556 after the first pass
+     - not run
+     - 18,813
+     - 09_routable_floorplan.rst
+   * - north macro rows (2a24208), clock trees
+     - global routing
+     - -327 (``core_clk``, SS and FF, propagated clocks, placement parasitics)
+     - -477,476
+     - +10 ps, 4,323 delay cells and 180 buffers
+     - 25,448 after the first pass
+     - not run
+     - 20,938
+     - 09_routable_floorplan.rst

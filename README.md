@@ -2,7 +2,7 @@
 
 `msc_slice` is one slice of a server processor's memory-side HBM cache controller. It takes 64-byte line requests from its mesh stop, resolves them in a four-way tag cache of 1 KB sector metadata, and serves each line from its HBM3E pseudo-channel pair or from main memory over the fabric. A steering unit sends a share of clean hits and fills to main memory so that neither source idles while the other saturates. The slice runs at 1.0 GHz in ASAP7, flat, with ten SRAM macros, and sustains one lookup and one line per cycle on a stream of read hits.
 
-![Placed layout: read-buffer row on the south band with the two read-lane regions (orange) and write-lane launch blocks (green) under their pins, tag SRAMs and write buffer in the north row](runs/placed.png)
+![Placed layout: write-buffer column, read-buffer bank columns around one channel and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
 
 **Not signed off.** The block has been taken through placement, scan, clock trees and their repair. Global routing does not converge yet, so nothing has been routed, streamed to GDS or run through the full sign-off. Every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen.
 
