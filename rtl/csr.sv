@@ -84,6 +84,15 @@ module csr
   localparam logic [9:0]  REG_HITS              = 10'h11;
   localparam logic [31:0] ID_VALUE              = 32'h4D534301;
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // CTL_CLK RESETS
   // core_active is the core reset state seen on ctl_clk. The core reset is
   // asserted asynchronously at the pin, so it goes through a synchronizer.
@@ -284,7 +293,7 @@ module csr
   // request_seen_q has no reset, so that a request still set when the core
   // leaves reset is not taken for a new one.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       active_seen_q <= 1'b0;
     end else begin
       active_seen_q <= core_active;
@@ -345,7 +354,7 @@ module csr
   assign write_ok   = access && write_seen_q && !rule_error;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       armed_q     <= 1'b0;
       ack_q       <= 1'b0;
       ack_error_q <= 1'b0;
@@ -373,7 +382,7 @@ module csr
   assign merged = (read_value[17:0] & ~strobe_mask) | (data_seen_q & strobe_mask);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       enable              <= 1'b0;
       steer_enable        <= 1'b0;
       slice_number        <= '0;
@@ -422,7 +431,7 @@ module csr
   assign clear_meta_error = write_ok && (word_seen_q == REG_STATUS) && strobe_seen_q[0] && data_seen_q[3];
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       meta_error_q        <= 1'b0;
       error_frame_q       <= '0;
       error_frame_valid_q <= 1'b0;
@@ -459,7 +468,7 @@ module csr
   assign any_strobe = (strobe_seen_q != '0);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       corrected_count_q   <= '0;
       uncorrected_count_q <= '0;
       stray_count_q       <= '0;

@@ -100,6 +100,8 @@ module fab_port
   // TAG EPOCH
   // The epoch flop has no reset, so that it keeps its value through a core
   // reset. It toggles in the first cycle after the reset is released.
+  // reset_q is also the unit's registered copy of the core reset, which
+  // keeps the reset tree beside the unit.
   logic reset_q;
   logic epoch_q;
 
@@ -162,7 +164,7 @@ module fab_port
   assign queue_count_next = queue_count_q + QUEUE_POINTER'(dispatch_fabric) - QUEUE_POINTER'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       queue_count_q <= '0;
       space         <= 1'b0;
     end else begin
@@ -184,7 +186,7 @@ module fab_port
   assign request_credits_next = request_credits_q + 6'(request_credit_in_q) - 6'(read_commit || write_commit);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       request_credit_in_q <= 1'b0;
       request_credits_q   <= '0;
       credit_ok           <= 1'b0;
@@ -250,7 +252,7 @@ module fab_port
   logic write_pop_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       head_write_ready_q <= 1'b0;
       write_pop_q        <= 1'b0;
     end else begin
@@ -283,7 +285,7 @@ module fab_port
   assign write_commit  = write_try && (write_source_q ? wbuf_read_grant : half_read_grant);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       write_busy_q <= 1'b0;
     end else if (beat0_granted) begin
       write_busy_q <= 1'b1;
@@ -328,7 +330,7 @@ module fab_port
   assign write_line = write_source_q ? head.line : writeback_line_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       beat0_return_q       <= 1'b0;
       beat1_return_q       <= 1'b0;
       header_block_q       <= 1'b0;
@@ -380,7 +382,7 @@ module fab_port
 
   // COMPLETIONS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       free_valid <= 1'b0;
       done_valid <= 1'b0;
     end else begin
@@ -401,7 +403,7 @@ module fab_port
   logic [BEAT_BITS-1:0]  response_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       response_valid_q <= 1'b0;
     end else begin
       response_valid_q <= fab_rsp_valid;
@@ -458,7 +460,7 @@ module fab_port
   logic                  beat_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       beat_valid_q <= 1'b0;
       ack_valid_q  <= 1'b0;
     end else begin
@@ -493,7 +495,7 @@ module fab_port
 
   // OUTSTANDING MASKS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       read_mask_q      <= '0;
       writeback_mask_q <= '0;
       error_mask_q     <= '0;
@@ -528,7 +530,7 @@ module fab_port
   logic       response_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       startup_count_q   <= '0;
       owed_q            <= '0;
       response_credit_q <= 1'b0;
@@ -545,7 +547,7 @@ module fab_port
 
   // COUNTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       stray_event  <= 1'b0;
       fabric_lines <= '0;
     end else begin

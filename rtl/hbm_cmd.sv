@@ -87,6 +87,15 @@ module hbm_cmd
 );
 
   logic                  dispatch_channel;
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   logic                  dispatch_write;
   logic [HADDR_BITS-1:0] dispatch_address;
   logic [1:0]            space_next;
@@ -109,7 +118,7 @@ module hbm_cmd
       .CHANNEL (1'(channel))
     ) u_channel (
       .clk                  (clk),
-      .rst_n                (rst_n),
+      .rst_n                (rst_n_q),
       .scan_en              (scan_en),
       .dispatch_valid       (dispatch_hbm & (dispatch_channel == 1'(channel))),
       .dispatch_write       (dispatch_write),
@@ -194,7 +203,7 @@ module hbm_cmd
   assign wbuf_go[1]      = !(|wbuf_second) & wbuf_owner & wbuf_request[1] & wbuf_read_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wbuf_turn_q <= 1'b0;
     end else if (|wbuf_go) begin
       wbuf_turn_q <= !wbuf_go[1];
@@ -203,7 +212,7 @@ module hbm_cmd
 
   // FLOW CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       space      <= 1'b0;
       miss_ready <= 1'b0;
       fill_ready <= 1'b0;
@@ -217,7 +226,7 @@ module hbm_cmd
   // The line count is registered, so the issue decision stays inside the
   // unit. steer sees each line one cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       hbm_lines <= '0;
     end else begin
       hbm_lines <= 2'(lane_valid[0]) + 2'(lane_valid[1]);

@@ -41,6 +41,15 @@ module mesh_egress
   output logic [ENTRY_BITS-1:0]         free_entry
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Every completion still to come belongs to a live queue entry, or was
   // freed at most a few cycles before its done pulse. Lookups stop while more
   // than SPARE completions wait, so REQ_DEPTH + 2 * SPARE entries never fill.
@@ -171,7 +180,7 @@ module mesh_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       turn_read_q <= 1'b0;
     end else begin
       turn_read_q <= turn_read_next;
@@ -199,7 +208,7 @@ module mesh_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       count_q         <= '0;
@@ -216,7 +225,7 @@ module mesh_egress
   assign credit_count_next = credit_count_q + 6'(credit_in_q) - 6'(send_read || send_completion);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       credit_in_q    <= 1'b0;
       credit_count_q <= '0;
       ready_q        <= 1'b0;
@@ -235,7 +244,7 @@ module mesh_egress
   logic [LINE_BITS-1:0] data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       valid_q <= 1'b0;
     end else begin
       valid_q <= send_read || send_completion;
@@ -259,7 +268,7 @@ module mesh_egress
 
   // ENTRY FREE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       free_valid <= 1'b0;
     end else begin
       free_valid <= send_completion && head.status[0];

@@ -34,6 +34,15 @@ module mesh_ingress
   output logic [BEAT_BITS-1:0]  wbuf_write_data
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // E0 REGISTERS
   logic                  valid_q;
   logic [53:0]           header_q;
@@ -41,7 +50,7 @@ module mesh_ingress
   logic [BEAT_BITS-1:0]  data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       valid_q      <= 1'b0;
       data_valid_q <= 1'b0;
     end else begin
@@ -103,7 +112,7 @@ module mesh_ingress
   assign grant = enable && (free_entries > outstanding_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       outstanding_q <= '0;
       credit_q      <= 1'b0;
     end else begin

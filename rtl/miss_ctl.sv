@@ -82,6 +82,15 @@ module miss_ctl
   output logic [FRAME_BITS-1:0]         error_frame
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Loop operation kinds and pass events, shared with tag_pipe
   localparam logic [1:0] K_INSTALL = 2'd1;
   localparam logic [1:0] K_REPLACE = 2'd2;
@@ -205,7 +214,7 @@ module miss_ctl
   logic [WB_BITS-1:0] writeback_ack_index_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       writeback_ack_valid_q <= 1'b0;
     end else begin
       writeback_ack_valid_q <= writeback_ack_valid;
@@ -214,7 +223,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       writeback_busy_q    <= '0;
       writeback_pending_q <= '0;
     end else if (writeback_load) begin
@@ -264,7 +273,7 @@ module miss_ctl
   assign victim_room       = victim_count_q < 2'(VICTIMS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       victim_head_q  <= '0;
       victim_count_q <= '0;
     end else begin
@@ -352,7 +361,7 @@ module miss_ctl
   // held_known_q and the index compare in can_replace require that index
   // to have stayed the same over both cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       held_known_q <= 1'b0;
     end else begin
       held_known_q <= replace_found && replace_index == replace_index_q;
@@ -425,7 +434,7 @@ module miss_ctl
   assign op_repaired = repaired({op_check_q, op_word}, op_syndrome_q, op_frame[19:8]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       op_syndrome_step_q <= 1'b0;
       op_repair_step_q   <= 1'b0;
     end else begin
@@ -441,7 +450,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       op_valid  <= 1'b0;
       op_busy_q <= 1'b0;
     end else if (choose) begin
@@ -479,7 +488,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       backoff_q  <= '0;
       deferred_q <= '0;
     end else if (op_result && pass_event == EV_BLOCKED) begin
@@ -502,7 +511,7 @@ module miss_ctl
   assign flush_bad    = flush_state_q == FL_WORD_LOAD && flush_bad_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       corrected_event   <= 1'b0;
       uncorrected_event <= 1'b0;
     end else begin
@@ -600,7 +609,7 @@ module miss_ctl
   assign miss_fire    = miss_advance && pick_any;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       miss_valid <= 1'b0;
     end else if (miss_advance) begin
       miss_valid <= pick_any;
@@ -657,7 +666,7 @@ module miss_ctl
     assign channel_return[1] = return_fetch[1] && return_index[1] == FRAME_INDEX'(f);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         frame_state_q[f] <= F_FREE;
       end else if (pass_alloc && alloc_index == FRAME_INDEX'(f) && !busy[f]) begin
         frame_state_q[f] <= (pass_event == EV_FETCH) ? F_SEND : F_REPLACE;
@@ -699,7 +708,7 @@ module miss_ctl
   assign init_fire = miss_fire && pick_init;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       init_busy <= 1'b0;
       init_done <= 1'b0;
     end else if (init_start) begin
@@ -756,7 +765,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       flush_state_q <= FL_IDLE;
       flush_busy    <= 1'b0;
       flush_done    <= 1'b0;
@@ -899,7 +908,7 @@ module miss_ctl
   // The tag cache is emptied at the start of an initialization and at the
   // end of a flush.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       tag_clear <= 1'b0;
     end else begin
       tag_clear <= init_start || flush_done_set;

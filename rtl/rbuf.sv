@@ -67,6 +67,15 @@ module rbuf
   output logic [2:0][BEAT_BITS-1:0]       half_read_data
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int FABRIC      = 2;
   localparam int BANK_SLOTS  = SLOTS / 2;
   localparam int FILL_SEARCH = 1 << $clog2(REQ_DEPTH);   // power of two for msc_next_set
@@ -277,7 +286,7 @@ module rbuf
 
     // A single free slot goes to the channel, which has no other bank.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         channel_offer_valid_q[bank] <= 1'b0;
         fabric_offer_valid_q[bank]  <= 1'b0;
       end else begin
@@ -304,7 +313,7 @@ module rbuf
   assign reserve = slot_request & slot_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fabric_bank_q <= 1'b0;
     end else if (reserve[FABRIC]) begin
       fabric_bank_q <= !fabric_bank;
@@ -387,7 +396,7 @@ module rbuf
     assign fill_target_table[entry] = target_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         fill_waiting_q[entry] <= 1'b0;
         fill_stored_q[entry]  <= 1'b0;
       end else if (write) begin
@@ -429,7 +438,7 @@ module rbuf
     assign writeback_line_table[index] = line_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         writeback_waiting_q[index] <= 1'b0;
         writeback_stored_q[index]  <= 1'b0;
       end else if (|write) begin
@@ -546,7 +555,7 @@ module rbuf
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           have_lower_q[source][entry] <= 1'b0;
           have_upper_q[source][entry] <= 1'b0;
         end else begin
@@ -570,7 +579,7 @@ module rbuf
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         lookup_valid_q[source] <= 1'b0;
       end else begin
         lookup_valid_q[source] <= beat_valid[source] & first_beat;
@@ -593,7 +602,7 @@ module rbuf
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         assemble_q[source]    <= 1'b0;
         head_q[source]        <= 1'b0;
         line_select_q[source] <= 2'b01;
@@ -666,7 +675,7 @@ module rbuf
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       bypass_candidate_q <= '0;
       bypass_pick_q      <= '0;
     end else begin
@@ -713,7 +722,7 @@ module rbuf
                              | ((head_age_next[FABRIC] == head_age_next[bank]) & write_turn_next);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         write_turn_q[bank]        <= 1'b0;
         write_data_fabric_q[bank] <= 1'b0;
       end else begin
@@ -798,7 +807,7 @@ module rbuf
                                  : half_read_slot[upper_late_grant[2] ? 2 : (upper_late_grant[1] ? 1 : 0)][5:0];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         reserve_valid_q[bank] <= 1'b0;
         channel_turn_q[bank]  <= 1'b0;
       end else begin
@@ -825,7 +834,7 @@ module rbuf
   // the data, so the grant does not run back into the issue logic of
   // hbm_cmd in the cycle of the request. fab_port gets its grant at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       channel_grant_q <= '0;
     end else begin
       channel_grant_q <= half_grant[1:0];
@@ -887,7 +896,7 @@ module rbuf
                                & !lower_grant_any[bank] & !upper_grant_any[bank];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         response_offer_valid_q[bank] <= 1'b0;
         response_start_q[bank]       <= 6'd0;
       end else begin
@@ -907,7 +916,7 @@ module rbuf
   assign read_bank  = (read_possible[0] & read_possible[1]) ? read_turn_q : read_possible[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_valid_q <= 1'b0;
       read_turn_q  <= 1'b0;
       favor_read_q <= 1'b0;
@@ -957,7 +966,7 @@ module rbuf
   // bank read and bypass decisions, so the control flops keep a small load.
   // Without a response the data is zero.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       data_from_bank_q   <= '0;
       data_from_source_q <= '0;
     end else begin
@@ -1064,7 +1073,7 @@ module rbuf
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fill_offer_valid_q      <= 1'b0;
       fill_start_q            <= '0;
       writeback_offer_valid_q <= 1'b0;
@@ -1108,7 +1117,7 @@ module rbuf
 
   // SLOT FLAGS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       respond_pending_q   <= '0;
       store_pending_q     <= '0;
       stored_q            <= '0;

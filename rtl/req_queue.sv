@@ -61,6 +61,15 @@ module req_queue
   output logic                  idle
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Entry states, shared with tag_pipe. State 4 holds an entry for its
   // frame's replacement, which no wake releases.
   localparam logic [2:0] S_FREE      = 3'd0;
@@ -96,7 +105,7 @@ module req_queue
   logic [3:0][INDEX_BITS-1:0] free_entry_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       free_valid_q <= '0;
     end else begin
       free_valid_q <= free_valid;
@@ -213,7 +222,7 @@ module req_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       pick_q       <= '0;
       pick_found_q <= 1'b0;
     end else if (issue_grant) begin
@@ -262,7 +271,7 @@ module req_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       lookup_valid <= 1'b0;
     end else begin
       lookup_valid <= (issue_grant && pick_found_q) || take_new;
@@ -304,7 +313,7 @@ module req_queue
     assign result_here = result_valid && result_entry == ENTRY_BITS'(i);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         state_q[i] <= S_FREE;
       end else if (freed[i]) begin
         state_q[i] <= S_FREE;
@@ -322,7 +331,7 @@ module req_queue
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         meta_error_q[i] <= 1'b0;
       end else if (alloc_onehot[i]) begin
         meta_error_q[i] <= 1'b0;
@@ -372,7 +381,7 @@ module req_queue
     // line, which leaves only after every older one has, so one index
     // replaces a row of the same-line matrix.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         line_wait_q[i] <= 1'b0;
         line_last_q[i] <= 1'b0;
       end else if (alloc_onehot[i]) begin

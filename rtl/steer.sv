@@ -22,6 +22,15 @@ module steer (
   output logic [15:0] steer_credit
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int COUNT_BITS = 25;     // two lines a cycle over 2^23 cycles
 
   // INTERVAL
@@ -33,7 +42,7 @@ module steer (
   assign interval_end  = cycle_q >= interval_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       cycle_q <= '0;
     end else if (interval_end) begin
       cycle_q <= '0;
@@ -49,7 +58,7 @@ module steer (
   logic [COUNT_BITS-1:0] fabric_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       hbm_count_q    <= '0;
       fabric_count_q <= '0;
       hbm_last_q     <= '0;
@@ -82,7 +91,7 @@ module steer (
   assign addend = ratio_q[0] ? ((COUNT_BITS+8)'(hbm_last_q) << step_q) : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       multiply_q <= 1'b0;
       step_q     <= '0;
     end else if (interval_end) begin
@@ -121,7 +130,7 @@ module steer (
   logic [9:0] credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       load_q <= 1'b0;
     end else begin
       load_q <= multiply_q && step_q == 3'd7;
@@ -129,7 +138,7 @@ module steer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       credit_q <= '0;
     end else if (load_q) begin
       credit_q <= credit_new;

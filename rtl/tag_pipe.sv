@@ -100,6 +100,15 @@ module tag_pipe
   output logic [FRAME_BITS-1:0] error_frame
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Loop operation kinds, shared with miss_ctl
   localparam logic [1:0] K_LOOKUP  = 2'd0;
   localparam logic [1:0] K_INSTALL = 2'd1;
@@ -273,7 +282,7 @@ module tag_pipe
   assign write_word    = {1'b0, wq_check_q[write_slot], wq_data_q[write_slot]} ^ inject_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ecc_inject_used <= 1'b0;
     end else begin
       ecc_inject_used <= sram_write && inject_active;
@@ -298,7 +307,7 @@ module tag_pipe
   // e1_busy_q equals e1_valid. It is kept apart so that the issue count
   // does not wait on e1_op_q, which selects the whole E1 frame.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e1_op_q   <= 1'b0;
       e1_busy_q <= 1'b0;
     end else begin
@@ -342,7 +351,7 @@ module tag_pipe
   flags_t [SETS-1:0]   flags_q;
   flags_t              flags_read;
 
-  assign flags_clear = !rst_n || tag_clear;
+  assign flags_clear = !rst_n_q || tag_clear;
   assign flags_next  = flags_clear ? '0 : {e3_lru_q, e3_changed_bits_q, e3_valid_bits_q};
 
   assign flags_read = flags_q[e1_set_q];
@@ -379,7 +388,7 @@ module tag_pipe
 
   // E2
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e2_valid_q <= 1'b0;
     end else begin
       e2_valid_q <= e1_valid;
@@ -905,7 +914,7 @@ module tag_pipe
 
   // E3
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e3_valid_q        <= 1'b0;
       e3_update_q       <= 1'b0;
       e3_flags_write_q  <= 1'b0;
@@ -988,7 +997,7 @@ module tag_pipe
 
   // E4
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e4_update_q      <= 1'b0;
       e4_flags_write_q <= 1'b0;
       e4_pin_q         <= 1'b0;
@@ -1057,7 +1066,7 @@ module tag_pipe
     assign retire_here = sram_write && write_slot == 2'(s);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         wq_valid_q[s] <= 1'b0;
       end else if (insert_here) begin
         wq_valid_q[s] <= 1'b1;
