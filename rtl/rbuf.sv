@@ -240,10 +240,56 @@ module rbuf
 
   assign busy = respond_pending_q | store_pending_q;
 
+  // RESERVATION REGISTER
+  // A reservation is registered before it writes the slot, fill and
+  // writeback tables, so that the issue logic of hbm_cmd and fab_port does
+  // not run into the slot flags and their 128 clock gates. A claimed slot
+  // stays out of the offers until its flags are set. No beat can reach a
+  // slot within a cycle of its command, so the tables are in place in time.
+  logic [2:0]                  claim_q;
+  logic [2:0][SLOT_BITS-1:0]   claim_slot_q;
+  logic [2:0]                  claim_respond_q;
+  logic [2:0][ID_BITS-1:0]     claim_id_q;
+  logic [2:0]                  claim_meta_q;
+  logic                        claim_fill_q;
+  logic                        claim_fill_channel_q;
+  logic [HADDR_BITS-1:0]       claim_fill_address_q;
+  logic [ENTRY_BITS-1:0]       claim_fill_entry_q;
+  logic [1:0]                  claim_writeback_q;
+  logic [1:0][LA_BITS-1:0]     claim_writeback_line_q;
+  logic [1:0][WB_BITS-1:0]     claim_writeback_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      claim_q           <= '0;
+      claim_fill_q      <= 1'b0;
+      claim_writeback_q <= '0;
+    end else begin
+      claim_q           <= reserve;
+      claim_fill_q      <= reserve[FABRIC] & slot_fill;
+      claim_writeback_q <= reserve[1:0] & slot_writeback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 3; source++) begin
+      claim_slot_q[source]    <= slot_index[source];
+      claim_respond_q[source] <= slot_respond[source];
+      claim_id_q[source]      <= slot_id[source];
+      claim_meta_q[source]    <= slot_status[source][1];
+    end
+    claim_fill_channel_q    <= slot_fill_channel;
+    claim_fill_address_q    <= slot_fill_address;
+    claim_fill_entry_q      <= slot_fill_entry;
+    claim_writeback_line_q  <= slot_writeback_line;
+    claim_writeback_index_q <= slot_writeback_index;
+  end
+
   // SLOT OFFERS
   // Each bank offers its lowest free slot to its channel and its highest to
-  // the fabric. The slots offered now are left out of the next offers, so an
-  // offer never depends on this cycle's requests.
+  // the fabric. The slots offered now and the slots claimed in the cycle
+  // before are left out of the next offers, so an offer never depends on
+  // this cycle's requests.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_offer
     logic [BANK_SLOTS-1:0] free_slots;
     logic [BANK_SLOTS-1:0] free_reversed;
@@ -261,6 +307,11 @@ module rbuf
       end
       if (fabric_offer_valid_q[bank]) begin
         offered[fabric_offer_q[bank]] = 1'b1;
+      end
+      for (int source = 0; source < 3; source++) begin
+        if (claim_q[source] & (claim_slot_q[source][6] == 1'(bank))) begin
+          offered[claim_slot_q[source][5:0]] = 1'b1;
+        end
       end
     end
 
@@ -326,17 +377,17 @@ module rbuf
     reserve_respond = '0;
     reserve_store   = '0;
     for (int source = 0; source < 3; source++) begin
-      if (reserve[source]) begin
-        reserve_any[slot_index[source]]     = 1'b1;
-        reserve_respond[slot_index[source]] = slot_respond[source];
+      if (claim_q[source]) begin
+        reserve_any[claim_slot_q[source]]     = 1'b1;
+        reserve_respond[claim_slot_q[source]] = claim_respond_q[source];
       end
     end
-    if (reserve[FABRIC]) begin
-      reserve_store[slot_index[FABRIC]] = slot_fill;
+    if (claim_q[FABRIC]) begin
+      reserve_store[claim_slot_q[FABRIC]] = claim_fill_q;
     end
     for (int channel = 0; channel < 2; channel++) begin
-      if (reserve[channel]) begin
-        reserve_store[slot_index[channel]] = slot_writeback[channel];
+      if (claim_q[channel]) begin
+        reserve_store[claim_slot_q[channel]] = claim_writeback_q[channel];
       end
     end
   end
@@ -348,7 +399,7 @@ module rbuf
     logic [ID_BITS-1:0] id_q;
     logic               meta_q;
 
-    assign from_fabric = reserve[FABRIC] & (slot_index[FABRIC] == SLOT_BITS'(slot));
+    assign from_fabric = claim_q[FABRIC] & (claim_slot_q[FABRIC] == SLOT_BITS'(slot));
 
     msc_clock_gate u_info_gate (
       .clk         (clk),
@@ -359,11 +410,11 @@ module rbuf
 
     always_ff @(posedge info_clk) begin
       if (from_fabric) begin
-        id_q   <= slot_id[FABRIC];
-        meta_q <= slot_status[FABRIC][1];
+        id_q   <= claim_id_q[FABRIC];
+        meta_q <= claim_meta_q[FABRIC];
       end else begin
-        id_q   <= slot_id[BANK];
-        meta_q <= slot_status[BANK][1];
+        id_q   <= claim_id_q[BANK];
+        meta_q <= claim_meta_q[BANK];
       end
     end
 
@@ -378,7 +429,7 @@ module rbuf
     logic [SLOT_BITS-1:0] slot_q;
     logic [HADDR_BITS:0]  target_q;
 
-    assign write = reserve[FABRIC] & slot_fill & (slot_fill_entry == ENTRY_BITS'(entry));
+    assign write = claim_fill_q & (claim_fill_entry_q == ENTRY_BITS'(entry));
 
     msc_clock_gate u_gate (
       .clk         (clk),
@@ -388,8 +439,8 @@ module rbuf
     );
 
     always_ff @(posedge table_clk) begin
-      slot_q   <= slot_index[FABRIC];
-      target_q <= {slot_fill_channel, slot_fill_address};
+      slot_q   <= claim_slot_q[FABRIC];
+      target_q <= {claim_fill_channel_q, claim_fill_address_q};
     end
 
     assign fill_slot_table[entry]   = slot_q;
@@ -419,8 +470,8 @@ module rbuf
     logic [SLOT_BITS-1:0] slot_q;
     logic [LA_BITS-1:0]   line_q;
 
-    assign write[0] = reserve[0] & slot_writeback[0] & (slot_writeback_index[0] == WB_BITS'(index));
-    assign write[1] = reserve[1] & slot_writeback[1] & (slot_writeback_index[1] == WB_BITS'(index));
+    assign write[0] = claim_writeback_q[0] & (claim_writeback_index_q[0] == WB_BITS'(index));
+    assign write[1] = claim_writeback_q[1] & (claim_writeback_index_q[1] == WB_BITS'(index));
 
     msc_clock_gate u_gate (
       .clk         (clk),
@@ -430,8 +481,8 @@ module rbuf
     );
 
     always_ff @(posedge table_clk) begin
-      slot_q <= write[1] ? slot_index[1] : slot_index[0];
-      line_q <= write[1] ? slot_writeback_line[1] : slot_writeback_line[0];
+      slot_q <= write[1] ? claim_slot_q[1] : claim_slot_q[0];
+      line_q <= write[1] ? claim_writeback_line_q[1] : claim_writeback_line_q[0];
     end
 
     assign writeback_slot_table[index] = slot_q;
