@@ -175,15 +175,22 @@ module fab_port
 
   // REQUEST CREDITS
   // credit_ok is a flop loaded from the next count, so that the read and
-  // write requests to the buffers start from flops.
+  // write requests to the buffers start from flops. Both of its values are
+  // formed ahead of the commit, which comes late from the buffer grants.
   logic       request_credit_in_q;
   logic [5:0] request_credits_q;
+  logic [5:0] request_credits_sum;
   logic [5:0] request_credits_next;
+  logic       request_commit;
   logic       credit_ok;
+  logic       credit_ok_next;
   logic       read_commit;
   logic       write_commit;
 
-  assign request_credits_next = request_credits_q + 6'(request_credit_in_q) - 6'(read_commit || write_commit);
+  assign request_credits_sum  = request_credits_q + 6'(request_credit_in_q);
+  assign request_commit       = read_commit || write_commit;
+  assign request_credits_next = request_credits_sum - 6'(request_commit);
+  assign credit_ok_next       = request_commit ? (request_credits_sum[5:1] != '0) : (request_credits_sum != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -193,7 +200,7 @@ module fab_port
     end else begin
       request_credit_in_q <= fab_req_credit;
       request_credits_q   <= request_credits_next;
-      credit_ok           <= (request_credits_next != '0);
+      credit_ok           <= credit_ok_next;
     end
   end
 
@@ -203,16 +210,16 @@ module fab_port
   logic [LA_BITS-1:0]    writeback_line_q;
   logic [WB_BITS-1:0]    writeback_index_q;
   logic                  write_source_q;       // 1 for a metadata-error write from the queue head
+  logic                  writeback_held_next;
 
-  assign writeback_ready = !writeback_held_q;
+  assign writeback_ready     = !writeback_held_q;
+  assign writeback_held_next = (writeback_valid && writeback_ready) || (writeback_held_q && !(write_commit && !write_source_q));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       writeback_held_q <= 1'b0;
-    end else if (writeback_valid && writeback_ready) begin
-      writeback_held_q <= 1'b1;
-    end else if (write_commit && !write_source_q) begin
-      writeback_held_q <= 1'b0;
+    end else begin
+      writeback_held_q <= writeback_held_next;
     end
   end
 
@@ -249,32 +256,56 @@ module fab_port
   // A write from the head leaves the queue in the cycle after its commit,
   // so the read port grants reach only a few flops and not the queue shift.
   logic head_write_ready_q;
+  logic head_write_ready_next;
   logic write_pop_q;
+
+  assign head_write_ready_next = head_valid && head.write && !error_mask_q[head.entry] && !queue_pop
+                              && !(write_commit && write_source_q);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       head_write_ready_q <= 1'b0;
       write_pop_q        <= 1'b0;
     end else begin
-      head_write_ready_q <= head_valid && head.write && !error_mask_q[head.entry] && !queue_pop
-                            && !(write_commit && write_source_q);
+      head_write_ready_q <= head_write_ready_next;
       write_pop_q        <= write_commit && write_source_q;
     end
   end
 
+  // The read requests and write_try are flops of their own, loaded with the
+  // values that the next states give, so that the requests leave for the
+  // buffers from flops and write_try drives the header select alone.
+  logic write_busy_next;
+  logic write_source_next;
+  logic write_try_next;
+  logic pick_head_next;
+  logic write_try_q;
+  logic wbuf_read_valid_q;
+  logic half_read_valid_q;
+
   assign pick_head      = head_write_ready_q;
   assign pick_writeback = !pick_head && writeback_held_q;
-  assign write_try      = write_busy_q && credit_ok && !header_block_q;
+  assign write_try      = write_try_q;
 
-  always_comb begin
-    if (write_busy_q) begin
-      wbuf_read_valid = write_try && write_source_q;
-      half_read_valid = write_try && !write_source_q;
+  assign write_busy_next   = beat0_granted || (write_busy_q && !write_commit);
+  assign write_source_next = beat0_granted ? pick_head : write_source_q;
+  assign write_try_next    = write_busy_next && credit_ok_next && !write_commit;
+  assign pick_head_next    = head_write_ready_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      write_try_q       <= 1'b0;
+      wbuf_read_valid_q <= 1'b0;
+      half_read_valid_q <= 1'b0;
     end else begin
-      wbuf_read_valid = pick_head;
-      half_read_valid = pick_writeback;
+      write_try_q       <= write_try_next;
+      wbuf_read_valid_q <= write_busy_next ? (write_try_next && write_source_next) : pick_head_next;
+      half_read_valid_q <= write_busy_next ? (write_try_next && !write_source_next) : (!pick_head_next && writeback_held_next);
     end
   end
+
+  assign wbuf_read_valid = wbuf_read_valid_q;
+  assign half_read_valid = half_read_valid_q;
 
   assign wbuf_read_line  = head.entry;
   assign wbuf_read_upper = write_busy_q;
@@ -494,6 +525,24 @@ module fab_port
   assign writeback_ack_index = ack_index_q;
 
   // OUTSTANDING MASKS
+  // A read's tag is marked open one cycle after its commit, from a register,
+  // so the slot grant does not reach the 128 mask flops. Its response cannot
+  // come before the request has left the pins.
+  logic                 read_open_q;
+  logic [SLOT_BITS-1:0] read_open_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      read_open_q <= 1'b0;
+    end else begin
+      read_open_q <= read_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_open_slot_q <= slot_index;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       read_mask_q      <= '0;
@@ -503,8 +552,8 @@ module fab_port
       if (taken && !response_ack && response_beat) begin
         read_mask_q[response_tag] <= 1'b0;
       end
-      if (read_commit) begin
-        read_mask_q[slot_index] <= 1'b1;
+      if (read_open_q) begin
+        read_mask_q[read_open_slot_q] <= 1'b1;
       end
       if (taken && response_ack && response_tag[6:4] == 3'b000) begin
         writeback_mask_q[response_tag[3:0]] <= 1'b0;
