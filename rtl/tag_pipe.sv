@@ -189,7 +189,10 @@ module tag_pipe
   logic                  e2_same_frame_2_q;
   logic                  e2_in_flight_q;      // frame table query, asked at E1
   logic                  e2_writeback_q;      // writeback table query, asked at E1
-  logic [WAYS-1:0][SLOTS_WQ-1:0] e2_queue_select_q;
+  logic [WAYS-1:0]       e2_from_e4_q;        // way takes the update of the pass two ahead
+  logic [WAYS-1:0][SLOTS_WQ-1:0] e2_queue_pick_q; // way takes this write-queue slot
+  logic [WAYS-1:0]       e2_raw_pick_q;       // way takes the SRAM word
+  logic [WAYS-1:0]       e2_older_match_q;    // frame tag of the chosen older word matches
   logic [WAYS-1:0]       e2_pinned_q;         // ways with a fill or replacement pending, asked at E1
 
   // Pass one ahead (E3) and two ahead (E4), as the loop bypass sees them
@@ -375,14 +378,41 @@ module tag_pipe
     assign flags_q[s] = stored_q;
   end
 
-  // Write-queue slots that hold a way of the E1 set, decoded a cycle ahead
+  // BYPASS SOURCES AT E1
+  // Every source of the loop word but the pass one ahead is chosen a cycle
+  // early, and its frame tag is compared there too. The pass in E3 now is
+  // two ahead at E2. A write-queue slot that it merges into at the edge is
+  // masked by that pass, so the slot compare made here still holds.
   logic [WAYS-1:0][SLOTS_WQ-1:0] queue_select;
+  logic [WAYS-1:0]               from_e4_next;
+  logic [SLOTS_WQ-1:0]           slot_match;
+  logic                          e4_match;
+  logic [WAYS-1:0]               raw_match;
+  logic [WAYS-1:0][SLOTS_WQ-1:0] queue_pick;
+  logic [WAYS-1:0]               raw_pick;
+  logic [WAYS-1:0]               older_match;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       for (int s = 0; s < SLOTS_WQ; s++) begin
         queue_select[w][s] = wq_valid_q[s] && wq_set_q[s] == e1_set && wq_way_q[s] == 2'(w);
       end
+    end
+  end
+
+  assign e4_match = e3_update_data_q[FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS_WQ; s++) begin
+      slot_match[s] = wq_data_q[s][FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      raw_match[w]    = read_data[w][FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+      from_e4_next[w] = e3_valid_q && e3_set_q == e1_set && e3_update_q && e3_update_way_q == 2'(w);
+      queue_pick[w]   = from_e4_next[w] ? '0 : queue_select[w];
+      raw_pick[w]     = !from_e4_next[w] && queue_select[w] == '0;
+      older_match[w]  = (from_e4_next[w] && e4_match) || (queue_pick[w] & slot_match) != '0
+                     || (raw_pick[w] && raw_match[w]);
     end
   end
 
@@ -418,17 +448,23 @@ module tag_pipe
     e2_same_frame_2_q  <= e3_valid_q && pass_frame == e1_frame;
     e2_in_flight_q     <= frame_in_flight;
     e2_writeback_q     <= writeback_match;
-    e2_queue_select_q  <= queue_select;
+    e2_from_e4_q       <= from_e4_next;
+    e2_queue_pick_q    <= queue_pick;
+    e2_raw_pick_q      <= raw_pick;
+    e2_older_match_q   <= older_match;
     e2_pinned_q        <= fill_pin_ways | replace_pin_ways;
   end
 
   // LOOP: BYPASS
-  // Newest first: the update of the pass one ahead, then two ahead, then the
-  // write queue slot decoded at E1, then the SRAM word.
+  // Newest first: the update of the pass one ahead, then the older source
+  // chosen at E1 (two ahead, a write-queue slot or the SRAM word).
   logic [SET_BITS-1:0]   set;
   logic [3:0]            line_index;
   logic [WAYS-1:0][55:0] word;
   logic [WAYS-1:0]       newer;
+  logic [WAYS-1:0]       from_e3;
+  logic [WAYS-1:0]       tag_match;
+  logic                  e3_match;
   logic [WAYS-1:0]       way_valid;
   logic [WAYS-1:0]       way_changed;
   logic [2:0]            lru;
@@ -436,28 +472,21 @@ module tag_pipe
   assign e2_line    = {e2_line_high_q, e2_frame_q, e2_line_low_q};
   assign set        = e2_frame_q[SET_BITS-1:0];
   assign line_index = e2_line[3:0];
+  assign e3_match   = e3_update_data_q[FTAG_BITS-1:0] == e2_frame_q[FRAME_BITS-1:SET_BITS];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      logic from_e3;
-      logic from_e4;
-      logic [55:0] queued;
-      from_e3 = e2_same_set_1_q && e3_update_q && e3_update_way_q == 2'(w);
-      from_e4 = e2_same_set_2_q && e4_update_q && e4_update_way_q == 2'(w);
-      queued  = '0;
+      logic [55:0] older;
+      older = e2_from_e4_q[w] ? e4_update_data_q : 56'd0;
       for (int s = 0; s < SLOTS_WQ; s++) begin
-        queued = queued | (e2_queue_select_q[w][s] ? wq_data_q[s] : 56'd0);
+        older = older | (e2_queue_pick_q[w][s] ? wq_data_q[s] : 56'd0);
       end
-      newer[w] = from_e3 || from_e4 || e2_queue_select_q[w] != '0;
-      if (from_e3) begin
-        word[w] = e3_update_data_q;
-      end else if (from_e4) begin
-        word[w] = e4_update_data_q;
-      end else if (e2_queue_select_q[w] != '0) begin
-        word[w] = queued;
-      end else begin
-        word[w] = e2_raw_q[w][55:0];
-      end
+      older = older | (e2_raw_pick_q[w] ? e2_raw_q[w][55:0] : 56'd0);
+
+      from_e3[w]   = e2_same_set_1_q && e3_update_q && e3_update_way_q == 2'(w);
+      newer[w]     = from_e3[w] || !e2_raw_pick_q[w];
+      word[w]      = from_e3[w] ? e3_update_data_q : older;
+      tag_match[w] = from_e3[w] ? e3_match : e2_older_match_q[w];
     end
   end
 
@@ -532,7 +561,7 @@ module tag_pipe
     for (int w = 0; w < WAYS; w++) begin
       meta_data_t view;
       view              = meta_data_t'(word[w]);
-      tag_hit[w]        = way_valid[w] && view.frame_tag == e2_frame_q[19:8];
+      tag_hit[w]        = way_valid[w] && tag_match[w];
       sector_hit[w]     = view.sector_valid && view.sector == e2_line[39:29];
       line_valid_way[w] = view.valid[line_index];
       line_dirty_way[w] = view.dirty[line_index];
