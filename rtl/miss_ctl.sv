@@ -290,9 +290,12 @@ module miss_ctl
   end
 
   // METADATA RETURNS
-  // Each channel picks its word from the line and the frame table keeps it
-  // raw. One decoder checks a word when it is used, at the choice of its
-  // install or in the flush.
+  // Each channel picks its word from the line into a register, so that the
+  // lane beat and its valid reach neither the frame table nor the flush
+  // engine in the cycle they arrive. A return is therefore seen one cycle
+  // after its upper beat. The frame table keeps the word raw, and one
+  // decoder checks a word when it is used, at the choice of its install or
+  // in the flush.
   logic [3:0]                        flush_state_q;
   logic [16:0]                       flush_line_q;
   logic [2:0]                        flush_word_q;
@@ -300,25 +303,40 @@ module miss_ctl
   logic [6:0]                        flush_syndrome_q;
   logic                              flush_bad_q;
   logic [15:0]                       flush_dirty;
-  logic [1:0]                        return_fetch;
-  logic [1:0]                        return_flush;
-  logic [1:0][FRAME_INDEX-1:0]       return_index;
-  logic [1:0][63:0]                  return_raw;
-  logic [1:0][7:0]                   return_flags;
+  logic [1:0]                        return_fetch_q;
+  logic [1:0]                        return_flush_q;
+  logic [1:0][FRAME_INDEX-1:0]       return_index_q;
+  logic [1:0][63:0]                  return_raw_q;
+  logic [1:0][7:0]                   return_flags_q;
 
   // A single-bit error cannot clear both the valid and the dirty bit of a
   // line, so a word with a dirty line always has its flag set.
   for (genvar c = 0; c < 2; c++) begin : gen_return
+    logic       for_flush;
     logic [2:0] word_index;
+    logic [7:0] flags;
 
-    assign return_flush[c] = meta_valid[c] && meta_tag[c] == FLUSH_TAG;
-    assign return_fetch[c] = meta_valid[c] && meta_tag[c] != FLUSH_TAG;
-    assign return_index[c] = FRAME_INDEX'(meta_tag[c]);
-    assign word_index      = return_flush[c] ? flush_word_q : frame_q[return_index[c]][2:0];
-    assign return_raw[c]   = meta_line[c][64 * word_index +: 64];
+    assign for_flush  = meta_tag[c] == FLUSH_TAG;
+    assign word_index = for_flush ? flush_word_q : frame_q[FRAME_INDEX'(meta_tag[c])][2:0];
 
     for (genvar w = 0; w < 8; w++) begin : gen_flag
-      assign return_flags[c][w] = meta_line[c][64 * w + 24 +: 32] != '0;
+      assign flags[w] = meta_line[c][64 * w + 24 +: 32] != '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        return_flush_q[c] <= 1'b0;
+        return_fetch_q[c] <= 1'b0;
+      end else begin
+        return_flush_q[c] <= meta_valid[c] && for_flush;
+        return_fetch_q[c] <= meta_valid[c] && !for_flush;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_index_q[c] <= FRAME_INDEX'(meta_tag[c]);
+      return_raw_q[c]   <= meta_line[c][64 * word_index +: 64];
+      return_flags_q[c] <= flags;
     end
   end
 
@@ -662,8 +680,8 @@ module miss_ctl
   for (genvar f = 0; f < FRAMES; f++) begin : gen_frame
     logic [1:0] channel_return;
 
-    assign channel_return[0] = return_fetch[0] && return_index[0] == FRAME_INDEX'(f);
-    assign channel_return[1] = return_fetch[1] && return_index[1] == FRAME_INDEX'(f);
+    assign channel_return[0] = return_fetch_q[0] && return_index_q[0] == FRAME_INDEX'(f);
+    assign channel_return[1] = return_fetch_q[1] && return_index_q[1] == FRAME_INDEX'(f);
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
@@ -695,9 +713,9 @@ module miss_ctl
 
     always_ff @(posedge clk) begin
       if (channel_return[0]) begin
-        word_q[f] <= return_raw[0];
+        word_q[f] <= return_raw_q[0];
       end else if (channel_return[1]) begin
-        word_q[f] <= return_raw[1];
+        word_q[f] <= return_raw_q[1];
       end
     end
   end
@@ -742,8 +760,8 @@ module miss_ctl
   logic [7:0]  line_flags;
   logic        flush_done_set;
 
-  assign flush_return = return_flush;
-  assign line_flags   = return_flush[1] ? return_flags[1] : return_flags[0];
+  assign flush_return = return_flush_q;
+  assign line_flags   = return_flush_q[1] ? return_flags_q[1] : return_flags_q[0];
   assign flush_dirty  = flush_raw_q[23] ? (flush_raw_q[39:24] & flush_raw_q[55:40]) : 16'd0;
   assign flush_quiet     = busy == '0 && writeback_empty && commands_sent && !op_valid && !op_busy_q;
 
@@ -888,9 +906,9 @@ module miss_ctl
 
   always_ff @(posedge clk) begin
     if (flush_state_q == FL_WORD_WAIT && flush_return[0]) begin
-      flush_raw_q <= return_raw[0];
+      flush_raw_q <= return_raw_q[0];
     end else if (flush_state_q == FL_WORD_WAIT && flush_return[1]) begin
-      flush_raw_q <= return_raw[1];
+      flush_raw_q <= return_raw_q[1];
     end else if (flush_state_q == FL_WORD_REPAIR) begin
       flush_raw_q[55:0] <= flush_repaired[55:0];
     end
