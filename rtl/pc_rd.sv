@@ -23,6 +23,7 @@ module pc_rd (
   logic [3:0]   read_binary_q;
   logic [3:0]   read_binary_next;
   logic [3:0]   read_gray_q;
+  logic [7:0]   read_select_q;   // one-hot copy of read_binary_q[2:0]
   logic         not_empty;
   logic         beat_valid_q;
   logic         beat_clk;
@@ -44,7 +45,7 @@ module pc_rd (
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .write_gray     (write_gray),
-    .read_index     (read_binary_q[2:0]),
+    .read_select    (read_select_q),
     .read_data      (read_data)
   );
 
@@ -58,6 +59,8 @@ module pc_rd (
   );
 
   // READ POINTER
+  // The FIFO word is selected by a one-hot copy of the pointer, because
+  // each select bit reaches 256 mux inputs across the lane region.
   assign not_empty        = write_gray_sync != read_gray_q;
   assign read_binary_next = read_binary_q + 4'd1;
 
@@ -65,12 +68,14 @@ module pc_rd (
     if (!core_rst_n) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;
+      read_select_q <= 8'd1;
       beat_valid_q  <= 1'b0;
     end else begin
       beat_valid_q <= not_empty;
       if (not_empty) begin
         read_binary_q <= read_binary_next;
         read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+        read_select_q <= {read_select_q[6:0], read_select_q[7]};
       end
     end
   end

@@ -10,7 +10,7 @@ module pc_rd_lane (
 
   // CORE SIDE
   output logic [3:0]   write_gray,
-  input  logic [2:0]   read_index,
+  input  logic [7:0]   read_select,     // one-hot
   output logic [255:0] read_data
 );
 
@@ -84,6 +84,11 @@ module pc_rd_lane (
   // READ MUX
   // The mux is combinational and selected from the core side. It sits here so
   // that 256 wires, not 2048, leave the lane region.
-  assign read_data = entry_data[read_index];
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      read_data = read_data | (read_select[entry] ? entry_data[entry] : 256'd0);
+    end
+  end
 
 endmodule
