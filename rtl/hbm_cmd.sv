@@ -59,7 +59,8 @@ module hbm_cmd
   output logic                        wbuf_read_valid,
   output logic [ENTRY_BITS-1:0]       wbuf_read_line,
   output logic                        wbuf_read_upper,
-  input  logic                        wbuf_read_grant,
+  input  logic                        wbuf_write_valid,   // from mesh_ingress
+  input  logic                        wbuf_write_beat,
   input  logic [BEAT_BITS-1:0]        wbuf_read_data,
 
   // LANES
@@ -86,7 +87,6 @@ module hbm_cmd
   output logic [1:0]                  hbm_lines
 );
 
-  logic                  dispatch_channel;
   // LOCAL RESET
   // The core reset is registered in each unit, so that its tree starts
   // beside the flops it resets.
@@ -96,6 +96,7 @@ module hbm_cmd
     rst_n_q <= rst_n;
   end
 
+  logic                  dispatch_channel;
   logic                  dispatch_write;
   logic [HADDR_BITS-1:0] dispatch_address;
   logic [1:0]            space_next;
@@ -107,6 +108,7 @@ module hbm_cmd
   logic [1:0]            wbuf_go;
   logic                  wbuf_owner;
   logic                  wbuf_turn_q;      // channel preferred for the next beat 0 read
+  logic                  wbuf_read_grant;
 
   assign dispatch_channel = dispatch_line[0];
   assign dispatch_write   = dispatch_kind == 2'd1;
@@ -199,6 +201,12 @@ module hbm_cmd
   assign wbuf_read_valid = (|wbuf_second) | (|wbuf_request);
   assign wbuf_read_line  = wbuf_line[wbuf_owner];
   assign wbuf_read_upper = |wbuf_second;
+
+  // The write buffer grants this port a read of any SRAM that mesh_ingress
+  // does not write in the cycle. The grant is formed here from the same
+  // write flags, so the issue decision does not wait for a round trip to
+  // the buffer.
+  assign wbuf_read_grant = wbuf_read_valid & !(wbuf_write_valid & (wbuf_write_beat == wbuf_read_upper));
   assign wbuf_go[0]      = !(|wbuf_second) & !wbuf_owner & wbuf_request[0] & wbuf_read_grant;
   assign wbuf_go[1]      = !(|wbuf_second) & wbuf_owner & wbuf_request[1] & wbuf_read_grant;
 

@@ -61,6 +61,8 @@ module hbm_cmd_tb;
   logic [ENTRY_BITS-1:0]       wbuf_read_line;
   logic                        wbuf_read_upper;
   logic                        wbuf_read_grant;
+  logic                        wbuf_write_valid;
+  logic                        wbuf_write_beat;
   logic [BEAT_BITS-1:0]        wbuf_read_data;
   logic [1:0]                  lane_valid;
   logic [1:0][47:0]            lane_cmd;
@@ -126,7 +128,8 @@ module hbm_cmd_tb;
     .wbuf_read_valid      (wbuf_read_valid),
     .wbuf_read_line       (wbuf_read_line),
     .wbuf_read_upper      (wbuf_read_upper),
-    .wbuf_read_grant      (wbuf_read_grant),
+    .wbuf_write_valid     (wbuf_write_valid),
+    .wbuf_write_beat      (wbuf_write_beat),
     .wbuf_read_data       (wbuf_read_data),
     .lane_valid           (lane_valid),
     .lane_cmd             (lane_cmd),
@@ -409,7 +412,9 @@ module hbm_cmd_tb;
       written[0]  = 1'b1;
       mesh_second = 1'b1;
     end
-    wbuf_read_data = pending_wbuf ? pattern(1, pending_wbuf_line, pending_wbuf_upper) : 'x;
+    wbuf_write_valid = |written;
+    wbuf_write_beat  = written[1];
+    wbuf_read_data   = pending_wbuf ? pattern(1, pending_wbuf_line, pending_wbuf_upper) : 'x;
     // A half-line read is answered in the next cycle, grant and data together.
     for (int channel = 0; channel < 2; channel++) begin
       half_read_data[channel]  = pending_half[channel] ? pattern(2, pending_half_slot[channel], pending_half_upper[channel]) : 'x;
