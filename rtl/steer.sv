@@ -34,12 +34,18 @@ module steer (
   localparam int COUNT_BITS = 25;     // two lines a cycle over 2^23 cycles
 
   // INTERVAL
+  // The interval length is decoded into a register, so a write of
+  // STEER_CFG takes effect one cycle later and the decode stays off the
+  // interval end, which enables every count.
   logic [22:0] cycle_q;
-  logic [22:0] interval_last;
+  logic [22:0] interval_last_q;
   logic        interval_end;
 
-  assign interval_last = 23'((24'd1 << (5'd8 + 5'(steer_interval_log2))) - 24'd1);
-  assign interval_end  = cycle_q >= interval_last;
+  always_ff @(posedge clk) begin
+    interval_last_q <= 23'((24'd1 << (5'd8 + 5'(steer_interval_log2))) - 24'd1);
+  end
+
+  assign interval_end = cycle_q >= interval_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
