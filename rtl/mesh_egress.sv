@@ -238,10 +238,29 @@ module mesh_egress
 
   // RESPONSE REGISTER
   // Header and data load every cycle and are zero without a response, so a
-  // response without data carries a zero line.
+  // response without data carries a zero line. Each 64-bit group of the
+  // data masks with its own copy of ready_q, kept apart in synthesis.
+  localparam int GROUPS = LINE_BITS / 64;
+
   logic                 valid_q;
   logic [15:0]          header_q;
   logic [LINE_BITS-1:0] data_q;
+  logic [GROUPS-1:0]    data_ready_q;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_data
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        data_ready_q[group] <= 1'b0;
+      end else begin
+        data_ready_q[group] <= (credit_count_next != '0) && ((count_next == '0) || turn_read_next);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data_q[group*64 +: 64] <= response_data[group*64 +: 64] & {64{response_valid && data_ready_q[group]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -259,7 +278,6 @@ module mesh_egress
     end else begin
       header_q <= '0;
     end
-    data_q <= response_data & {LINE_BITS{send_read}};
   end
 
   assign mesh_rsp_valid = valid_q;

@@ -80,6 +80,7 @@ module rbuf
   localparam int BANK_SLOTS  = SLOTS / 2;
   localparam int FILL_SEARCH = 1 << $clog2(REQ_DEPTH);   // power of two for msc_next_set
   localparam int FILL_BITS   = $clog2(FILL_SEARCH);
+  localparam int GROUPS      = LINE_BITS / 64;          // copies of each wide data select
 
   // SLOT STATE
   logic [SLOTS-1:0]      respond_pending_q;
@@ -123,7 +124,7 @@ module rbuf
   logic [2:0][SLOT_BITS-1:0]        lookup_slot_q;
   logic [2:0]                       assemble_q;       // entry taking beats
   logic [2:0]                       head_q;           // oldest entry
-  logic [2:0][1:0]                  line_select_q;    // one-hot copy of head_q for the line data
+  logic [2:0][GROUPS-1:0][1:0]      line_select_q;    // one-hot copies of head_q for the line data
   logic [BEAT_BITS-1:0]             line_lower [3][2];
   logic [BEAT_BITS-1:0]             line_upper [3][2];
   logic [2:0][1:0]                  complete;
@@ -162,7 +163,7 @@ module rbuf
   logic [1:0]            bank_write_fabric;
   logic [1:0][5:0]       bank_write_slot;
   logic [1:0]            write_turn_q;          // 1: fabric wins an age tie
-  logic [1:0]            write_data_fabric_q;   // bank_write_fabric, for the data select
+  logic [1:0][GROUPS-1:0] write_data_fabric_q;  // bank_write_fabric, for the data select
   logic [1:0]            quiet;                 // no complete line waits for the bank
 
   logic [1:0]            reserve_valid_q;       // upper SRAM held for a port this cycle
@@ -197,8 +198,8 @@ module rbuf
   logic                  read_turn_q;
   logic                  favor_read_q;          // a bypass went ahead of a waiting bank line
   logic                  bypass_waiting;
-  logic [1:0]            data_from_bank_q;      // response data select, one-hot
-  logic [2:0]            data_from_source_q;
+  logic [GROUPS-1:0][1:0] data_from_bank_q;    // response data select, one-hot
+  logic [GROUPS-1:0][2:0] data_from_source_q;
 
   logic [SLOT_BITS-1:0]  response_slot;
   logic                  response_taken;
@@ -654,16 +655,27 @@ module rbuf
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
-        assemble_q[source]    <= 1'b0;
-        head_q[source]        <= 1'b0;
-        line_select_q[source] <= 2'b01;
+        assemble_q[source] <= 1'b0;
+        head_q[source]     <= 1'b0;
       end else begin
         if (finishing) begin
           assemble_q[source] <= !assemble_q[source];
         end
         if (|leave[source]) begin
-          head_q[source]        <= !head_q[source];
-          line_select_q[source] <= {line_select_q[source][0], line_select_q[source][1]};
+          head_q[source] <= !head_q[source];
+        end
+      end
+    end
+
+    // Each 64-bit group of the line data has its own copy of the select.
+    // The copies are kept apart in synthesis, which would merge them.
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_line_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          line_select_q[source][group] <= 2'b01;
+        end else if (|leave[source]) begin
+          line_select_q[source][group] <= {line_select_q[source][group][0], line_select_q[source][group][1]};
         end
       end
     end
@@ -687,8 +699,15 @@ module rbuf
 
     // The line data is selected by its own flops, so head_q drives control
     // logic alone and stays off the 512-bit select trees.
-    assign head_line[source] = ({LINE_BITS{line_select_q[source][0]}} & {line_upper[source][0], line_lower[source][0]})
-                             | ({LINE_BITS{line_select_q[source][1]}} & {line_upper[source][1], line_lower[source][1]});
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_head_line
+      logic [LINE_BITS-1:0] line_0;
+      logic [LINE_BITS-1:0] line_1;
+
+      assign line_0 = {line_upper[source][0], line_lower[source][0]};
+      assign line_1 = {line_upper[source][1], line_lower[source][1]};
+      assign head_line[source][group*64 +: 64] = ({64{line_select_q[source][group][0]}} & line_0[group*64 +: 64])
+                                               | ({64{line_select_q[source][group][1]}} & line_1[group*64 +: 64]);
+    end
 
     // A line that only answers a request waits one cycle for the response
     // port before it asks for its bank. A line with a fill or writeback asks
@@ -774,11 +793,20 @@ module rbuf
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
-        write_turn_q[bank]        <= 1'b0;
-        write_data_fabric_q[bank] <= 1'b0;
+        write_turn_q[bank] <= 1'b0;
       end else begin
-        write_turn_q[bank]        <= write_turn_next;
-        write_data_fabric_q[bank] <= fabric_wants_next & (!want_next[bank] | fabric_first_next);
+        write_turn_q[bank] <= write_turn_next;
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_write_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          write_data_fabric_q[bank][group] <= 1'b0;
+        end else begin
+          write_data_fabric_q[bank][group] <= fabric_wants_next & (!want_next[bank] | fabric_first_next);
+        end
       end
     end
 
@@ -1015,26 +1043,30 @@ module rbuf
 
   // The 512-bit data select has one-hot flops of its own, loaded with the
   // bank read and bypass decisions, so the control flops keep a small load.
-  // Without a response the data is zero.
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      data_from_bank_q   <= '0;
-      data_from_source_q <= '0;
-    end else begin
-      data_from_bank_q   <= {read_issue & read_bank, read_issue & !read_bank};
-      data_from_source_q <= pick_next & {3{!read_issue}};
-    end
-  end
+  // Each 64-bit group has its own copy. Without a response the data is zero.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_response_select
+    logic [LINE_BITS-1:0] bank_line_0;
+    logic [LINE_BITS-1:0] bank_line_1;
 
-  always_comb begin
-    response_data = '0;
-    for (int bank = 0; bank < 2; bank++) begin
-      response_data = response_data
-                    | ({LINE_BITS{data_from_bank_q[bank]}} & {sram_read_data[bank][1], sram_read_data[bank][0]});
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        data_from_bank_q[group]   <= '0;
+        data_from_source_q[group] <= '0;
+      end else begin
+        data_from_bank_q[group]   <= {read_issue & read_bank, read_issue & !read_bank};
+        data_from_source_q[group] <= pick_next & {3{!read_issue}};
+      end
     end
-    for (int source = 0; source < 3; source++) begin
-      response_data = response_data | ({LINE_BITS{data_from_source_q[source]}} & head_line[source]);
-    end
+
+    assign bank_line_0 = {sram_read_data[0][1], sram_read_data[0][0]};
+    assign bank_line_1 = {sram_read_data[1][1], sram_read_data[1][0]};
+
+    assign response_data[group*64 +: 64] = ({64{data_from_bank_q[group][0]}} & bank_line_0[group*64 +: 64])
+                                         | ({64{data_from_bank_q[group][1]}} & bank_line_1[group*64 +: 64])
+                                         | ({64{data_from_source_q[group][0]}} & head_line[0][group*64 +: 64])
+                                         | ({64{data_from_source_q[group][1]}} & head_line[1][group*64 +: 64])
+                                         | ({64{data_from_source_q[group][2]}} & head_line[FABRIC][group*64 +: 64]);
   end
 
   assign response_valid  = read_valid_q | (|bypass_candidate);
@@ -1070,8 +1102,17 @@ module rbuf
       end
     end
 
-    assign sram_write_data[bank][0] = write_data_fabric_q[bank] ? head_line[FABRIC][BEAT_BITS-1:0] : head_line[bank][BEAT_BITS-1:0];
-    assign sram_write_data[bank][1] = write_data_fabric_q[bank] ? head_line[FABRIC][LINE_BITS-1:BEAT_BITS] : head_line[bank][LINE_BITS-1:BEAT_BITS];
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_write_data
+      logic [63:0] write_group;
+
+      assign write_group = write_data_fabric_q[bank][group] ? head_line[FABRIC][group*64 +: 64] : head_line[bank][group*64 +: 64];
+
+      if (group < GROUPS / 2) begin : gen_lower
+        assign sram_write_data[bank][0][group*64 +: 64] = write_group;
+      end else begin : gen_upper
+        assign sram_write_data[bank][1][(group - GROUPS / 2)*64 +: 64] = write_group;
+      end
+    end
 
     msc_sram_64x256 u_lower (
       .clk          (clk),
