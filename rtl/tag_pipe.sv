@@ -193,6 +193,10 @@ module tag_pipe
   logic [WAYS-1:0][SLOTS_WQ-1:0] e2_queue_pick_q; // way takes this write-queue slot
   logic [WAYS-1:0]       e2_raw_pick_q;       // way takes the SRAM word
   logic [WAYS-1:0]       e2_older_match_q;    // frame tag of the chosen older word matches
+  logic [WAYS-1:0]       e2_older_sector_q;   // its sector is valid and the request's
+  logic [WAYS-1:0]       e2_older_valid_q;    // its valid bit of the request's line
+  logic [WAYS-1:0]       e2_older_dirty_q;    // its dirty bit of the request's line
+  logic [WAYS-1:0][6:0]  e2_syndrome_q;       // of the SRAM word
   logic [WAYS-1:0]       e2_pinned_q;         // ways with a fill or replacement pending, asked at E1
 
   // Pass one ahead (E3) and two ahead (E4), as the loop bypass sees them
@@ -380,9 +384,10 @@ module tag_pipe
 
   // BYPASS SOURCES AT E1
   // Every source of the loop word but the pass one ahead is chosen a cycle
-  // early, and its frame tag is compared there too. The pass in E3 now is
-  // two ahead at E2. A write-queue slot that it merges into at the edge is
-  // masked by that pass, so the slot compare made here still holds.
+  // early, and its frame tag, sector and line bits are compared there too.
+  // The pass in E3 now is two ahead at E2. A write-queue slot that it
+  // merges into at the edge is masked by that pass, so the slot compare
+  // made here still holds. The SRAM word's syndrome is formed here as well.
   logic [WAYS-1:0][SLOTS_WQ-1:0] queue_select;
   logic [WAYS-1:0]               from_e4_next;
   logic [SLOTS_WQ-1:0]           slot_match;
@@ -391,6 +396,23 @@ module tag_pipe
   logic [WAYS-1:0][SLOTS_WQ-1:0] queue_pick;
   logic [WAYS-1:0]               raw_pick;
   logic [WAYS-1:0]               older_match;
+  logic [WAYS-1:0]               older_sector;
+  logic [WAYS-1:0]               older_valid;
+  logic [WAYS-1:0]               older_dirty;
+  logic [WAYS-1:0][6:0]          raw_syndrome;
+  logic [3:0]                    e1_line_index;
+  logic [SECTOR_BITS-1:0]        e1_sector;
+
+  assign e1_line_index = lookup_line[3:0];
+  assign e1_sector     = lookup_line[39:29];
+
+  // Sector match and line bits of a word for the request at E1
+  function automatic logic [2:0] line_view(input logic [55:0] data, input logic [3:0] index,
+                                           input logic [SECTOR_BITS-1:0] sector);
+    meta_data_t view;
+    view = meta_data_t'(data);
+    return {view.sector_valid && view.sector == sector, view.valid[index], view.dirty[index]};
+  endfunction
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -413,6 +435,19 @@ module tag_pipe
       raw_pick[w]     = !from_e4_next[w] && queue_select[w] == '0;
       older_match[w]  = (from_e4_next[w] && e4_match) || (queue_pick[w] & slot_match) != '0
                      || (raw_pick[w] && raw_match[w]);
+      raw_syndrome[w] = secded_syndrome(read_data[w]);
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [2:0] bits;
+      bits = from_e4_next[w] ? line_view(e3_update_data_q, e1_line_index, e1_sector) : 3'd0;
+      for (int s = 0; s < SLOTS_WQ; s++) begin
+        bits = bits | (queue_pick[w][s] ? line_view(wq_data_q[s], e1_line_index, e1_sector) : 3'd0);
+      end
+      bits = bits | (raw_pick[w] ? line_view(read_data[w][55:0], e1_line_index, e1_sector) : 3'd0);
+      {older_sector[w], older_valid[w], older_dirty[w]} = bits;
     end
   end
 
@@ -452,6 +487,10 @@ module tag_pipe
     e2_queue_pick_q    <= queue_pick;
     e2_raw_pick_q      <= raw_pick;
     e2_older_match_q   <= older_match;
+    e2_older_sector_q  <= older_sector;
+    e2_older_valid_q   <= older_valid;
+    e2_older_dirty_q   <= older_dirty;
+    e2_syndrome_q      <= raw_syndrome;
     e2_pinned_q        <= fill_pin_ways | replace_pin_ways;
   end
 
@@ -465,6 +504,7 @@ module tag_pipe
   logic [WAYS-1:0]       from_e3;
   logic [WAYS-1:0]       tag_match;
   logic                  e3_match;
+  logic [2:0]            e3_line_view;
   logic [WAYS-1:0]       way_valid;
   logic [WAYS-1:0]       way_changed;
   logic [2:0]            lru;
@@ -472,7 +512,8 @@ module tag_pipe
   assign e2_line    = {e2_line_high_q, e2_frame_q, e2_line_low_q};
   assign set        = e2_frame_q[SET_BITS-1:0];
   assign line_index = e2_line[3:0];
-  assign e3_match   = e3_update_data_q[FTAG_BITS-1:0] == e2_frame_q[FRAME_BITS-1:SET_BITS];
+  assign e3_match     = e3_update_data_q[FTAG_BITS-1:0] == e2_frame_q[FRAME_BITS-1:SET_BITS];
+  assign e3_line_view = line_view(e3_update_data_q, e2_line_low_q[3:0], e2_line_high_q);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -521,7 +562,7 @@ module tag_pipe
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      syndrome[w]   = secded_syndrome(e2_raw_q[w]);
+      syndrome[w]   = e2_syndrome_q[w];
       error_way[w]  = way_valid[w] && !newer[w] && syndrome[w] != '0;
       double_way[w] = !syndrome[w][6];
     end
@@ -559,12 +600,10 @@ module tag_pipe
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      meta_data_t view;
-      view              = meta_data_t'(word[w]);
       tag_hit[w]        = way_valid[w] && tag_match[w];
-      sector_hit[w]     = view.sector_valid && view.sector == e2_line[39:29];
-      line_valid_way[w] = view.valid[line_index];
-      line_dirty_way[w] = view.dirty[line_index];
+      sector_hit[w]     = from_e3[w] ? e3_line_view[2] : e2_older_sector_q[w];
+      line_valid_way[w] = from_e3[w] ? e3_line_view[1] : e2_older_valid_q[w];
+      line_dirty_way[w] = from_e3[w] ? e3_line_view[0] : e2_older_dirty_q[w];
     end
   end
 
