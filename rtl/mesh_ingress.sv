@@ -65,7 +65,15 @@ module mesh_ingress
   end
 
   // DECODE
+  // The slice number is copied beside the E0 register, because the
+  // configuration register sits at the far edge. A write of SLICE takes
+  // effect one cycle later.
   logic [4:0] request_slice;
+  logic [4:0] slice_number_q;
+
+  always_ff @(posedge clk) begin
+    slice_number_q <= slice_number;
+  end
 
   assign request_slice = header_q[MREQ_LA_LO+8:MREQ_LA_LO+4];    // PA[14:10]
 
@@ -78,7 +86,7 @@ module mesh_ingress
   always_comb begin
     if (new_op[1]) begin
       new_status = ST_UNSUPPORTED;
-    end else if (request_slice != slice_number) begin
+    end else if (request_slice != slice_number_q) begin
       new_status = ST_SLICE;
     end else begin
       new_status = ST_OK;
