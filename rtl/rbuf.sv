@@ -121,7 +121,8 @@ module rbuf
   logic [2:0][1:0]                  entry_meta_q;     // status bit 1
   logic [2:0]                       lookup_valid_q;   // slot information due for an entry
   logic [2:0]                       lookup_entry_q;
-  logic [2:0][SLOT_BITS-1:0]        lookup_slot_q;
+  logic [2:0][7:0]                  lookup_high_q;    // registered slot, bits 6:4 one-hot
+  logic [2:0][15:0]                 lookup_low_q;     // registered slot, bits 3:0 one-hot
   logic [2:0]                       assemble_q;       // entry taking beats
   logic [2:0]                       head_q;           // oldest entry
   logic [2:0][GROUPS-1:0][1:0]      line_select_q;    // one-hot copies of head_q for the line data
@@ -165,6 +166,7 @@ module rbuf
   logic [1:0]            write_turn_q;          // 1: fabric wins an age tie
   logic [1:0][GROUPS-1:0] write_data_fabric_q;  // bank_write_fabric, for the data select
   logic [1:0]            quiet;                 // no complete line waits for the bank
+  logic [1:0]            half_asked;            // a port asks for a half of the bank
 
   logic [1:0]            reserve_valid_q;       // upper SRAM held for a port this cycle
   logic [1:0][1:0]       reserve_port_q;
@@ -521,6 +523,10 @@ module rbuf
     logic [1:0]           lower_enable;
     logic [1:0]           upper_enable;
     logic                 meta_lower;
+    logic                 lookup_respond;
+    logic                 lookup_store;
+    logic [ID_BITS-1:0]   lookup_id;
+    logic                 lookup_meta;
 
     // Beats of one line arrive without another line's beats between them,
     // so every beat goes to the assembling entry. That entry is empty or is
@@ -589,14 +595,14 @@ module rbuf
         store_next[source][entry]     = entry_store_q[source][entry];
         slot_bank_next[source][entry] = entry_slot_q[source][entry][6];
         if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-          store_next[source][entry] = store_pending_q[lookup_slot_q[source]];
+          store_next[source][entry] = lookup_store;
         end
         if (beat_valid[source] & (target == 1'(entry)) & first_beat) begin
           age_next[source][entry]       = 2'd0;
           slot_bank_next[source][entry] = beat_slot[source][6];
         end else begin
           if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-            respond_next[source][entry] = respond_pending_q[lookup_slot_q[source]];
+            respond_next[source][entry] = lookup_respond;
           end else if (bypass_now[source] & (head_q[source] == 1'(entry))) begin
             respond_next[source][entry] = 1'b0;
           end
@@ -624,8 +630,8 @@ module rbuf
           entry_slot_q[source][entry] <= beat_slot[source];
         end
         if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-          entry_id_q[source][entry]    <= slot_id_table[lookup_slot_q[source]];
-          entry_meta_q[source][entry]  <= slot_meta_table[lookup_slot_q[source]];
+          entry_id_q[source][entry]    <= lookup_id;
+          entry_meta_q[source][entry]  <= lookup_meta;
         end
       end
     end
@@ -638,9 +644,27 @@ module rbuf
       end
     end
 
+    // The slot is decoded into two one-hot groups before its register, so
+    // the table read behind it is an AND-OR of flops.
     always_ff @(posedge clk) begin
       lookup_entry_q[source] <= target;
-      lookup_slot_q[source]  <= lookup_slot;
+      lookup_high_q[source]  <= 8'(1) << lookup_slot[6:4];
+      lookup_low_q[source]   <= 16'(1) << lookup_slot[3:0];
+    end
+
+    always_comb begin
+      lookup_respond = 1'b0;
+      lookup_store   = 1'b0;
+      lookup_id      = '0;
+      lookup_meta    = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (lookup_high_q[source][slot / 16] & lookup_low_q[source][slot % 16]) begin
+          lookup_respond = lookup_respond | respond_pending_q[slot];
+          lookup_store   = lookup_store | store_pending_q[slot];
+          lookup_id      = lookup_id | slot_id_table[slot];
+          lookup_meta    = lookup_meta | slot_meta_table[slot];
+        end
+      end
     end
 
     // The lower half of a metadata line is parked in the lower register of
@@ -1081,15 +1105,17 @@ module rbuf
 
   // SRAM BANKS
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    logic read_here;
-
-    assign read_here = read_issue & (read_bank == 1'(bank));
-
-    assign sram_enable[bank][0] = bank_write[bank] | read_here | lower_grant_any[bank];
-    assign sram_enable[bank][1] = bank_write[bank] | read_here | upper_grant_any[bank];
+    // The SRAMs of a bank are enabled whenever one of them may be read, so
+    // the half-read arbitration and the response read stay off the enable
+    // pins. A read that was not granted changes only the read data of the
+    // next cycle, which no port takes then.
+    assign half_asked[bank]     = |(half_read_valid & {half_read_slot[2][6] == 1'(bank), half_read_slot[1][6] == 1'(bank),
+                                                       half_read_slot[0][6] == 1'(bank)});
+    assign sram_enable[bank][0] = bank_write[bank] | half_asked[bank] | response_offer_valid_q[bank];
+    assign sram_enable[bank][1] = bank_write[bank] | half_asked[bank] | reserve_valid_q[bank] | response_offer_valid_q[bank];
 
     // A response read is issued only when the bank has no half-line read,
-    // so the half-read grants pick the address instead of read_here. That
+    // so the half-read grants pick the address instead of the read issue. That
     // keeps the response arbitration off the address pins. A bank without
     // an enable sees the offered slot, which it ignores.
     always_comb begin
