@@ -210,6 +210,7 @@ module fab_port
   logic [LA_BITS-1:0]    writeback_line_q;
   logic [WB_BITS-1:0]    writeback_index_q;
   logic                  write_source_q;       // 1 for a metadata-error write from the queue head
+  logic                  data_source_q;        // copy of write_source_q for the header and data selects
   logic                  writeback_held_next;
 
   assign writeback_ready     = !writeback_held_q;
@@ -331,6 +332,16 @@ module fab_port
     end
   end
 
+  // The header and data selects take a copy of their own, so that the
+  // commit and credit logic sees a flop with a small load. The copy is kept
+  // apart in synthesis, which would merge it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (beat0_granted) begin
+      data_source_q <= pick_head;
+    end
+  end
+
   // READ ISSUE
   logic read_try;
 
@@ -357,8 +368,8 @@ module fab_port
   logic [6:0]            write_tag;
   logic [LA_BITS-1:0]    write_line;
 
-  assign write_tag  = write_source_q ? {2'b01, head.entry} : {3'b000, writeback_index_q};
-  assign write_line = write_source_q ? head.line : writeback_line_q;
+  assign write_tag  = data_source_q ? {2'b01, head.entry} : {3'b000, writeback_index_q};
+  assign write_line = data_source_q ? head.line : writeback_line_q;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -403,7 +414,7 @@ module fab_port
   end
 
   always_ff @(posedge data_clk) begin
-    request_data_q <= write_source_q ? wbuf_read_data : half_read_data;
+    request_data_q <= data_source_q ? wbuf_read_data : half_read_data;
   end
 
   assign fab_req_valid      = request_valid_q;
@@ -572,7 +583,7 @@ module fab_port
 
   // RESPONSE CREDITS
   // The eight initial credits become owed when the startup count reaches
-  // 14, so the first is on the pin 16 cycles after reset release. Every
+  // 14, so the first is on the pin 16 cycles after the unit leaves reset. Every
   // response that ends, taken or dropped, owes one more.
   logic [3:0] startup_count_q;
   logic [3:0] owed_q;
