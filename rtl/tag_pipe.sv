@@ -149,14 +149,6 @@ module tag_pipe
   logic [SLOTS_WQ-1:0][1:0]           wq_way_q;
   logic [SLOTS_WQ-1:0][55:0]          wq_data_q;
   logic [SLOTS_WQ-1:0][6:0]           wq_check_q;    // check bits of wq_data_q, bit 7 is zero
-  logic [2:0]                         wq_free;
-
-  always_comb begin
-    wq_free = 3'd0;
-    for (int s = 0; s < SLOTS_WQ; s++) begin
-      wq_free = wq_free + 3'(!wq_valid_q[s]);
-    end
-  end
 
   // PIPELINE REGISTERS
   logic                  e1_op_q;
@@ -232,7 +224,6 @@ module tag_pipe
   // ISSUE
   // A lookup issues only while every dispatch target has room and the write
   // queue can take an update from each pass in flight and from this one.
-  logic [2:0] in_flight;
   logic       allow;
   logic       op_issue;
   logic       lookup_issue;
@@ -240,9 +231,9 @@ module tag_pipe
   logic       sram_write;
   logic [1:0] write_slot;
   logic [SET_BITS-1:0] sram_address;
+  logic       room_q;                 // free write-queue slots exceed the passes in flight
 
-  assign in_flight    = 3'(e1_busy_q) + 3'(e2_valid_q) + 3'(e3_update_q);
-  assign allow        = hbm_space && fabric_space && egress_space && (wq_free > in_flight);
+  assign allow        = hbm_space && fabric_space && egress_space && room_q;
   assign op_issue     = allow && op_valid;
   assign op_taken     = op_issue;
   assign issue_grant  = allow && !op_valid;
@@ -509,9 +500,9 @@ module tag_pipe
   logic [WAYS-1:0]       way_changed;
   logic [2:0]            lru;
 
-  assign e2_line    = {e2_line_high_q, e2_frame_q, e2_line_low_q};
-  assign set        = e2_frame_q[SET_BITS-1:0];
-  assign line_index = e2_line[3:0];
+  assign e2_line      = {e2_line_high_q, e2_frame_q, e2_line_low_q};
+  assign set          = e2_frame_q[SET_BITS-1:0];
+  assign line_index   = e2_line[3:0];
   assign e3_match     = e3_update_data_q[FTAG_BITS-1:0] == e2_frame_q[FRAME_BITS-1:SET_BITS];
   assign e3_line_view = line_view(e3_update_data_q, e2_line_low_q[3:0], e2_line_high_q);
 
@@ -1089,6 +1080,31 @@ module tag_pipe
     e4_lru_q          <= e3_lru_q;
   end
 
+  // WRITE QUEUE ROOM
+  // The test of free slots against the passes in flight is registered from
+  // the next values, so the issue grant starts from flops. The loop's own
+  // update comes last and only picks between two precomputed answers.
+  logic [SLOTS_WQ-1:0] wq_valid_next;
+  logic [2:0]          wq_free_next;
+  logic [2:0]          ahead_next;
+
+  always_comb begin
+    wq_free_next = 3'd0;
+    for (int s = 0; s < SLOTS_WQ; s++) begin
+      wq_free_next = wq_free_next + 3'(!wq_valid_next[s]);
+    end
+  end
+
+  assign ahead_next = 3'(sram_read) + 3'(e1_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      room_q <= 1'b1;
+    end else begin
+      room_q <= next_update ? (wq_free_next > ahead_next + 3'd1) : (wq_free_next > ahead_next);
+    end
+  end
+
   // WRITE QUEUE
   // The update in the E3 register merges into the slot of its set and way,
   // or takes a free slot. A slot written to the SRAM in the same cycle as a
@@ -1133,13 +1149,13 @@ module tag_pipe
     assign insert_here = e3_update_q && insert_slot == 2'(s);
     assign retire_here = sram_write && write_slot == 2'(s);
 
+    assign wq_valid_next[s] = insert_here || (wq_valid_q[s] && !retire_here);
+
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
         wq_valid_q[s] <= 1'b0;
-      end else if (insert_here) begin
-        wq_valid_q[s] <= 1'b1;
-      end else if (retire_here) begin
-        wq_valid_q[s] <= 1'b0;
+      end else begin
+        wq_valid_q[s] <= wq_valid_next[s];
       end
     end
 
