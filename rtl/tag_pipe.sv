@@ -152,7 +152,8 @@ module tag_pipe
 
   // PIPELINE REGISTERS
   logic                  e1_op_q;
-  logic [SET_BITS-1:0]   e1_set_q;            // flag read only
+  logic [15:0]           e1_set_high_q;       // flag read only, set bits 7:4 one-hot
+  logic [15:0]           e1_set_low_q;        // flag read only, set bits 3:0 one-hot
   logic [SET_BITS-1:0]   e1_query_set_q;      // queries, compares and E2
   logic                  e1_busy_q;           // a pass in E1, for the issue count
   logic                  e1_valid;
@@ -314,13 +315,14 @@ module tag_pipe
     end
   end
 
-  // The set read at E1 has two registers beside the flag array, so that
-  // the lookup register in req_queue does not drive the 256-way flag read
-  // across the floorplan, and the queries to req_queue and miss_ctl do not
-  // wait for the buffer tree of that read. The query copy loads only with
-  // a read, which also keeps synthesis from merging the two.
+  // The set read at E1 is registered twice beside the flag array. The flag
+  // read takes it decoded, so that the lookup register in req_queue does
+  // not drive the 256-way read across the floorplan, and the queries to
+  // req_queue and miss_ctl take a copy that does not wait for the buffer
+  // tree of that read.
   always_ff @(posedge clk) begin
-    e1_set_q <= sram_address;
+    e1_set_high_q <= 16'(1) << sram_address[7:4];
+    e1_set_low_q  <= 16'(1) << sram_address[3:0];
     if (sram_read) begin
       e1_query_set_q <= sram_address;
     end
@@ -352,7 +354,16 @@ module tag_pipe
   assign flags_clear = !rst_n_q || tag_clear;
   assign flags_next  = flags_clear ? '0 : {e3_lru_q, e3_changed_bits_q, e3_valid_bits_q};
 
-  assign flags_read = flags_q[e1_set_q];
+  // The set is decoded into two one-hot groups ahead of its register, so
+  // the 256-way read is an AND-OR of flops.
+  always_comb begin
+    flags_read = '0;
+    for (int s = 0; s < SETS; s++) begin
+      if (e1_set_high_q[s / 16] && e1_set_low_q[s % 16]) begin
+        flags_read = flags_read | flags_q[s];
+      end
+    end
+  end
 
   for (genvar s = 0; s < SETS; s++) begin : gen_set
     logic set_clk;
