@@ -209,7 +209,6 @@ module hbm_channel
   logic [7:0]                     pattern_mask;
   logic                           pattern_upper;
   logic [BEAT_BITS-1:0]           pattern;
-  logic                           from_half;
   logic                           from_wbuf;
   logic                           from_pattern;
   logic [1:0]                     command_op;
@@ -383,19 +382,23 @@ module hbm_channel
     end
   end
 
-  assign from_half    = fill_granted | (second_stage_q & (second_source_q == SECOND_HALF));
+  // The read buffer drives zero half-line data unless it granted this
+  // channel a read in the cycle before, so the half needs no select and its
+  // grant stays off the 256-bit mux. A granted fill half is never met by a
+  // write stage or a metadata write, because the fill heads the order queue
+  // in the cycle it was asked for, so the pattern select leaves out the
+  // grant that lane_free carries.
   assign from_wbuf    = write_stage_q | (second_stage_q & (second_source_q == SECOND_WBUF));
-  assign from_pattern = (second_stage_q & (second_source_q == SECOND_MISS)) | issue_direct;
+  assign from_pattern = (second_stage_q & (second_source_q == SECOND_MISS))
+                      | ((is_meta_write | is_init) & !write_stage_q & !second_stage_q);
 
   always_comb begin
-    if (from_half) begin
-      lane_data = half_read_data;
-    end else if (from_wbuf) begin
+    if (from_wbuf) begin
       lane_data = wbuf_data;
     end else if (from_pattern) begin
       lane_data = pattern;
     end else begin
-      lane_data = '0;
+      lane_data = half_read_data;
     end
   end
 

@@ -956,10 +956,11 @@ module rbuf
   end
 
   // Each SRAM output has its own select flop for each port, so that a
-  // select drives one SRAM's 256 bits.
+  // select drives one SRAM's 256 bits. A port reads zero in the cycle after
+  // a request that was not granted.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 3; port++) begin
-      half_select_q[port] <= 4'(1) << {half_read_slot[port][6], half_read_upper[port]};
+      half_select_q[port] <= half_grant[port] ? (4'(1) << {half_read_slot[port][6], half_read_upper[port]}) : 4'd0;
     end
   end
 

@@ -417,7 +417,7 @@ module hbm_cmd_tb;
     wbuf_read_data   = pending_wbuf ? pattern(1, pending_wbuf_line, pending_wbuf_upper) : 'x;
     // A half-line read is answered in the next cycle, grant and data together.
     for (int channel = 0; channel < 2; channel++) begin
-      half_read_data[channel]  = pending_half[channel] ? pattern(2, pending_half_slot[channel], pending_half_upper[channel]) : 'x;
+      half_read_data[channel]  = pending_half[channel] ? pattern(2, pending_half_slot[channel], pending_half_upper[channel]) : '0;
       half_read_grant[channel] = pending_half[channel];
     end
     #0.05;
