@@ -225,9 +225,7 @@ module hbm_channel
 
   logic                           returning;
   logic                           meta_lower_enable;
-  logic                           meta_clk;
   logic                           meta_head_q;             // head read is a metadata read
-  logic [WB_BITS-1:0]             meta_tag_q;
 
   // CANDIDATE
   // A read dispatch goes straight to issue when nothing older waits, so a
@@ -660,16 +658,10 @@ module hbm_channel
   assign meta_lower_enable  = returning & read_head_value[6] & !read_beat_q;
   assign channel_meta_lower = meta_lower_enable;
 
-  msc_clock_gate u_meta_gate (
-    .clk         (clk),
-    .enable      (meta_lower_enable),
-    .test_enable (scan_en),
-    .gated_clk   (meta_clk)
-  );
-
-  // The head entry is decoded at the lower beat and held for the upper one,
-  // so that miss_ctl selects its word with a registered tag. The head stays
-  // in place between the two beats.
+  // The head entry is decoded at the lower beat and held for the upper one.
+  // The head stays in place between the two beats, so meta_tag is read from
+  // it and holds from the lower beat on, which lets miss_ctl register its
+  // word select at the lower beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_head_q <= 1'b0;
@@ -678,12 +670,8 @@ module hbm_channel
     end
   end
 
-  always_ff @(posedge meta_clk) begin
-    meta_tag_q <= read_head_value[WB_BITS-1:0];
-  end
-
   assign meta_valid = beat_valid & read_beat_q & meta_head_q;
-  assign meta_tag   = meta_tag_q;
+  assign meta_tag   = read_head_value[WB_BITS-1:0];
   assign meta_line  = {beat_data, meta_lower_data};
 
 endmodule

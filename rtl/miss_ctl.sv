@@ -293,9 +293,10 @@ module miss_ctl
   // Each channel picks its word from the line into a register, so that the
   // lane beat and its valid reach neither the frame table nor the flush
   // engine in the cycle they arrive. A return is therefore seen one cycle
-  // after its upper beat. The frame table keeps the word raw, and one
-  // decoder checks a word when it is used, at the choice of its install or
-  // in the flush.
+  // after its upper beat. meta_tag holds from the lower beat on, so the
+  // word select is registered a cycle ahead. The frame table keeps the word
+  // raw, and one decoder checks a word when it is used, at the choice of its
+  // install or in the flush.
   logic [3:0]                        flush_state_q;
   logic [16:0]                       flush_line_q;
   logic [2:0]                        flush_word_q;
@@ -314,13 +315,22 @@ module miss_ctl
   for (genvar c = 0; c < 2; c++) begin : gen_return
     logic       for_flush;
     logic [2:0] word_index;
+    logic [7:0] word_select_q;
     logic [7:0] flags;
+    logic [63:0] word;
 
     assign for_flush  = meta_tag[c] == FLUSH_TAG;
     assign word_index = for_flush ? flush_word_q : frame_q[FRAME_INDEX'(meta_tag[c])][2:0];
 
     for (genvar w = 0; w < 8; w++) begin : gen_flag
       assign flags[w] = meta_line[c][64 * w + 24 +: 32] != '0;
+    end
+
+    always_comb begin
+      word = '0;
+      for (int w = 0; w < 8; w++) begin
+        word = word | (word_select_q[w] ? meta_line[c][64 * w +: 64] : 64'd0);
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -334,8 +344,9 @@ module miss_ctl
     end
 
     always_ff @(posedge clk) begin
+      word_select_q     <= 8'(1) << word_index;
       return_index_q[c] <= FRAME_INDEX'(meta_tag[c]);
-      return_raw_q[c]   <= meta_line[c][64 * word_index +: 64];
+      return_raw_q[c]   <= word;
       return_flags_q[c] <= flags;
     end
   end

@@ -429,6 +429,7 @@ module lookup_tb;
   free_t free_queue [4][$];
   fill_t fill_queue [$];
   meta_t meta_queue [2][$];
+  bit    meta_lower [2];           // lower beat shown, upper beat next
   ack_t  ack_queue [$];
 
   task automatic schedule_free(input int port, input int entry, input int delay);
@@ -493,13 +494,18 @@ module lookup_tb;
         end
       end
 
+      // A metadata line returns as a lower and an upper beat, and the tag
+      // is shown from the lower beat on, as hbm_cmd shows it.
       for (int c = 0; c < 2; c++) begin
         meta_valid[c] <= 1'b0;
-        if (meta_queue[c].size() != 0 && meta_queue[c][0].due <= cycle) begin
+        if (meta_lower[c]) begin
           meta_valid[c] <= 1'b1;
-          meta_tag[c]   <= meta_queue[c][0].tag;
           meta_line[c]  <= meta_queue[c][0].data;
           void'(meta_queue[c].pop_front());
+          meta_lower[c] = 1'b0;
+        end else if (meta_queue[c].size() != 0 && meta_queue[c][0].due <= cycle) begin
+          meta_tag[c]   <= meta_queue[c][0].tag;
+          meta_lower[c] = 1'b1;
         end
       end
 
@@ -746,6 +752,8 @@ module lookup_tb;
     fill_queue.delete();
     meta_queue[0].delete();
     meta_queue[1].delete();
+    meta_lower[0] = 1'b0;
+    meta_lower[1] = 1'b0;
     ack_queue.delete();
     foreach (request_open[id]) request_open[id] = 1'b0;
     completed       = sent;
