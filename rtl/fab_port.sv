@@ -67,7 +67,10 @@ module fab_port
   output logic                  wbuf_read_valid,
   output logic [ENTRY_BITS-1:0] wbuf_read_line,
   output logic                  wbuf_read_upper,
-  input  logic                  wbuf_read_grant,
+  input  logic                  wbuf_write_valid,   // from mesh_ingress
+  input  logic                  wbuf_write_beat,
+  input  logic                  hbm_wbuf_valid,     // hbm_cmd's request, which wins
+  input  logic                  hbm_wbuf_upper,
   input  logic [BEAT_BITS-1:0]  wbuf_read_data,
 
   // COMPLETIONS
@@ -312,6 +315,16 @@ module fab_port
   assign wbuf_read_upper = write_busy_q;
   assign half_read_slot  = writeback_slot_q;
   assign half_read_upper = write_busy_q;
+
+  // The write buffer grants this port an SRAM that mesh_ingress does not
+  // write and hbm_cmd does not read in the cycle. The grant is formed here
+  // by the same rule, so it does not make a trip through the buffer.
+  logic wbuf_read_grant;
+  logic hbm_wbuf_grant;
+
+  assign hbm_wbuf_grant  = hbm_wbuf_valid & !(wbuf_write_valid & (wbuf_write_beat == hbm_wbuf_upper));
+  assign wbuf_read_grant = wbuf_read_valid & !(wbuf_write_valid & (wbuf_write_beat == wbuf_read_upper))
+                         & !(hbm_wbuf_grant & (hbm_wbuf_upper == wbuf_read_upper));
 
   assign beat0_granted = !write_busy_q && ((pick_head && wbuf_read_grant) || (pick_writeback && half_read_grant));
   assign write_commit  = write_try && (write_source_q ? wbuf_read_grant : half_read_grant);

@@ -276,7 +276,6 @@ module msc_slice #(
   logic [1:0]                  wbuf_read_valid;
   logic [1:0][ENTRY_BITS-1:0]  wbuf_read_line;
   logic [1:0]                  wbuf_read_upper;
-  logic [1:0]                  wbuf_read_grant;
   logic [1:0][BEAT_BITS-1:0]   wbuf_read_data;
 
   // LANES AND COMPLETIONS
@@ -758,7 +757,6 @@ module msc_slice #(
     .wbuf_read_valid  (wbuf_read_valid),
     .wbuf_read_line   (wbuf_read_line),
     .wbuf_read_upper  (wbuf_read_upper),
-    .wbuf_read_grant  (wbuf_read_grant),
     .wbuf_read_data   (wbuf_read_data)
   );
 
@@ -840,7 +838,10 @@ module msc_slice #(
     .wbuf_read_valid     (wbuf_read_valid[1]),
     .wbuf_read_line      (wbuf_read_line[1]),
     .wbuf_read_upper     (wbuf_read_upper[1]),
-    .wbuf_read_grant     (wbuf_read_grant[1]),
+    .wbuf_write_valid    (wbuf_write_valid),
+    .wbuf_write_beat     (wbuf_write_beat),
+    .hbm_wbuf_valid      (wbuf_read_valid[0]),
+    .hbm_wbuf_upper      (wbuf_read_upper[0]),
     .wbuf_read_data      (wbuf_read_data[1]),
     .free_valid          (free_valid[2]),
     .free_entry          (free_entry[2]),

@@ -14,11 +14,11 @@ module wbuf
   input  logic [1:0]                 wbuf_read_valid,
   input  logic [1:0][ENTRY_BITS-1:0] wbuf_read_line,
   input  logic [1:0]                 wbuf_read_upper,
-  output logic [1:0]                 wbuf_read_grant,
   output logic [1:0][BEAT_BITS-1:0]  wbuf_read_data
 );
 
   logic [1:0]                written;          // by SRAM
+  logic [1:0]                wbuf_read_grant;
   logic [1:0][1:0]           read_by_port;     // [sram][port]
   logic [1:0]                chip_enable;
   logic [1:0][5:0]           address;
@@ -28,6 +28,8 @@ module wbuf
   // GRANTS
   // Beat 1 of a line is written only in the cycle after its beat 0, so a
   // port whose beat 0 read was granted always gets beat 1 in the next cycle.
+  // hbm_cmd and fab_port form their own grants by the same rule from the
+  // same signals, so the grants do not leave the buffer.
   assign written[0] = wbuf_write_valid & !wbuf_write_beat;
   assign written[1] = wbuf_write_valid & wbuf_write_beat;
 
