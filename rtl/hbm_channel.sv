@@ -45,7 +45,6 @@ module hbm_channel
   output logic [ID_BITS-1:0]    slot_id,
   output logic [1:0]            slot_status,
   output logic                  slot_writeback,
-  output logic [LA_BITS-1:0]    slot_writeback_line,
   output logic [WB_BITS-1:0]    slot_writeback_index,
 
   // HALF-LINE READS
@@ -294,7 +293,6 @@ module hbm_channel
   assign slot_id              = dispatch_head.id;
   assign slot_status          = dispatch_head.status;
   assign slot_writeback       = is_writeback;
-  assign slot_writeback_line  = miss_head.payload[LA_BITS-1:0];
   assign slot_writeback_index = miss_head.tag;
 
   assign half_read_valid = (is_fill & lane_free) | fill_granted;

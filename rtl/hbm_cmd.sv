@@ -45,7 +45,6 @@ module hbm_cmd
   output logic [1:0][ID_BITS-1:0]     slot_id,
   output logic [1:0][1:0]             slot_status,
   output logic [1:0]                  slot_writeback,
-  output logic [1:0][LA_BITS-1:0]     slot_writeback_line,
   output logic [1:0][WB_BITS-1:0]     slot_writeback_index,
 
   // HALF-LINE READS
@@ -149,7 +148,6 @@ module hbm_cmd
       .slot_id              (slot_id[channel]),
       .slot_status          (slot_status[channel]),
       .slot_writeback       (slot_writeback[channel]),
-      .slot_writeback_line  (slot_writeback_line[channel]),
       .slot_writeback_index (slot_writeback_index[channel]),
       .half_read_valid      (half_read_valid[channel]),
       .half_read_slot       (half_read_slot[channel]),

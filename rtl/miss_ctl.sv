@@ -64,6 +64,7 @@ module miss_ctl
   output logic [7:0]                    miss_mask,
   output logic [WB_BITS-1:0]            miss_tag,
   output logic [LA_BITS-1:0]            miss_line,
+  output logic [LA_BITS-5:0]            writeback_base,     // line address of writeback-table entry 0
   input  logic [1:0]                    meta_valid,
   input  logic [1:0][WB_BITS-1:0]       meta_tag,
   input  logic [1:0][LINE_BITS-1:0]     meta_line,
@@ -246,6 +247,11 @@ module miss_ctl
       writeback_base_q <= writeback_load_base;
     end
   end
+
+  // The base is loaded only into an empty table and holds until every
+  // entry has been acknowledged, so it also gives the fabric the line of
+  // each writeback.
+  assign writeback_base = writeback_base_q;
 
   // VICTIM WRITE-BACK QUEUE
   // Masked metadata writes leave ahead of any metadata read, so a frame's

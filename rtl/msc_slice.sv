@@ -198,6 +198,7 @@ module msc_slice #(
   logic [63:0]                 miss_word;
   logic [7:0]                  miss_mask;
   logic [WB_BITS-1:0]          miss_tag;
+  logic [LA_BITS-5:0]          writeback_base;
   logic [LA_BITS-1:0]          miss_line;
   logic [1:0]                  meta_valid;
   logic [1:0][WB_BITS-1:0]     meta_tag;
@@ -238,7 +239,6 @@ module msc_slice #(
   logic [HADDR_BITS-1:0]       slot_fill_address;
   logic [ENTRY_BITS-1:0]       slot_fill_entry;
   logic [1:0]                  slot_writeback;
-  logic [1:0][LA_BITS-1:0]     slot_writeback_line;
   logic [1:0][WB_BITS-1:0]     slot_writeback_index;
   logic [1:0]                  channel_beat_valid;
   logic [1:0][SLOT_BITS-1:0]   channel_beat_slot;
@@ -557,6 +557,7 @@ module msc_slice #(
     .miss_mask           (miss_mask),
     .miss_tag            (miss_tag),
     .miss_line           (miss_line),
+    .writeback_base      (writeback_base),
     .meta_valid          (meta_valid),
     .meta_tag            (meta_tag),
     .meta_line           (meta_line),
@@ -608,7 +609,6 @@ module msc_slice #(
     .slot_id              (slot_id[1:0]),
     .slot_status          (slot_status[1:0]),
     .slot_writeback       (slot_writeback),
-    .slot_writeback_line  (slot_writeback_line),
     .slot_writeback_index (slot_writeback_index),
     .half_read_valid      (half_read_valid[1:0]),
     .half_read_slot       (half_read_slot[1:0]),
@@ -712,7 +712,6 @@ module msc_slice #(
     .slot_fill_address    (slot_fill_address),
     .slot_fill_entry      (slot_fill_entry),
     .slot_writeback       (slot_writeback),
-    .slot_writeback_line  (slot_writeback_line),
     .slot_writeback_index (slot_writeback_index),
     .channel_beat_valid   (channel_beat_valid),
     .channel_beat_slot    (channel_beat_slot),
@@ -738,7 +737,6 @@ module msc_slice #(
     .writeback_valid      (writeback_valid),
     .writeback_ready      (writeback_ready),
     .writeback_slot       (writeback_slot),
-    .writeback_line       (writeback_line),
     .writeback_index      (writeback_index),
     .half_read_valid      (half_read_valid),
     .half_read_slot       (half_read_slot),
@@ -790,6 +788,9 @@ module msc_slice #(
   );
 
   // FABRIC PORT
+  // The line of an offered writeback is that of its writeback-table entry.
+  assign writeback_line = {writeback_base, writeback_index};
+
   fab_port u_fab_port (
     .clk                 (core_clk),
     .rst_n               (rst_n),

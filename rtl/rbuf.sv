@@ -20,7 +20,6 @@ module rbuf
   input  logic [HADDR_BITS-1:0]           slot_fill_address,
   input  logic [ENTRY_BITS-1:0]           slot_fill_entry,
   input  logic [1:0]                      slot_writeback,
-  input  logic [1:0][LA_BITS-1:0]         slot_writeback_line,
   input  logic [1:0][WB_BITS-1:0]         slot_writeback_index,
 
   // RETURNED BEATS
@@ -56,7 +55,6 @@ module rbuf
   output logic                            writeback_valid,
   input  logic                            writeback_ready,
   output logic [SLOT_BITS-1:0]            writeback_slot,
-  output logic [LA_BITS-1:0]              writeback_line,
   output logic [WB_BITS-1:0]              writeback_index,
 
   // HALF-LINE READS, PORTS 0 AND 1 FOR THE CHANNELS, 2 FOR THE FABRIC
@@ -232,7 +230,6 @@ module rbuf
   logic [WB_ENTRIES-1:0] writeback_waiting_q;
   logic [WB_ENTRIES-1:0] writeback_stored_q;
   logic [SLOT_BITS-1:0]  writeback_slot_table [WB_ENTRIES];
-  logic [LA_BITS-1:0]    writeback_line_table [WB_ENTRIES];
   logic [WB_ENTRIES-1:0] writeback_ready_entries;
   logic                  writeback_offer_valid_q;
   logic [WB_BITS-1:0]    writeback_offer_q;
@@ -259,7 +256,6 @@ module rbuf
   logic [HADDR_BITS-1:0]       claim_fill_address_q;
   logic [ENTRY_BITS-1:0]       claim_fill_entry_q;
   logic [1:0]                  claim_writeback_q;
-  logic [1:0][LA_BITS-1:0]     claim_writeback_line_q;
   logic [1:0][WB_BITS-1:0]     claim_writeback_index_q;
 
   always_ff @(posedge clk) begin
@@ -284,7 +280,6 @@ module rbuf
     claim_fill_channel_q    <= slot_fill_channel;
     claim_fill_address_q    <= slot_fill_address;
     claim_fill_entry_q      <= slot_fill_entry;
-    claim_writeback_line_q  <= slot_writeback_line;
     claim_writeback_index_q <= slot_writeback_index;
   end
 
@@ -471,7 +466,6 @@ module rbuf
     logic [1:0]           write;
     logic                 table_clk;
     logic [SLOT_BITS-1:0] slot_q;
-    logic [LA_BITS-1:0]   line_q;
 
     assign write[0] = claim_writeback_q[0] & (claim_writeback_index_q[0] == WB_BITS'(index));
     assign write[1] = claim_writeback_q[1] & (claim_writeback_index_q[1] == WB_BITS'(index));
@@ -485,11 +479,9 @@ module rbuf
 
     always_ff @(posedge table_clk) begin
       slot_q <= write[1] ? claim_slot_q[1] : claim_slot_q[0];
-      line_q <= write[1] ? claim_writeback_line_q[1] : claim_writeback_line_q[0];
     end
 
     assign writeback_slot_table[index] = slot_q;
-    assign writeback_line_table[index] = line_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
@@ -1232,7 +1224,6 @@ module rbuf
   assign writeback_valid = writeback_offer_valid_q;
   assign writeback_index = writeback_offer_q;
   assign writeback_slot  = writeback_slot_table[writeback_offer_q];
-  assign writeback_line  = writeback_line_table[writeback_offer_q];
 
   // SLOT FLAGS
   always_ff @(posedge clk) begin

@@ -50,7 +50,6 @@ module hbm_cmd_tb;
   logic [1:0][ID_BITS-1:0]     slot_id;
   logic [1:0][1:0]             slot_status;
   logic [1:0]                  slot_writeback;
-  logic [1:0][LA_BITS-1:0]     slot_writeback_line;
   logic [1:0][WB_BITS-1:0]     slot_writeback_index;
   logic [1:0]                  half_read_valid;
   logic [1:0][SLOT_BITS-1:0]   half_read_slot;
@@ -118,7 +117,6 @@ module hbm_cmd_tb;
     .slot_id              (slot_id),
     .slot_status          (slot_status),
     .slot_writeback       (slot_writeback),
-    .slot_writeback_line  (slot_writeback_line),
     .slot_writeback_index (slot_writeback_index),
     .half_read_valid      (half_read_valid),
     .half_read_slot       (half_read_slot),
@@ -602,9 +600,8 @@ module hbm_cmd_tb;
               if (command.kind == KIND_READ && (slot_id[channel] !== command.id || slot_status[channel] !== command.status)) begin
                 fail($sformatf("channel %0d slot information has the wrong id", channel));
               end
-              if (command.kind == KIND_WRITEBACK && (slot_writeback_line[channel] !== command.line
-                                                     || slot_writeback_index[channel] !== WB_BITS'(command.tag))) begin
-                fail($sformatf("channel %0d writeback line or index differs", channel));
+              if (command.kind == KIND_WRITEBACK && slot_writeback_index[channel] !== WB_BITS'(command.tag)) begin
+                fail($sformatf("channel %0d writeback index differs", channel));
               end
             end
             if (channel == 0) begin

@@ -23,7 +23,6 @@ module rbuf_tb;
   logic [HADDR_BITS-1:0]      slot_fill_address;
   logic [ENTRY_BITS-1:0]      slot_fill_entry;
   logic [1:0]                 slot_writeback;
-  logic [1:0][LA_BITS-1:0]    slot_writeback_line;
   logic [1:0][WB_BITS-1:0]    slot_writeback_index;
   logic [1:0]                 channel_beat_valid;
   logic [1:0][SLOT_BITS-1:0]  channel_beat_slot;
@@ -49,7 +48,6 @@ module rbuf_tb;
   logic                       writeback_valid;
   logic                       writeback_ready;
   logic [SLOT_BITS-1:0]       writeback_slot;
-  logic [LA_BITS-1:0]         writeback_line;
   logic [WB_BITS-1:0]         writeback_index;
   logic [2:0]                 half_read_valid;
   logic [2:0][SLOT_BITS-1:0]  half_read_slot;
@@ -74,7 +72,6 @@ module rbuf_tb;
     .slot_fill_address    (slot_fill_address),
     .slot_fill_entry      (slot_fill_entry),
     .slot_writeback       (slot_writeback),
-    .slot_writeback_line  (slot_writeback_line),
     .slot_writeback_index (slot_writeback_index),
     .channel_beat_valid   (channel_beat_valid),
     .channel_beat_slot    (channel_beat_slot),
@@ -100,7 +97,6 @@ module rbuf_tb;
     .writeback_valid      (writeback_valid),
     .writeback_ready      (writeback_ready),
     .writeback_slot       (writeback_slot),
-    .writeback_line       (writeback_line),
     .writeback_index      (writeback_index),
     .half_read_valid      (half_read_valid),
     .half_read_slot       (half_read_slot),
@@ -120,7 +116,6 @@ module rbuf_tb;
     bit                    fill_channel;
     logic [HADDR_BITS-1:0] fill_address;
     logic [ENTRY_BITS-1:0] fill_entry;
-    logic [LA_BITS-1:0]    writeback_line;
     logic [WB_BITS-1:0]    writeback_index;
   } slot_t;
 
@@ -240,7 +235,6 @@ module rbuf_tb;
               slot_writeback[channel]       = 1'b1;
               slot_respond[channel]         = 1'b0;
               slot_writeback_index[channel] = WB_BITS'(index);
-              slot_writeback_line[channel]  = {$urandom, $urandom};
             end
           end
         end
@@ -283,7 +277,6 @@ module rbuf_tb;
         expect_slot[slot].fill_address    = slot_fill_address;
         expect_slot[slot].fill_entry      = slot_fill_entry;
         if (source < 2) begin
-          expect_slot[slot].writeback_line  = slot_writeback_line[source];
           expect_slot[slot].writeback_index = slot_writeback_index[source];
         end
         if (expect_slot[slot].respond) begin
@@ -438,8 +431,7 @@ module rbuf_tb;
       slot = int'(writeback_slot);
       if (!expect_slot[slot].writeback) begin
         fail($sformatf("writeback request for slot %0d without a writeback", slot));
-      end else if (writeback_line !== expect_slot[slot].writeback_line
-                   || writeback_index !== expect_slot[slot].writeback_index) begin
+      end else if (writeback_index !== expect_slot[slot].writeback_index) begin
         fail($sformatf("writeback request of slot %0d carries the wrong information", slot));
       end
       half_jobs.push_back((2 << 8) | slot);
