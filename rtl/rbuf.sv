@@ -988,8 +988,10 @@ module rbuf
       .index   (pick)
     );
 
+    // A response read gives way to any half-line request of the bank, granted
+    // or not, so the half-read arbitration does not run into the read issue.
     assign read_possible[bank] = response_offer_valid_q[bank] & !bank_write[bank] & !reserve_valid_q[bank]
-                               & !lower_grant_any[bank] & !upper_grant_any[bank];
+                               & !half_asked[bank];
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
