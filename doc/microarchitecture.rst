@@ -1,7 +1,7 @@
 Microarchitecture
 =================
 
-This note gives the units of ``msc_slice`` and the signals between them. Every signal is on ``core_clk`` unless it says otherwise. A pulse is valid for one cycle and is taken without a ready. Where a ready exists, a transfer happens in a cycle with valid and ready both set, and ready never depends on valid in the same cycle. Queue entry ``e`` also names write-buffer line ``e``, so a request's write data sits at the index of its entry.
+This note gives the units of ``msc_slice`` and the signals between them. Every signal is on ``core_clk`` unless it says otherwise. Each unit registers the synchronized core reset once more and resets its flops from that copy, so the reset tree of a unit starts beside it and every unit leaves reset in the same cycle, one cycle after ``u_reset`` releases. ``fab_port`` uses the flop that times its epoch toggle for this. A pulse is valid for one cycle and is taken without a ready. Where a ready exists, a transfer happens in a cycle with valid and ready both set, and ready never depends on valid in the same cycle. Queue entry ``e`` also names write-buffer line ``e``, so a request's write data sits at the index of its entry.
 
 Hierarchy
 ---------
@@ -140,12 +140,12 @@ Miss control requests
 
 ``miss_ctl`` drives the port from an output register. A command enters the register when the register is empty or ``hbm_cmd`` takes the command it holds, and the frame table, the writeback table and the engines advance at that point. A frame's entry rewrite after a replacement waits until its last writeback read has left the register, so those reads reach the channel queue ahead of any command of the new sector.
 
-``hbm_cmd`` returns a metadata read as ``meta_valid`` with ``meta_tag`` and the 512-bit ``meta_line``. ``meta_valid`` and ``meta_tag`` come from registers loaded at the lower beat, and the upper half of ``meta_line`` is the beat of that cycle. The lower half waits in the read buffer. ``hbm_cmd`` marks the lower beat with ``channel_meta_lower``, the read buffer loads it into the lower register of the channel's assembling line entry, and ``meta_lower_data`` returns it. That register is free at the start of any line and takes no other beat before the upper half, because the two beats of a read arrive back to back.
+``hbm_cmd`` returns a metadata read as ``meta_valid`` with ``meta_tag`` and the 512-bit ``meta_line``. ``meta_valid`` comes from a register loaded at the lower beat, ``meta_tag`` is the head entry of the channel's read-slot queue, which holds from the lower beat through the upper one, and the upper half of ``meta_line`` is the beat of that cycle. The lower half waits in the read buffer. ``hbm_cmd`` marks the lower beat with ``channel_meta_lower``, the read buffer loads it into the lower register of the channel's assembling line entry, and ``meta_lower_data`` returns it. That register is free at the start of any line and takes no other beat before the upper half, because the two beats of a read arrive back to back. ``miss_ctl`` selects its word from the line into a register of its own in the cycle of the upper beat, with a one-hot select registered from ``meta_tag`` at the lower beat, and acts on the return in the next cycle. The lane beat therefore reaches no state of the frame table or the flush engine directly, and a metadata fetch completes one cycle later than the beat.
 
 Read buffer
 -----------
 
-Slots 0 to 63 sit in bank 0 and 64 to 127 in bank 1. Channel 0 reads take bank 0 slots, channel 1 reads bank 1 slots, and fabric reads take either bank, alternately when both have room. A slot is reserved when its command is issued, by a one-cycle handshake ``slot_request`` and ``slot_grant`` with ``slot_index`` for each of the three sources, and its information is written with it.
+Slots 0 to 63 sit in bank 0 and 64 to 127 in bank 1. Channel 0 reads take bank 0 slots, channel 1 reads bank 1 slots, and fabric reads take either bank, alternately when both have room. A slot is reserved when its command is issued, by a one-cycle handshake ``slot_request`` and ``slot_grant`` with ``slot_index`` for each of the three sources. The reservation and its information are registered in the read buffer and written to the slot, fill and writeback tables in the next cycle, so the issue logic of ``hbm_cmd`` and ``fab_port`` ends at that register. A claimed slot is left out of the offers until its flags are set. No beat can reach a slot within a cycle of its command, because the command still has to leave through the lane or fabric registers.
 
 .. list-table:: Slot information
    :header-rows: 1
@@ -156,14 +156,14 @@ Slots 0 to 63 sit in bank 0 and 64 to 127 in bank 1. Channel 0 reads take bank 0
      - send the line to the mesh with this ID and status
    * - ``fill``, ``fill_channel``, ``fill_address``, ``fill_entry``
      - write the line into HBM, then free queue entry ``fill_entry``
-   * - ``writeback``, ``writeback_line``, ``writeback_index``
+   * - ``writeback``, ``writeback_index``
      - write the line to main memory for writeback-table entry ``writeback_index``
 
 ``hbm_cmd`` delivers returned read beats as ``channel_beat_valid``, ``channel_beat_slot``, ``channel_beat_upper`` and ``channel_beat_data`` for each channel, and ``fab_port`` likewise as ``fabric_beat_*``. The read buffer takes every beat in its cycle, giving writes of completed lines priority over reads, so neither lane nor the fabric is held back. A slot is freed after every use in its information is done.
 
-The response ID and status are never read from the slot table at the response port, because that 128-way read would sit in front of the mesh header register. A line register takes them from the table in the cycle after the line's first beat, addressed by a register loaded with the beat's slot, so the beat slots from ``hbm_cmd`` and ``fab_port`` drive no table read. A line completes one cycle after its first beat at the earliest, so the copy is in place in time. A bank read takes them when it is issued. Both copies hold, because a slot that still owes its response cannot be reserved again. The table keeps only bit 1 of the status, since a response with data has status 0 or 2. The line data of each source is selected by a one-hot pair of flops kept beside the head pointer, so the head pointer drives only control logic. The bypass candidates and the pick among them are registered as well. They are computed from the next values of the line flags, so they equal the combinational pick, and the bank write decision starts from flops. The 512-bit selects of the response data and of each bank's write data have one-hot flops of their own, loaded from the same next values. A line asks for its bank without regard to the bypass of its own cycle, so a line that is bypassed in the cycle it wins its bank is written as well.
+The response ID and status are never read from the slot table at the response port, because that 128-way read would sit in front of the mesh header register. A line register takes them from the table in the cycle after the line's first beat, addressed by a register loaded with the beat's slot, so the beat slots from ``hbm_cmd`` and ``fab_port`` drive no table read. A line completes one cycle after its first beat at the earliest, so the copy is in place in time. A bank read takes them when it is issued. Both copies hold, because a slot that still owes its response cannot be reserved again. The table keeps only bit 1 of the status, since a response with data has status 0 or 2. The line data of each source is selected by a one-hot pair of flops kept beside the head pointer, so the head pointer drives only control logic. The bypass candidates and the pick among them are registered as well. They are computed from the next values of the line flags, so they equal the combinational pick, and the bank write decision starts from flops. The 512-bit selects of the line data, the response data and each bank's write data have one-hot flops of their own, loaded from the same next values, with one copy for each 64-bit group. ``mesh_egress`` likewise masks each 64-bit group of its data register with its own copy of ``response_ready``. The copies carry the ``keep`` attribute, because synthesis would merge them. A line asks for its bank without regard to the bypass of its own cycle, so a line that is bypassed in the cycle it wins its bank is written as well.
 
-Fills and writebacks leave the read buffer as requests with a ready: ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_channel``, ``fill_address``, ``fill_entry`` to ``hbm_cmd`` and ``writeback_valid``, ``writeback_ready``, ``writeback_slot``, ``writeback_line``, ``writeback_index`` to ``fab_port``. ``fill_channel`` leaves from a flop of its own, because it steers the fill into one channel queue and so takes part in that channel's issue decision. The other fields are read from the tables and only load the channel queue. Their data is read by half lines through ``half_read_valid``, ``half_read_slot`` and ``half_read_upper``, one port for each channel and one for the fabric, with ``half_read_data`` in the next cycle. The fabric port gets ``half_read_grant`` in the cycle of the request. The channel ports get it from a register in the next cycle, together with the data, so that the bank arbitration, which sees all three ports, does not run back into the issue logic of either channel. A channel therefore asks for the lower half of a fill while the fill waits at the head of its queue, and issues the write command with the lower half when the grant arrives. The grant of a lower half reserves the upper SRAM for the same port and slot in the next cycle, which is when the channel asks for the upper half. The bank arbitration serves the fabric port first, so that its same-cycle grant does not depend on the channel requests, and the channels take turns.
+Fills and writebacks leave the read buffer as requests with a ready: ``fill_valid``, ``fill_ready``, ``fill_slot``, ``fill_channel``, ``fill_address``, ``fill_entry`` to ``hbm_cmd`` and ``writeback_valid``, ``writeback_ready``, ``writeback_slot``, ``writeback_index`` to ``fab_port``. The read buffer keeps no line address for a writeback. One sector is moved at a time, so ``fab_port`` takes ``writeback_line`` as ``writeback_base`` of ``miss_ctl`` (the line address of table entry 0) followed by ``writeback_index``. ``miss_ctl`` loads the base only into an empty table, so it holds until every writeback of the sector has been acknowledged. ``fill_channel`` leaves from a flop of its own, because it steers the fill into one channel queue and so takes part in that channel's issue decision. The other fields are read from the tables and only load the channel queue. Their data is read by half lines through ``half_read_valid``, ``half_read_slot`` and ``half_read_upper``, one port for each channel and one for the fabric, with ``half_read_data`` in the next cycle. The fabric port gets ``half_read_grant`` in the cycle of the request. The channel ports get it from a register in the next cycle, together with the data, so that the bank arbitration, which sees all three ports, does not run back into the issue logic of either channel. A channel therefore asks for the lower half of a fill while the fill waits at the head of its queue, and issues the write command with the lower half when the grant arrives. The grant of a lower half reserves the upper SRAM for the same port and slot in the next cycle, which is when the channel asks for the upper half. The bank arbitration serves the fabric port first, so that its same-cycle grant does not depend on the channel requests, and the channels take turns.
 
 Responses with data leave through ``response_valid``, ``response_ready``, ``response_id``, ``response_status`` and ``response_data`` to ``mesh_egress``. ``response_ready`` is a flop of ``mesh_egress``, loaded with the value that its credit count, completion queue and turn flag give for the next cycle, because it fans out across the drain.
 
@@ -208,7 +208,9 @@ Lookup pipeline
 
 The lookup issue (E0 to E1) picks, in order, a ``miss_ctl`` loop operation (install or replacement), the queue entry in ``pick_q``, or the request in the E0 register when ``pick_q`` is empty. ``pick_q`` and its set are chosen a cycle ahead: the oldest entry that was ready in the cycle before, leaving out the one that the grant takes in that cycle. An entry that turns ready is therefore eligible from the following cycle, and the SRAM address sees only registers and the grant mux. The issued request register takes the fields of this choice in every cycle, granted or not, so the grant drives only ``lookup_valid``, ``pick_q`` and the entry states. The loop (E2 to E3) applies every change to a tag entry, and the write queue writes the SRAM in cycles with no lookup. The bypass takes the write queue and the words written in the last two cycles.
 
-- ``tag_pipe`` loads the E1 set from the SRAM address into two registers: ``e1_set_q`` addresses the 256-way flag read alone, and ``e1_query_set_q`` goes to the queries, the bypass compares and E2, so neither waits for the buffer tree of the other. The issue count takes ``e1_busy_q``, a copy of ``e1_valid``, and the E2 fields load in every cycle, qualified by ``e2_valid_q``.
+- Every source of the loop word but the pass one ahead (the pass two ahead, a write-queue slot, the SRAM word) is chosen at E1 as a one-hot select per way, and its frame-tag match, sector match and line bits for the request are formed there and registered. The loop compares only the word of the pass one ahead, from registers and beside its select. A write-queue slot that the pass in E3 merges into at the edge is masked by that pass two ahead at E2, so the slot compare made at E1 still holds. The SECDED syndromes of the four SRAM words are also formed at E1.
+- ``tag_pipe`` loads the E1 set from the SRAM address into two registers: ``e1_set_high_q`` and ``e1_set_low_q`` hold it decoded into two one-hot groups of 16 for the 256-way flag read alone, and ``e1_query_set_q`` goes to the queries, the bypass compares and E2, so neither waits for the buffer tree of the other. The issue count takes ``e1_busy_q``, a copy of ``e1_valid``, and the E2 fields load in every cycle, qualified by ``e2_valid_q``. The test of free write-queue slots against the passes in flight is a flop (``room_q``) loaded from the next values, so the issue grant starts from flops.
+- A returned line's slot is likewise decoded into two one-hot groups before the register that reads the slot table, and the read buffer zeroes the half-line data of a port that was not granted, so ``hbm_cmd`` needs no select for it on the lane data. The read buffer enables the SRAMs of a bank whenever one of them may be read, because an unused read changes only data that no port takes, and a response read gives way to any half-line request of its bank, granted or not.
 - The request ID is not carried through E1 and E2. ``tag_pipe`` reads it from the entry through ``id_read_entry`` and ``id_read`` at E2, into ``dispatch_id``. The entry cannot change then, because it stays busy until after the dispatch.
 - ``pass_frame``, ``pass_entry`` and ``pass_slice`` are fields of the dispatch register, and the set bits of ``victim_frame`` and ``error_frame`` are those of ``e3_set_q``.
 - A request waits for the youngest older entry of its line (``line_before_q``), not for every older one. That entry can only leave after all older ones to the line have left, so the wait ends at the same point as with a full same-line matrix. ``line_last_q`` marks the youngest ordered entry of each line, which a new request to the line takes as its predecessor.
@@ -224,7 +226,7 @@ A read line miss sets the line's valid bit in the loop unless steering bypasses 
 Write buffer
 ------------
 
-Beats from ``mesh_ingress`` are written in their cycle. Two read ports, one for ``hbm_cmd`` and one for ``fab_port``, each give ``wbuf_read_valid``, ``wbuf_read_line`` and ``wbuf_read_upper``, with ``wbuf_read_grant`` in the same cycle and ``wbuf_read_data`` in the next. A read is granted when its SRAM is not written in that cycle, and ``hbm_cmd`` wins over ``fab_port``.
+Beats from ``mesh_ingress`` are written in their cycle. Two read ports, one for ``hbm_cmd`` and one for ``fab_port``, each give ``wbuf_read_valid``, ``wbuf_read_line`` and ``wbuf_read_upper``, and take ``wbuf_read_data`` in the next cycle. A read is granted in its cycle when its SRAM is not written in that cycle, and ``hbm_cmd`` wins over ``fab_port``. Each port forms its grant itself by this rule, from ``wbuf_write_valid`` and ``wbuf_write_beat`` of ``mesh_ingress`` (both flops) and, for ``fab_port``, the request of ``hbm_cmd``, so no issue decision waits for a round trip through the write buffer. ``fab_port`` drives ``wbuf_read_valid`` and ``half_read_valid`` from flops loaded with the values that its next state gives.
 
 Lanes
 -----

@@ -195,7 +195,7 @@ Edges are ``core_clk`` rising edges, and E0 samples a request at the mesh pins.
 
 The hit latency is counted as the testbench sees it, from the cycle in which a request is driven on the mesh pins to the cycle in which its command is on the lane pins. A request driven in cycle 0 is sampled at E0, the end of that cycle, and its command is on the lane pins in cycle 5, after E4. The hit latency is therefore 5 cycles against the limit of 6.
 
-The loop from the tag register back to itself closes in one cycle, so back-to-back lookups to one set see every update. The bypass mux takes, newest first, the updated entry of the previous lookup when both address one set, an entry of the tag write queue when that set has a write pending, and any entry written to the SRAM in the last two cycles, which a lookup already in flight has read too early. Its selects are decoded a cycle ahead from the registered set indexes. The line-bit select runs on all four ways while the compare resolves, and the steering credit tests (at least 1, at least 2) are precomputed, so neither adds to the loop.
+The loop from the tag register back to itself closes in one cycle, so back-to-back lookups to one set see every update. The bypass mux takes, newest first, the updated entry of the previous lookup when both address one set, an entry of the tag write queue when that set has a write pending, and any entry written to the SRAM in the last two cycles, which a lookup already in flight has read too early. Its selects are decoded a cycle ahead from the registered set indexes. Every source but the pass one ahead is chosen at E1, and its frame-tag match, sector match and line bits are formed there and registered, so the loop compares only the word of the pass one ahead, beside its select. The steering credit tests (at least 1, at least 2) are precomputed as well.
 
 The tag SRAMs are single-ported. Fills, writes, installs and corrections go to the tag write queue, which merges updates to one entry and writes in cycles without a lookup. Lookup issue stalls while the queue's free entries are fewer than the lookups in flight plus one, so a lookup already past E1 always finds room.
 
@@ -215,13 +215,13 @@ The stage delays below are read from the kit's RVT Liberty at SS (0.63 V, 100 C)
    * - tag register clock to output (SDFHx1)
      -
      - 95
-   * - bypass mux, selects registered
+   * - select of the pass one ahead (same set, update, way)
      - 2
      - 90
-   * - frame-tag compare, 12 bits and valid, each way
-     - 4
-     - 170
-   * - select of the matching way's line and sector bits
+   * - its match and line bits or the registered ones, way valid
+     - 2
+     - 90
+   * - select of the matching way's word
      - 2
      - 90
    * - outcome and steering decision
@@ -234,19 +234,19 @@ The stage delays below are read from the kit's RVT Liberty at SS (0.63 V, 100 C)
      - 2
      - 70
    * - path
-     - 14
-     - 695
+     - 12
+     - 615
    * - path with 5% OCV
      -
-     - 730
+     - 646
    * - setup 35, uncertainty 30, local skew 20
      -
      - 85
    * - slack in the 1,000 ps period
      -
-     - 185
+     - 269
 
-SECDED runs beside the loop. Its syndrome trees and the error OR take about 540 ps from the tag register to the cancel that gates the update, under the loop path. The SRAM paths rest on the macros' typical-only timing (clock to output 218 ps, setup 50 ps), which sign-off derates by 10% at every corner, so we count 240 ps and 55 ps. The tag read into the tag register needs 240 ps, 60 ps of wire and buffer, 35 ps of setup, 30 ps of uncertainty and 80 ps of skew, 445 ps in all. The drain from a read-buffer SRAM to the response register under the mesh pins needs 240 ps, 90 ps of bypass mux, about 200 ps of repeated wire over up to 200 um and the same 145 ps of setup, uncertainty and skew, 675 ps in all. These SRAM figures are estimates.
+SECDED runs beside the loop. The syndromes of the four SRAM words are formed at E1 and registered, so the loop only tests them, about 135 ps from the tag register to the cancel that gates the update. The SRAM paths rest on the macros' typical-only timing (clock to output 218 ps, setup 50 ps), which sign-off derates by 10% at every corner, so we count 240 ps and 55 ps. The tag read into the tag register needs 240 ps, 60 ps of wire and buffer, 35 ps of setup, 30 ps of uncertainty and 80 ps of skew, 445 ps in all. The syndrome tree (five levels) and the frame-tag compare with its source select (six levels) behind the SRAM add up to 270 ps, so the longest SRAM path at E1 is about 715 ps. The drain from a read-buffer SRAM to the response register under the mesh pins needs 240 ps, 90 ps of bypass mux, about 200 ps of repeated wire over up to 200 um and the same 145 ps of setup, uncertainty and skew, 675 ps in all. These SRAM figures are estimates.
 
 Ordering rules
 --------------
@@ -486,6 +486,7 @@ Resets
      - one ``msc_reset_sync``
 
 - The FIFO write pointer and capture-valid flops of each read-clock domain reset asynchronously, because the read clock can stop during reset. Every other flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+- Each ``core_clk`` unit registers the synchronized reset once more and resets its flops from that copy, so no reset tree spans the die. The core logic leaves reset one cycle after the synchronizer, and the first fabric response credit comes one cycle later than it would without the copy, still within the 16 to 24 cycles of "Interface of the slice".
 - The configuration registers live on ``core_clk`` and are reset by ``core_rst_n`` alone. A ``ctl_rst_n`` pulse therefore leaves the configuration and the traffic unchanged.
 - The epoch flop of ``fab_port`` has no reset. It toggles at each release of the core reset, so fabric returns from before a reset are dropped.
 - The visible effect of each reset is given in "Interface of the slice".
