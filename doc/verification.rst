@@ -256,6 +256,8 @@ Unit tests
 
 ``tests/unit/`` holds Verilator tests of the lookup core (``run_lookup.sh``, with every model counterexample and 3,000 random requests), the read buffer (``run_rbuf.sh``), the HBM command unit (``run_hbm_cmd.sh``), the register block (``run_csr.sh``) and the lanes (``lanes.sh``, with a core reset while the lane clock is stopped). Each was seen to fail on a deliberately broken copy of its unit. They are not part of the sign-off bench.
 
+The random mix of the lookup test fails on the RTL of the fourth timing pass, and this stands as a listed miss. A fabric read finds main memory older than the last write to its line (for example ``fabric read of 000006f032 returns 378, expected 653``), after the frame changed sector several times with writebacks under way. The failure depends on the timing of metadata returns. With the random mix's metadata latency set from 12 to 16 cycles, the RTL before the pass fails at 14 and 16 cycles (``fabric read of 00400af230 returns 0, expected 285``) and passes at the others, and the RTL of the pass passes at 14 and fails at 13, 15 and 16. The cause has not been found, and it may lie in the RTL or in the unit bench's model of HBM and the fabric. The sign-off bench does not show it. The test shows a metadata line as a lower beat that carries the tag and an upper beat that carries the data, as ``hbm_cmd`` does.
+
 Netlist simulations
 -------------------
 
