@@ -121,3 +121,39 @@ Runs
      - not run
      - 21,219
      - 08_clock_trees_and_global_route.rst
+   * - fourth RTL timing pass, first placement (1f6e624)
+     - detailed placement
+     - -504 (``core_clk``, SS, ideal clocks)
+     - -122,452
+     - not run
+     - not routed
+     - not run
+     - 19,077
+     - 10_timing_pass_four.rst
+   * - fourth RTL timing pass, fourth placement (e292e29)
+     - detailed placement
+     - -511 (``core_clk``, SS, ideal clocks)
+     - -172,414
+     - not run
+     - not routed
+     - not run
+     - 18,876
+     - 10_timing_pass_four.rst
+   * - fourth RTL timing pass, fourth placement, tree stages without chain reordering
+     - clock tree repair
+     - -208 (``core_clk``, SS and FF, propagated clocks, placement parasitics)
+     - -99,850
+     - -48 ps, 10,161 hold buffers, chains not reordered
+     - not routed
+     - not run
+     - 21,606
+     - 10_timing_pass_four.rst
+   * - fourth RTL timing pass, fifth placement (0a5d9f1)
+     - detailed placement
+     - -455 (``core_clk``, SS, ideal clocks)
+     - -173,792
+     - not run
+     - not routed
+     - not run
+     - 18,237
+     - 10_timing_pass_four.rst

@@ -10,19 +10,19 @@
 
 | target | limit | result | run |
 |---|---|---|---|
-| line rate on read hits | 100% | 100% | bench `workload` on 857603b |
-| lookup rate on read hits | 100% | 100% | bench `workload` on 857603b |
-| tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 857603b |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -1084 ps after three RTL timing passes, -1770 ps at first (missed); -398 ps after the tree and its repair | runs/08_clock_trees_and_global_route.rst |
+| line rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
+| lookup rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
+| tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 0a5d9f1 |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -455 ps after four RTL timing passes, -739 ps before the fourth, -1770 ps at first (missed); -208 ps after the tree and its repair, without chain reordering (-398 ps after the third pass) | runs/10_timing_pass_four.rst |
 | setup at SS, read clocks, after placement | WNS no worse than -50 ps | +117 ps and +169 ps | runs/08_clock_trees_and_global_route.rst |
 | hold at SS and FF | no violation | +10 ps after the tree's repair, placement parasitics; not measured routed | runs/08_clock_trees_and_global_route.rst |
 | utilization at the floorplan | 52% | 52.0%; 57.6% placed | runs/08_clock_trees_and_global_route.rst |
 | SLVT share | at most 35% of cells | 16.9% after placement | runs/08_clock_trees_and_global_route.rst |
 | static IR drop per rail | at most 2.5% at the workload's power | 1.23% VDD, 1.10% VSS at an assumed activity (estimate, open) | runs/08_clock_trees_and_global_route.rst |
-| scan chains | 32, at most 800 flops each | 32, longest 790 | runs/08_clock_trees_and_global_route.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; one survivor no port reaches (listed) | `signoff run --only mutants` on 857603b |
-| RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | `signoff run --only coverage` on 857603b |
-| cells | about 48,000 planned | 119,155 synthesized, 118,593 placed; the plan's size is corrected | runs/08_clock_trees_and_global_route.rst |
+| scan chains | 32, at most 800 flops each | 32, longest 785 | runs/10_timing_pass_four.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; four survivors (runs/10_timing_pass_four.rst) | `signoff run --only mutants` on 0a5d9f1 |
+| RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | `signoff run --only coverage` on 0a5d9f1 |
+| cells | about 48,000 planned | 110,416 synthesized, 110,289 placed; the plan's size is corrected | runs/10_timing_pass_four.rst |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 205 ps and 541 ps at SS after the tree, placement parasitics (missed) | runs/08_clock_trees_and_global_route.rst |
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | not measured on a routed database | |
 | write-lane spread | at most 60 ps at each corner | not measured on a routed database | |
@@ -36,7 +36,9 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - Global routing overflows on the horizontal layers. East-west traffic crosses the read-buffer row, where the SRAMs leave only M6, and the read-buffer pin channels and the read-lane regions are crowded (runs/08_clock_trees_and_global_route.rst). Eight macro arrangements cut the overflow at placement by up to 38%, but none removed it: the read buffer's SRAM data between its two channels and its drain cross the SRAM bodies on M6.
-- Setup on `core_clk` misses by 1.1 ns after placement and by 0.4 ns after the tree's repair. The worst paths are the tag flag array's select and write data and the tag write queue select.
+- Setup on `core_clk` misses by 0.46 ns after placement and by 0.21 ns after the tree's repair (runs/10_timing_pass_four.rst). The worst paths after the tree are a channel's half-line read into the read-buffer SRAM address and the tag flag read into E2.
+- `scan.py restitch` stops on every placed database of the present floorplan, because each `scan_out` port buffer also drives a functional load, so `make cts` does not run to its end.
+- The random mix of the lookup unit test fails with a stale main-memory read at some metadata latencies, both before the fourth timing pass and after it. Its cause is not found ("Verification", "Unit tests").
 - The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion.
 - The design is about 2.5 times its planned size, mainly storage in flops (plan, "Units").
 - IR drop has not been measured at the workload's activity.
