@@ -1,7 +1,7 @@
 Fourth RTL timing pass
 ======================
 
-Runs: ``make -f flow/flow.mk place NUM_THREADS=4`` on 938731f (before the pass) and on the RTL of each of five steps, named below as the first to fifth placement: 1f6e624, 0f046f3, 9b702dd, e292e29 and 0a5d9f1. The flow's settings are its defaults (``GPL_TIMING_DRIVEN=0``). Paths were grouped by the units of their start and end with an OpenSTA script of our own on each placed database (SS, ideal clocks, estimated parasitics). The figures after the tree come from the stages of ``make cts`` run by hand on the fourth placement without ``scan.py restitch``, which stops on every placed database of this floorplan (see "What failed").
+Runs: ``make -f flow/flow.mk place NUM_THREADS=4`` on 938731f (before the pass) and on the RTL of each of five steps, named below as the first to fifth placement: 1f6e624, 0f046f3, 9b702dd, e292e29 and 0a5d9f1. The flow's settings are its defaults (``GPL_TIMING_DRIVEN=0``). Paths were grouped by the units of their start and end with an OpenSTA script of our own on each placed database (SS, ideal clocks, estimated parasitics). The figures after the tree come from the stages of ``make cts`` run by hand on the fourth and fifth placements without ``scan.py restitch``, which stops on every placed database of this floorplan (see "What failed").
 
 Causes
 ------
@@ -212,7 +212,44 @@ Hold repair then added 10,161 buffers and left -48 ps on shift paths, since the 
      - 53
      - -112
 
-No group from ``u_reset``, none from ``u_rbuf`` into ``u_mesh_egress`` and none from a read lane into ``u_miss_ctl`` fails after the tree. The requirement of -50 ps is still missed by about 160 ps.
+No group from ``u_reset``, none from ``u_rbuf`` into ``u_mesh_egress`` and none from a read lane into ``u_miss_ctl`` fails after the tree.
+
+The same stages on the fifth placement, which carries the last two steps, end closer::
+
+    final |       0 |     893 |        8 |      3 |     4 |    +0.0% | -124.908 |  -123381.3 |   -97094.5 |   1394 | pc0_wr_valid
+    final |     248 |   10008 |            0 |    +3.1% | -41.526 | -2941.372 | u_tag_pipe/flags_q[2116]$_DFF_P_/SI
+    worst slack max -124.89
+    tns max -97041.76
+
+After the final legalization 772 endpoints fail at SS. No group holds more than 149 of them, and the worst ends between -129 ps (``op_valid`` of ``miss_ctl`` into the lookup line register of ``req_queue``) and -94 ps: a write lane's data select in ``hbm_cmd``, the flag read into E2, the commit of ``fab_port``, the queue clock gates of ``hbm_cmd``, the response select of ``rbuf`` and the fabric slot grant. The requirement of -50 ps is still missed by about 75 ps.
+
+.. list-table:: After the tree and its repair, SS, propagated clocks, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - fourth placement
+     - fifth placement
+   * - ``core_clk`` WNS (ps)
+     - -398
+     - -208
+     - -125
+   * - ``core_clk`` TNS (ns)
+     - -843
+     - -99.9
+     - -97.0
+   * - failing ``core_clk`` endpoints
+     - about 6,700
+     - 761
+     - 772
+   * - worst hold (ps)
+     - +10 (chains reordered)
+     - -48
+     - -42
+   * - hold buffers
+     - 1,308
+     - 10,161
+     - 10,008
 
 What failed or was not checked
 ------------------------------

@@ -157,3 +157,12 @@ Runs
      - not run
      - 18,237
      - 10_timing_pass_four.rst
+   * - fourth RTL timing pass, fifth placement, tree stages without chain reordering
+     - clock tree repair
+     - -125 (``core_clk``, SS and FF, propagated clocks, placement parasitics)
+     - -97,042
+     - -42 ps, 10,008 hold buffers, chains not reordered
+     - not routed
+     - not run
+     - 20,925
+     - 10_timing_pass_four.rst

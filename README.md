@@ -13,7 +13,7 @@
 | line rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
 | lookup rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
 | tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 0a5d9f1 |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -455 ps after four RTL timing passes, -739 ps before the fourth, -1770 ps at first (missed); -208 ps after the tree and its repair, without chain reordering (-398 ps after the third pass) | runs/10_timing_pass_four.rst |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -455 ps after four RTL timing passes, -739 ps before the fourth, -1770 ps at first (missed); -125 ps after the tree and its repair, without chain reordering (-398 ps after the third pass) | runs/10_timing_pass_four.rst |
 | setup at SS, read clocks, after placement | WNS no worse than -50 ps | +117 ps and +169 ps | runs/08_clock_trees_and_global_route.rst |
 | hold at SS and FF | no violation | +10 ps after the tree's repair, placement parasitics; not measured routed | runs/08_clock_trees_and_global_route.rst |
 | utilization at the floorplan | 52% | 52.0%; 57.6% placed | runs/08_clock_trees_and_global_route.rst |
@@ -36,7 +36,7 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - Global routing overflows on the horizontal layers. East-west traffic crosses the read-buffer row, where the SRAMs leave only M6, and the read-buffer pin channels and the read-lane regions are crowded (runs/08_clock_trees_and_global_route.rst). Eight macro arrangements cut the overflow at placement by up to 38%, but none removed it: the read buffer's SRAM data between its two channels and its drain cross the SRAM bodies on M6.
-- Setup on `core_clk` misses by 0.46 ns after placement and by 0.21 ns after the tree's repair (runs/10_timing_pass_four.rst). The worst paths after the tree are a channel's half-line read into the read-buffer SRAM address and the tag flag read into E2.
+- Setup on `core_clk` misses by 0.41 ns after placement and by 75 ps after the tree's repair (runs/10_timing_pass_four.rst). After the tree 772 endpoints fail, spread over miss control's issue into the queue, the write lanes' data select, the tag flag read, the fabric port's commit and the read buffer's response select.
 - `scan.py restitch` stops on every placed database of the present floorplan, because each `scan_out` port buffer also drives a functional load, so `make cts` does not run to its end.
 - The random mix of the lookup unit test fails with a stale main-memory read at some metadata latencies, both before the fourth timing pass and after it. Its cause is not found ("Verification", "Unit tests").
 - The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion.
