@@ -67,7 +67,10 @@ module fab_port
   output logic                  wbuf_read_valid,
   output logic [ENTRY_BITS-1:0] wbuf_read_line,
   output logic                  wbuf_read_upper,
-  input  logic                  wbuf_read_grant,
+  input  logic                  wbuf_write_valid,   // from mesh_ingress
+  input  logic                  wbuf_write_beat,
+  input  logic                  hbm_wbuf_valid,     // hbm_cmd's request, which wins
+  input  logic                  hbm_wbuf_upper,
   input  logic [BEAT_BITS-1:0]  wbuf_read_data,
 
   // COMPLETIONS
@@ -100,6 +103,8 @@ module fab_port
   // TAG EPOCH
   // The epoch flop has no reset, so that it keeps its value through a core
   // reset. It toggles in the first cycle after the reset is released.
+  // reset_q is also the unit's registered copy of the core reset, which
+  // keeps the reset tree beside the unit.
   logic reset_q;
   logic epoch_q;
 
@@ -162,7 +167,7 @@ module fab_port
   assign queue_count_next = queue_count_q + QUEUE_POINTER'(dispatch_fabric) - QUEUE_POINTER'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       queue_count_q <= '0;
       space         <= 1'b0;
     end else begin
@@ -173,25 +178,32 @@ module fab_port
 
   // REQUEST CREDITS
   // credit_ok is a flop loaded from the next count, so that the read and
-  // write requests to the buffers start from flops.
+  // write requests to the buffers start from flops. Both of its values are
+  // formed ahead of the commit, which comes late from the buffer grants.
   logic       request_credit_in_q;
   logic [5:0] request_credits_q;
+  logic [5:0] request_credits_sum;
   logic [5:0] request_credits_next;
+  logic       request_commit;
   logic       credit_ok;
+  logic       credit_ok_next;
   logic       read_commit;
   logic       write_commit;
 
-  assign request_credits_next = request_credits_q + 6'(request_credit_in_q) - 6'(read_commit || write_commit);
+  assign request_credits_sum  = request_credits_q + 6'(request_credit_in_q);
+  assign request_commit       = read_commit || write_commit;
+  assign request_credits_next = request_credits_sum - 6'(request_commit);
+  assign credit_ok_next       = request_commit ? (request_credits_sum[5:1] != '0) : (request_credits_sum != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       request_credit_in_q <= 1'b0;
       request_credits_q   <= '0;
       credit_ok           <= 1'b0;
     end else begin
       request_credit_in_q <= fab_req_credit;
       request_credits_q   <= request_credits_next;
-      credit_ok           <= (request_credits_next != '0);
+      credit_ok           <= credit_ok_next;
     end
   end
 
@@ -201,16 +213,17 @@ module fab_port
   logic [LA_BITS-1:0]    writeback_line_q;
   logic [WB_BITS-1:0]    writeback_index_q;
   logic                  write_source_q;       // 1 for a metadata-error write from the queue head
+  logic                  data_source_q;        // copy of write_source_q for the header and data selects
+  logic                  writeback_held_next;
 
-  assign writeback_ready = !writeback_held_q;
+  assign writeback_ready     = !writeback_held_q;
+  assign writeback_held_next = (writeback_valid && writeback_ready) || (writeback_held_q && !(write_commit && !write_source_q));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       writeback_held_q <= 1'b0;
-    end else if (writeback_valid && writeback_ready) begin
-      writeback_held_q <= 1'b1;
-    end else if (write_commit && !write_source_q) begin
-      writeback_held_q <= 1'b0;
+    end else begin
+      writeback_held_q <= writeback_held_next;
     end
   end
 
@@ -247,43 +260,77 @@ module fab_port
   // A write from the head leaves the queue in the cycle after its commit,
   // so the read port grants reach only a few flops and not the queue shift.
   logic head_write_ready_q;
+  logic head_write_ready_next;
   logic write_pop_q;
 
+  assign head_write_ready_next = head_valid && head.write && !error_mask_q[head.entry] && !queue_pop
+                              && !(write_commit && write_source_q);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       head_write_ready_q <= 1'b0;
       write_pop_q        <= 1'b0;
     end else begin
-      head_write_ready_q <= head_valid && head.write && !error_mask_q[head.entry] && !queue_pop
-                            && !(write_commit && write_source_q);
+      head_write_ready_q <= head_write_ready_next;
       write_pop_q        <= write_commit && write_source_q;
     end
   end
 
+  // The read requests and write_try are flops of their own, loaded with the
+  // values that the next states give, so that the requests leave for the
+  // buffers from flops and write_try drives the header select alone.
+  logic write_busy_next;
+  logic write_source_next;
+  logic write_try_next;
+  logic pick_head_next;
+  logic write_try_q;
+  logic wbuf_read_valid_q;
+  logic half_read_valid_q;
+
   assign pick_head      = head_write_ready_q;
   assign pick_writeback = !pick_head && writeback_held_q;
-  assign write_try      = write_busy_q && credit_ok && !header_block_q;
+  assign write_try      = write_try_q;
 
-  always_comb begin
-    if (write_busy_q) begin
-      wbuf_read_valid = write_try && write_source_q;
-      half_read_valid = write_try && !write_source_q;
+  assign write_busy_next   = beat0_granted || (write_busy_q && !write_commit);
+  assign write_source_next = beat0_granted ? pick_head : write_source_q;
+  assign write_try_next    = write_busy_next && credit_ok_next && !write_commit;
+  assign pick_head_next    = head_write_ready_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      write_try_q       <= 1'b0;
+      wbuf_read_valid_q <= 1'b0;
+      half_read_valid_q <= 1'b0;
     end else begin
-      wbuf_read_valid = pick_head;
-      half_read_valid = pick_writeback;
+      write_try_q       <= write_try_next;
+      wbuf_read_valid_q <= write_busy_next ? (write_try_next && write_source_next) : pick_head_next;
+      half_read_valid_q <= write_busy_next ? (write_try_next && !write_source_next) : (!pick_head_next && writeback_held_next);
     end
   end
+
+  assign wbuf_read_valid = wbuf_read_valid_q;
+  assign half_read_valid = half_read_valid_q;
 
   assign wbuf_read_line  = head.entry;
   assign wbuf_read_upper = write_busy_q;
   assign half_read_slot  = writeback_slot_q;
   assign half_read_upper = write_busy_q;
 
+  // The write buffer grants this port an SRAM that mesh_ingress does not
+  // write and hbm_cmd does not read in the cycle. The grant is formed here
+  // by the same rule, so it does not make a trip through the buffer.
+  logic wbuf_read_grant;
+  logic hbm_wbuf_grant;
+
+  assign hbm_wbuf_grant  = hbm_wbuf_valid & !(wbuf_write_valid & (wbuf_write_beat == hbm_wbuf_upper));
+  assign wbuf_read_grant = wbuf_read_valid & !(wbuf_write_valid & (wbuf_write_beat == wbuf_read_upper))
+                         & !(hbm_wbuf_grant & (hbm_wbuf_upper == wbuf_read_upper));
+
   assign beat0_granted = !write_busy_q && ((pick_head && wbuf_read_grant) || (pick_writeback && half_read_grant));
   assign write_commit  = write_try && (write_source_q ? wbuf_read_grant : half_read_grant);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       write_busy_q <= 1'b0;
     end else if (beat0_granted) begin
       write_busy_q <= 1'b1;
@@ -295,6 +342,16 @@ module fab_port
   always_ff @(posedge clk) begin
     if (beat0_granted) begin
       write_source_q <= pick_head;
+    end
+  end
+
+  // The header and data selects take a copy of their own, so that the
+  // commit and credit logic sees a flop with a small load. The copy is kept
+  // apart in synthesis, which would merge it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (beat0_granted) begin
+      data_source_q <= pick_head;
     end
   end
 
@@ -324,11 +381,11 @@ module fab_port
   logic [6:0]            write_tag;
   logic [LA_BITS-1:0]    write_line;
 
-  assign write_tag  = write_source_q ? {2'b01, head.entry} : {3'b000, writeback_index_q};
-  assign write_line = write_source_q ? head.line : writeback_line_q;
+  assign write_tag  = data_source_q ? {2'b01, head.entry} : {3'b000, writeback_index_q};
+  assign write_line = data_source_q ? head.line : writeback_line_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       beat0_return_q       <= 1'b0;
       beat1_return_q       <= 1'b0;
       header_block_q       <= 1'b0;
@@ -370,7 +427,7 @@ module fab_port
   end
 
   always_ff @(posedge data_clk) begin
-    request_data_q <= write_source_q ? wbuf_read_data : half_read_data;
+    request_data_q <= data_source_q ? wbuf_read_data : half_read_data;
   end
 
   assign fab_req_valid      = request_valid_q;
@@ -380,7 +437,7 @@ module fab_port
 
   // COMPLETIONS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       free_valid <= 1'b0;
       done_valid <= 1'b0;
     end else begin
@@ -401,7 +458,7 @@ module fab_port
   logic [BEAT_BITS-1:0]  response_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       response_valid_q <= 1'b0;
     end else begin
       response_valid_q <= fab_rsp_valid;
@@ -458,7 +515,7 @@ module fab_port
   logic                  beat_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       beat_valid_q <= 1'b0;
       ack_valid_q  <= 1'b0;
     end else begin
@@ -492,8 +549,26 @@ module fab_port
   assign writeback_ack_index = ack_index_q;
 
   // OUTSTANDING MASKS
+  // A read's tag is marked open one cycle after its commit, from a register,
+  // so the slot grant does not reach the 128 mask flops. Its response cannot
+  // come before the request has left the pins.
+  logic                 read_open_q;
+  logic [SLOT_BITS-1:0] read_open_slot_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
+      read_open_q <= 1'b0;
+    end else begin
+      read_open_q <= read_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_open_slot_q <= slot_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
       read_mask_q      <= '0;
       writeback_mask_q <= '0;
       error_mask_q     <= '0;
@@ -501,8 +576,8 @@ module fab_port
       if (taken && !response_ack && response_beat) begin
         read_mask_q[response_tag] <= 1'b0;
       end
-      if (read_commit) begin
-        read_mask_q[slot_index] <= 1'b1;
+      if (read_open_q) begin
+        read_mask_q[read_open_slot_q] <= 1'b1;
       end
       if (taken && response_ack && response_tag[6:4] == 3'b000) begin
         writeback_mask_q[response_tag[3:0]] <= 1'b0;
@@ -521,14 +596,14 @@ module fab_port
 
   // RESPONSE CREDITS
   // The eight initial credits become owed when the startup count reaches
-  // 14, so the first is on the pin 16 cycles after reset release. Every
+  // 14, so the first is on the pin 16 cycles after the unit leaves reset. Every
   // response that ends, taken or dropped, owes one more.
   logic [3:0] startup_count_q;
   logic [3:0] owed_q;
   logic       response_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       startup_count_q   <= '0;
       owed_q            <= '0;
       response_credit_q <= 1'b0;
@@ -545,7 +620,7 @@ module fab_port
 
   // COUNTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       stray_event  <= 1'b0;
       fabric_lines <= '0;
     end else begin

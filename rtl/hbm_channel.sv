@@ -45,7 +45,6 @@ module hbm_channel
   output logic [ID_BITS-1:0]    slot_id,
   output logic [1:0]            slot_status,
   output logic                  slot_writeback,
-  output logic [LA_BITS-1:0]    slot_writeback_line,
   output logic [WB_BITS-1:0]    slot_writeback_index,
 
   // HALF-LINE READS
@@ -209,7 +208,6 @@ module hbm_channel
   logic [7:0]                     pattern_mask;
   logic                           pattern_upper;
   logic [BEAT_BITS-1:0]           pattern;
-  logic                           from_half;
   logic                           from_wbuf;
   logic                           from_pattern;
   logic [1:0]                     command_op;
@@ -226,9 +224,7 @@ module hbm_channel
 
   logic                           returning;
   logic                           meta_lower_enable;
-  logic                           meta_clk;
   logic                           meta_head_q;             // head read is a metadata read
-  logic [WB_BITS-1:0]             meta_tag_q;
 
   // CANDIDATE
   // A read dispatch goes straight to issue when nothing older waits, so a
@@ -297,7 +293,6 @@ module hbm_channel
   assign slot_id              = dispatch_head.id;
   assign slot_status          = dispatch_head.status;
   assign slot_writeback       = is_writeback;
-  assign slot_writeback_line  = miss_head.payload[LA_BITS-1:0];
   assign slot_writeback_index = miss_head.tag;
 
   assign half_read_valid = (is_fill & lane_free) | fill_granted;
@@ -383,19 +378,23 @@ module hbm_channel
     end
   end
 
-  assign from_half    = fill_granted | (second_stage_q & (second_source_q == SECOND_HALF));
+  // The read buffer drives zero half-line data unless it granted this
+  // channel a read in the cycle before, so the half needs no select and its
+  // grant stays off the 256-bit mux. A granted fill half is never met by a
+  // write stage or a metadata write, because the fill heads the order queue
+  // in the cycle it was asked for, so the pattern select leaves out the
+  // grant that lane_free carries.
   assign from_wbuf    = write_stage_q | (second_stage_q & (second_source_q == SECOND_WBUF));
-  assign from_pattern = (second_stage_q & (second_source_q == SECOND_MISS)) | issue_direct;
+  assign from_pattern = (second_stage_q & (second_source_q == SECOND_MISS))
+                      | ((is_meta_write | is_init) & !write_stage_q & !second_stage_q);
 
   always_comb begin
-    if (from_half) begin
-      lane_data = half_read_data;
-    end else if (from_wbuf) begin
+    if (from_wbuf) begin
       lane_data = wbuf_data;
     end else if (from_pattern) begin
       lane_data = pattern;
     end else begin
-      lane_data = '0;
+      lane_data = half_read_data;
     end
   end
 
@@ -657,16 +656,10 @@ module hbm_channel
   assign meta_lower_enable  = returning & read_head_value[6] & !read_beat_q;
   assign channel_meta_lower = meta_lower_enable;
 
-  msc_clock_gate u_meta_gate (
-    .clk         (clk),
-    .enable      (meta_lower_enable),
-    .test_enable (scan_en),
-    .gated_clk   (meta_clk)
-  );
-
-  // The head entry is decoded at the lower beat and held for the upper one,
-  // so that miss_ctl selects its word with a registered tag. The head stays
-  // in place between the two beats.
+  // The head entry is decoded at the lower beat and held for the upper one.
+  // The head stays in place between the two beats, so meta_tag is read from
+  // it and holds from the lower beat on, which lets miss_ctl register its
+  // word select at the lower beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_head_q <= 1'b0;
@@ -675,12 +668,8 @@ module hbm_channel
     end
   end
 
-  always_ff @(posedge meta_clk) begin
-    meta_tag_q <= read_head_value[WB_BITS-1:0];
-  end
-
   assign meta_valid = beat_valid & read_beat_q & meta_head_q;
-  assign meta_tag   = meta_tag_q;
+  assign meta_tag   = read_head_value[WB_BITS-1:0];
   assign meta_line  = {beat_data, meta_lower_data};
 
 endmodule

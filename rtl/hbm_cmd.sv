@@ -45,7 +45,6 @@ module hbm_cmd
   output logic [1:0][ID_BITS-1:0]     slot_id,
   output logic [1:0][1:0]             slot_status,
   output logic [1:0]                  slot_writeback,
-  output logic [1:0][LA_BITS-1:0]     slot_writeback_line,
   output logic [1:0][WB_BITS-1:0]     slot_writeback_index,
 
   // HALF-LINE READS
@@ -59,7 +58,8 @@ module hbm_cmd
   output logic                        wbuf_read_valid,
   output logic [ENTRY_BITS-1:0]       wbuf_read_line,
   output logic                        wbuf_read_upper,
-  input  logic                        wbuf_read_grant,
+  input  logic                        wbuf_write_valid,   // from mesh_ingress
+  input  logic                        wbuf_write_beat,
   input  logic [BEAT_BITS-1:0]        wbuf_read_data,
 
   // LANES
@@ -86,6 +86,15 @@ module hbm_cmd
   output logic [1:0]                  hbm_lines
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   logic                  dispatch_channel;
   logic                  dispatch_write;
   logic [HADDR_BITS-1:0] dispatch_address;
@@ -98,6 +107,7 @@ module hbm_cmd
   logic [1:0]            wbuf_go;
   logic                  wbuf_owner;
   logic                  wbuf_turn_q;      // channel preferred for the next beat 0 read
+  logic                  wbuf_read_grant;
 
   assign dispatch_channel = dispatch_line[0];
   assign dispatch_write   = dispatch_kind == 2'd1;
@@ -109,7 +119,7 @@ module hbm_cmd
       .CHANNEL (1'(channel))
     ) u_channel (
       .clk                  (clk),
-      .rst_n                (rst_n),
+      .rst_n                (rst_n_q),
       .scan_en              (scan_en),
       .dispatch_valid       (dispatch_hbm & (dispatch_channel == 1'(channel))),
       .dispatch_write       (dispatch_write),
@@ -138,7 +148,6 @@ module hbm_cmd
       .slot_id              (slot_id[channel]),
       .slot_status          (slot_status[channel]),
       .slot_writeback       (slot_writeback[channel]),
-      .slot_writeback_line  (slot_writeback_line[channel]),
       .slot_writeback_index (slot_writeback_index[channel]),
       .half_read_valid      (half_read_valid[channel]),
       .half_read_slot       (half_read_slot[channel]),
@@ -190,11 +199,17 @@ module hbm_cmd
   assign wbuf_read_valid = (|wbuf_second) | (|wbuf_request);
   assign wbuf_read_line  = wbuf_line[wbuf_owner];
   assign wbuf_read_upper = |wbuf_second;
+
+  // The write buffer grants this port a read of any SRAM that mesh_ingress
+  // does not write in the cycle. The grant is formed here from the same
+  // write flags, so the issue decision does not wait for a round trip to
+  // the buffer.
+  assign wbuf_read_grant = wbuf_read_valid & !(wbuf_write_valid & (wbuf_write_beat == wbuf_read_upper));
   assign wbuf_go[0]      = !(|wbuf_second) & !wbuf_owner & wbuf_request[0] & wbuf_read_grant;
   assign wbuf_go[1]      = !(|wbuf_second) & wbuf_owner & wbuf_request[1] & wbuf_read_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wbuf_turn_q <= 1'b0;
     end else if (|wbuf_go) begin
       wbuf_turn_q <= !wbuf_go[1];
@@ -203,7 +218,7 @@ module hbm_cmd
 
   // FLOW CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       space      <= 1'b0;
       miss_ready <= 1'b0;
       fill_ready <= 1'b0;
@@ -217,7 +232,7 @@ module hbm_cmd
   // The line count is registered, so the issue decision stays inside the
   // unit. steer sees each line one cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       hbm_lines <= '0;
     end else begin
       hbm_lines <= 2'(lane_valid[0]) + 2'(lane_valid[1]);

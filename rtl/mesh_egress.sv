@@ -41,6 +41,15 @@ module mesh_egress
   output logic [ENTRY_BITS-1:0]         free_entry
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Every completion still to come belongs to a live queue entry, or was
   // freed at most a few cycles before its done pulse. Lookups stop while more
   // than SPARE completions wait, so REQ_DEPTH + 2 * SPARE entries never fill.
@@ -171,7 +180,7 @@ module mesh_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       turn_read_q <= 1'b0;
     end else begin
       turn_read_q <= turn_read_next;
@@ -199,7 +208,7 @@ module mesh_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       count_q         <= '0;
@@ -216,7 +225,7 @@ module mesh_egress
   assign credit_count_next = credit_count_q + 6'(credit_in_q) - 6'(send_read || send_completion);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       credit_in_q    <= 1'b0;
       credit_count_q <= '0;
       ready_q        <= 1'b0;
@@ -229,13 +238,32 @@ module mesh_egress
 
   // RESPONSE REGISTER
   // Header and data load every cycle and are zero without a response, so a
-  // response without data carries a zero line.
+  // response without data carries a zero line. Each 64-bit group of the
+  // data masks with its own copy of ready_q, kept apart in synthesis.
+  localparam int GROUPS = LINE_BITS / 64;
+
   logic                 valid_q;
   logic [15:0]          header_q;
   logic [LINE_BITS-1:0] data_q;
+  logic [GROUPS-1:0]    data_ready_q;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_data
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        data_ready_q[group] <= 1'b0;
+      end else begin
+        data_ready_q[group] <= (credit_count_next != '0) && ((count_next == '0) || turn_read_next);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      data_q[group*64 +: 64] <= response_data[group*64 +: 64] & {64{response_valid && data_ready_q[group]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       valid_q <= 1'b0;
     end else begin
       valid_q <= send_read || send_completion;
@@ -250,7 +278,6 @@ module mesh_egress
     end else begin
       header_q <= '0;
     end
-    data_q <= response_data & {LINE_BITS{send_read}};
   end
 
   assign mesh_rsp_valid = valid_q;
@@ -259,7 +286,7 @@ module mesh_egress
 
   // ENTRY FREE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       free_valid <= 1'b0;
     end else begin
       free_valid <= send_completion && head.status[0];

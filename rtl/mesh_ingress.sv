@@ -34,6 +34,15 @@ module mesh_ingress
   output logic [BEAT_BITS-1:0]  wbuf_write_data
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // E0 REGISTERS
   logic                  valid_q;
   logic [53:0]           header_q;
@@ -41,7 +50,7 @@ module mesh_ingress
   logic [BEAT_BITS-1:0]  data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       valid_q      <= 1'b0;
       data_valid_q <= 1'b0;
     end else begin
@@ -56,7 +65,15 @@ module mesh_ingress
   end
 
   // DECODE
+  // The slice number is copied beside the E0 register, because the
+  // configuration register sits at the far edge. A write of SLICE takes
+  // effect one cycle later.
   logic [4:0] request_slice;
+  logic [4:0] slice_number_q;
+
+  always_ff @(posedge clk) begin
+    slice_number_q <= slice_number;
+  end
 
   assign request_slice = header_q[MREQ_LA_LO+8:MREQ_LA_LO+4];    // PA[14:10]
 
@@ -69,7 +86,7 @@ module mesh_ingress
   always_comb begin
     if (new_op[1]) begin
       new_status = ST_UNSUPPORTED;
-    end else if (request_slice != slice_number) begin
+    end else if (request_slice != slice_number_q) begin
       new_status = ST_SLICE;
     end else begin
       new_status = ST_OK;
@@ -103,7 +120,7 @@ module mesh_ingress
   assign grant = enable && (free_entries > outstanding_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       outstanding_q <= '0;
       credit_q      <= 1'b0;
     end else begin

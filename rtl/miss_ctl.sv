@@ -64,6 +64,7 @@ module miss_ctl
   output logic [7:0]                    miss_mask,
   output logic [WB_BITS-1:0]            miss_tag,
   output logic [LA_BITS-1:0]            miss_line,
+  output logic [LA_BITS-5:0]            writeback_base,     // line address of writeback-table entry 0
   input  logic [1:0]                    meta_valid,
   input  logic [1:0][WB_BITS-1:0]       meta_tag,
   input  logic [1:0][LINE_BITS-1:0]     meta_line,
@@ -81,6 +82,15 @@ module miss_ctl
   output logic                          uncorrected_event,
   output logic [FRAME_BITS-1:0]         error_frame
 );
+
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // Loop operation kinds and pass events, shared with tag_pipe
   localparam logic [1:0] K_INSTALL = 2'd1;
@@ -205,7 +215,7 @@ module miss_ctl
   logic [WB_BITS-1:0] writeback_ack_index_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       writeback_ack_valid_q <= 1'b0;
     end else begin
       writeback_ack_valid_q <= writeback_ack_valid;
@@ -214,7 +224,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       writeback_busy_q    <= '0;
       writeback_pending_q <= '0;
     end else if (writeback_load) begin
@@ -237,6 +247,11 @@ module miss_ctl
       writeback_base_q <= writeback_load_base;
     end
   end
+
+  // The base is loaded only into an empty table and holds until every
+  // entry has been acknowledged, so it also gives the fabric the line of
+  // each writeback.
+  assign writeback_base = writeback_base_q;
 
   // VICTIM WRITE-BACK QUEUE
   // Masked metadata writes leave ahead of any metadata read, so a frame's
@@ -264,7 +279,7 @@ module miss_ctl
   assign victim_room       = victim_count_q < 2'(VICTIMS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       victim_head_q  <= '0;
       victim_count_q <= '0;
     end else begin
@@ -281,8 +296,12 @@ module miss_ctl
   end
 
   // METADATA RETURNS
-  // Each channel picks its word from the line and the frame table keeps it
-  // raw. One decoder checks a word when it is used, at the choice of its
+  // Each channel picks its word from the line into a register, so that the
+  // lane beat and its valid reach neither the frame table nor the flush
+  // engine in the cycle they arrive. A return is therefore seen one cycle
+  // after its upper beat. meta_tag holds from the lower beat on, so the
+  // word select is registered a cycle ahead. The frame table keeps the word
+  // raw, and one decoder checks a word when it is used, at the choice of its
   // install or in the flush.
   logic [3:0]                        flush_state_q;
   logic [16:0]                       flush_line_q;
@@ -291,25 +310,50 @@ module miss_ctl
   logic [6:0]                        flush_syndrome_q;
   logic                              flush_bad_q;
   logic [15:0]                       flush_dirty;
-  logic [1:0]                        return_fetch;
-  logic [1:0]                        return_flush;
-  logic [1:0][FRAME_INDEX-1:0]       return_index;
-  logic [1:0][63:0]                  return_raw;
-  logic [1:0][7:0]                   return_flags;
+  logic [1:0]                        return_fetch_q;
+  logic [1:0]                        return_flush_q;
+  logic [1:0][FRAME_INDEX-1:0]       return_index_q;
+  logic [1:0][63:0]                  return_raw_q;
+  logic [1:0][7:0]                   return_flags_q;
 
   // A single-bit error cannot clear both the valid and the dirty bit of a
   // line, so a word with a dirty line always has its flag set.
   for (genvar c = 0; c < 2; c++) begin : gen_return
+    logic       for_flush;
     logic [2:0] word_index;
+    logic [7:0] word_select_q;
+    logic [7:0] flags;
+    logic [63:0] word;
 
-    assign return_flush[c] = meta_valid[c] && meta_tag[c] == FLUSH_TAG;
-    assign return_fetch[c] = meta_valid[c] && meta_tag[c] != FLUSH_TAG;
-    assign return_index[c] = FRAME_INDEX'(meta_tag[c]);
-    assign word_index      = return_flush[c] ? flush_word_q : frame_q[return_index[c]][2:0];
-    assign return_raw[c]   = meta_line[c][64 * word_index +: 64];
+    assign for_flush  = meta_tag[c] == FLUSH_TAG;
+    assign word_index = for_flush ? flush_word_q : frame_q[FRAME_INDEX'(meta_tag[c])][2:0];
 
     for (genvar w = 0; w < 8; w++) begin : gen_flag
-      assign return_flags[c][w] = meta_line[c][64 * w + 24 +: 32] != '0;
+      assign flags[w] = meta_line[c][64 * w + 24 +: 32] != '0;
+    end
+
+    always_comb begin
+      word = '0;
+      for (int w = 0; w < 8; w++) begin
+        word = word | (word_select_q[w] ? meta_line[c][64 * w +: 64] : 64'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        return_flush_q[c] <= 1'b0;
+        return_fetch_q[c] <= 1'b0;
+      end else begin
+        return_flush_q[c] <= meta_valid[c] && for_flush;
+        return_fetch_q[c] <= meta_valid[c] && !for_flush;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      word_select_q     <= 8'(1) << word_index;
+      return_index_q[c] <= FRAME_INDEX'(meta_tag[c]);
+      return_raw_q[c]   <= word;
+      return_flags_q[c] <= flags;
     end
   end
 
@@ -352,7 +396,7 @@ module miss_ctl
   // held_known_q and the index compare in can_replace require that index
   // to have stayed the same over both cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       held_known_q <= 1'b0;
     end else begin
       held_known_q <= replace_found && replace_index == replace_index_q;
@@ -425,7 +469,7 @@ module miss_ctl
   assign op_repaired = repaired({op_check_q, op_word}, op_syndrome_q, op_frame[19:8]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       op_syndrome_step_q <= 1'b0;
       op_repair_step_q   <= 1'b0;
     end else begin
@@ -441,7 +485,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       op_valid  <= 1'b0;
       op_busy_q <= 1'b0;
     end else if (choose) begin
@@ -479,7 +523,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       backoff_q  <= '0;
       deferred_q <= '0;
     end else if (op_result && pass_event == EV_BLOCKED) begin
@@ -502,7 +546,7 @@ module miss_ctl
   assign flush_bad    = flush_state_q == FL_WORD_LOAD && flush_bad_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       corrected_event   <= 1'b0;
       uncorrected_event <= 1'b0;
     end else begin
@@ -600,7 +644,7 @@ module miss_ctl
   assign miss_fire    = miss_advance && pick_any;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       miss_valid <= 1'b0;
     end else if (miss_advance) begin
       miss_valid <= pick_any;
@@ -653,11 +697,11 @@ module miss_ctl
   for (genvar f = 0; f < FRAMES; f++) begin : gen_frame
     logic [1:0] channel_return;
 
-    assign channel_return[0] = return_fetch[0] && return_index[0] == FRAME_INDEX'(f);
-    assign channel_return[1] = return_fetch[1] && return_index[1] == FRAME_INDEX'(f);
+    assign channel_return[0] = return_fetch_q[0] && return_index_q[0] == FRAME_INDEX'(f);
+    assign channel_return[1] = return_fetch_q[1] && return_index_q[1] == FRAME_INDEX'(f);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         frame_state_q[f] <= F_FREE;
       end else if (pass_alloc && alloc_index == FRAME_INDEX'(f) && !busy[f]) begin
         frame_state_q[f] <= (pass_event == EV_FETCH) ? F_SEND : F_REPLACE;
@@ -686,9 +730,9 @@ module miss_ctl
 
     always_ff @(posedge clk) begin
       if (channel_return[0]) begin
-        word_q[f] <= return_raw[0];
+        word_q[f] <= return_raw_q[0];
       end else if (channel_return[1]) begin
-        word_q[f] <= return_raw[1];
+        word_q[f] <= return_raw_q[1];
       end
     end
   end
@@ -699,7 +743,7 @@ module miss_ctl
   assign init_fire = miss_fire && pick_init;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       init_busy <= 1'b0;
       init_done <= 1'b0;
     end else if (init_start) begin
@@ -733,8 +777,8 @@ module miss_ctl
   logic [7:0]  line_flags;
   logic        flush_done_set;
 
-  assign flush_return = return_flush;
-  assign line_flags   = return_flush[1] ? return_flags[1] : return_flags[0];
+  assign flush_return = return_flush_q;
+  assign line_flags   = return_flush_q[1] ? return_flags_q[1] : return_flags_q[0];
   assign flush_dirty  = flush_raw_q[23] ? (flush_raw_q[39:24] & flush_raw_q[55:40]) : 16'd0;
   assign flush_quiet     = busy == '0 && writeback_empty && commands_sent && !op_valid && !op_busy_q;
 
@@ -756,7 +800,7 @@ module miss_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       flush_state_q <= FL_IDLE;
       flush_busy    <= 1'b0;
       flush_done    <= 1'b0;
@@ -879,9 +923,9 @@ module miss_ctl
 
   always_ff @(posedge clk) begin
     if (flush_state_q == FL_WORD_WAIT && flush_return[0]) begin
-      flush_raw_q <= return_raw[0];
+      flush_raw_q <= return_raw_q[0];
     end else if (flush_state_q == FL_WORD_WAIT && flush_return[1]) begin
-      flush_raw_q <= return_raw[1];
+      flush_raw_q <= return_raw_q[1];
     end else if (flush_state_q == FL_WORD_REPAIR) begin
       flush_raw_q[55:0] <= flush_repaired[55:0];
     end
@@ -899,7 +943,7 @@ module miss_ctl
   // The tag cache is emptied at the start of an initialization and at the
   // end of a flush.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       tag_clear <= 1'b0;
     end else begin
       tag_clear <= init_start || flush_done_set;

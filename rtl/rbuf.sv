@@ -20,7 +20,6 @@ module rbuf
   input  logic [HADDR_BITS-1:0]           slot_fill_address,
   input  logic [ENTRY_BITS-1:0]           slot_fill_entry,
   input  logic [1:0]                      slot_writeback,
-  input  logic [1:0][LA_BITS-1:0]         slot_writeback_line,
   input  logic [1:0][WB_BITS-1:0]         slot_writeback_index,
 
   // RETURNED BEATS
@@ -56,7 +55,6 @@ module rbuf
   output logic                            writeback_valid,
   input  logic                            writeback_ready,
   output logic [SLOT_BITS-1:0]            writeback_slot,
-  output logic [LA_BITS-1:0]              writeback_line,
   output logic [WB_BITS-1:0]              writeback_index,
 
   // HALF-LINE READS, PORTS 0 AND 1 FOR THE CHANNELS, 2 FOR THE FABRIC
@@ -67,10 +65,20 @@ module rbuf
   output logic [2:0][BEAT_BITS-1:0]       half_read_data
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int FABRIC      = 2;
   localparam int BANK_SLOTS  = SLOTS / 2;
   localparam int FILL_SEARCH = 1 << $clog2(REQ_DEPTH);   // power of two for msc_next_set
   localparam int FILL_BITS   = $clog2(FILL_SEARCH);
+  localparam int GROUPS      = LINE_BITS / 64;          // copies of each wide data select
 
   // SLOT STATE
   logic [SLOTS-1:0]      respond_pending_q;
@@ -111,10 +119,11 @@ module rbuf
   logic [2:0][1:0]                  entry_meta_q;     // status bit 1
   logic [2:0]                       lookup_valid_q;   // slot information due for an entry
   logic [2:0]                       lookup_entry_q;
-  logic [2:0][SLOT_BITS-1:0]        lookup_slot_q;
+  logic [2:0][7:0]                  lookup_high_q;    // registered slot, bits 6:4 one-hot
+  logic [2:0][15:0]                 lookup_low_q;     // registered slot, bits 3:0 one-hot
   logic [2:0]                       assemble_q;       // entry taking beats
   logic [2:0]                       head_q;           // oldest entry
-  logic [2:0][1:0]                  line_select_q;    // one-hot copy of head_q for the line data
+  logic [2:0][GROUPS-1:0][1:0]      line_select_q;    // one-hot copies of head_q for the line data
   logic [BEAT_BITS-1:0]             line_lower [3][2];
   logic [BEAT_BITS-1:0]             line_upper [3][2];
   logic [2:0][1:0]                  complete;
@@ -153,8 +162,9 @@ module rbuf
   logic [1:0]            bank_write_fabric;
   logic [1:0][5:0]       bank_write_slot;
   logic [1:0]            write_turn_q;          // 1: fabric wins an age tie
-  logic [1:0]            write_data_fabric_q;   // bank_write_fabric, for the data select
+  logic [1:0][GROUPS-1:0] write_data_fabric_q;  // bank_write_fabric, for the data select
   logic [1:0]            quiet;                 // no complete line waits for the bank
+  logic [1:0]            half_asked;            // a port asks for a half of the bank
 
   logic [1:0]            reserve_valid_q;       // upper SRAM held for a port this cycle
   logic [1:0][1:0]       reserve_port_q;
@@ -188,8 +198,8 @@ module rbuf
   logic                  read_turn_q;
   logic                  favor_read_q;          // a bypass went ahead of a waiting bank line
   logic                  bypass_waiting;
-  logic [1:0]            data_from_bank_q;      // response data select, one-hot
-  logic [2:0]            data_from_source_q;
+  logic [GROUPS-1:0][1:0] data_from_bank_q;    // response data select, one-hot
+  logic [GROUPS-1:0][2:0] data_from_source_q;
 
   logic [SLOT_BITS-1:0]  response_slot;
   logic                  response_taken;
@@ -220,7 +230,6 @@ module rbuf
   logic [WB_ENTRIES-1:0] writeback_waiting_q;
   logic [WB_ENTRIES-1:0] writeback_stored_q;
   logic [SLOT_BITS-1:0]  writeback_slot_table [WB_ENTRIES];
-  logic [LA_BITS-1:0]    writeback_line_table [WB_ENTRIES];
   logic [WB_ENTRIES-1:0] writeback_ready_entries;
   logic                  writeback_offer_valid_q;
   logic [WB_BITS-1:0]    writeback_offer_q;
@@ -231,10 +240,54 @@ module rbuf
 
   assign busy = respond_pending_q | store_pending_q;
 
+  // RESERVATION REGISTER
+  // A reservation is registered before it writes the slot, fill and
+  // writeback tables, so that the issue logic of hbm_cmd and fab_port does
+  // not run into the slot flags and their 128 clock gates. A claimed slot
+  // stays out of the offers until its flags are set. No beat can reach a
+  // slot within a cycle of its command, so the tables are in place in time.
+  logic [2:0]                  claim_q;
+  logic [2:0][SLOT_BITS-1:0]   claim_slot_q;
+  logic [2:0]                  claim_respond_q;
+  logic [2:0][ID_BITS-1:0]     claim_id_q;
+  logic [2:0]                  claim_meta_q;
+  logic                        claim_fill_q;
+  logic                        claim_fill_channel_q;
+  logic [HADDR_BITS-1:0]       claim_fill_address_q;
+  logic [ENTRY_BITS-1:0]       claim_fill_entry_q;
+  logic [1:0]                  claim_writeback_q;
+  logic [1:0][WB_BITS-1:0]     claim_writeback_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      claim_q           <= '0;
+      claim_fill_q      <= 1'b0;
+      claim_writeback_q <= '0;
+    end else begin
+      claim_q           <= reserve;
+      claim_fill_q      <= reserve[FABRIC] & slot_fill;
+      claim_writeback_q <= reserve[1:0] & slot_writeback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 3; source++) begin
+      claim_slot_q[source]    <= slot_index[source];
+      claim_respond_q[source] <= slot_respond[source];
+      claim_id_q[source]      <= slot_id[source];
+      claim_meta_q[source]    <= slot_status[source][1];
+    end
+    claim_fill_channel_q    <= slot_fill_channel;
+    claim_fill_address_q    <= slot_fill_address;
+    claim_fill_entry_q      <= slot_fill_entry;
+    claim_writeback_index_q <= slot_writeback_index;
+  end
+
   // SLOT OFFERS
   // Each bank offers its lowest free slot to its channel and its highest to
-  // the fabric. The slots offered now are left out of the next offers, so an
-  // offer never depends on this cycle's requests.
+  // the fabric. The slots offered now and the slots claimed in the cycle
+  // before are left out of the next offers, so an offer never depends on
+  // this cycle's requests.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_offer
     logic [BANK_SLOTS-1:0] free_slots;
     logic [BANK_SLOTS-1:0] free_reversed;
@@ -252,6 +305,11 @@ module rbuf
       end
       if (fabric_offer_valid_q[bank]) begin
         offered[fabric_offer_q[bank]] = 1'b1;
+      end
+      for (int source = 0; source < 3; source++) begin
+        if (claim_q[source] & (claim_slot_q[source][6] == 1'(bank))) begin
+          offered[claim_slot_q[source][5:0]] = 1'b1;
+        end
       end
     end
 
@@ -277,7 +335,7 @@ module rbuf
 
     // A single free slot goes to the channel, which has no other bank.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         channel_offer_valid_q[bank] <= 1'b0;
         fabric_offer_valid_q[bank]  <= 1'b0;
       end else begin
@@ -304,7 +362,7 @@ module rbuf
   assign reserve = slot_request & slot_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fabric_bank_q <= 1'b0;
     end else if (reserve[FABRIC]) begin
       fabric_bank_q <= !fabric_bank;
@@ -317,17 +375,17 @@ module rbuf
     reserve_respond = '0;
     reserve_store   = '0;
     for (int source = 0; source < 3; source++) begin
-      if (reserve[source]) begin
-        reserve_any[slot_index[source]]     = 1'b1;
-        reserve_respond[slot_index[source]] = slot_respond[source];
+      if (claim_q[source]) begin
+        reserve_any[claim_slot_q[source]]     = 1'b1;
+        reserve_respond[claim_slot_q[source]] = claim_respond_q[source];
       end
     end
-    if (reserve[FABRIC]) begin
-      reserve_store[slot_index[FABRIC]] = slot_fill;
+    if (claim_q[FABRIC]) begin
+      reserve_store[claim_slot_q[FABRIC]] = claim_fill_q;
     end
     for (int channel = 0; channel < 2; channel++) begin
-      if (reserve[channel]) begin
-        reserve_store[slot_index[channel]] = slot_writeback[channel];
+      if (claim_q[channel]) begin
+        reserve_store[claim_slot_q[channel]] = claim_writeback_q[channel];
       end
     end
   end
@@ -339,7 +397,7 @@ module rbuf
     logic [ID_BITS-1:0] id_q;
     logic               meta_q;
 
-    assign from_fabric = reserve[FABRIC] & (slot_index[FABRIC] == SLOT_BITS'(slot));
+    assign from_fabric = claim_q[FABRIC] & (claim_slot_q[FABRIC] == SLOT_BITS'(slot));
 
     msc_clock_gate u_info_gate (
       .clk         (clk),
@@ -350,11 +408,11 @@ module rbuf
 
     always_ff @(posedge info_clk) begin
       if (from_fabric) begin
-        id_q   <= slot_id[FABRIC];
-        meta_q <= slot_status[FABRIC][1];
+        id_q   <= claim_id_q[FABRIC];
+        meta_q <= claim_meta_q[FABRIC];
       end else begin
-        id_q   <= slot_id[BANK];
-        meta_q <= slot_status[BANK][1];
+        id_q   <= claim_id_q[BANK];
+        meta_q <= claim_meta_q[BANK];
       end
     end
 
@@ -369,7 +427,7 @@ module rbuf
     logic [SLOT_BITS-1:0] slot_q;
     logic [HADDR_BITS:0]  target_q;
 
-    assign write = reserve[FABRIC] & slot_fill & (slot_fill_entry == ENTRY_BITS'(entry));
+    assign write = claim_fill_q & (claim_fill_entry_q == ENTRY_BITS'(entry));
 
     msc_clock_gate u_gate (
       .clk         (clk),
@@ -379,15 +437,15 @@ module rbuf
     );
 
     always_ff @(posedge table_clk) begin
-      slot_q   <= slot_index[FABRIC];
-      target_q <= {slot_fill_channel, slot_fill_address};
+      slot_q   <= claim_slot_q[FABRIC];
+      target_q <= {claim_fill_channel_q, claim_fill_address_q};
     end
 
     assign fill_slot_table[entry]   = slot_q;
     assign fill_target_table[entry] = target_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         fill_waiting_q[entry] <= 1'b0;
         fill_stored_q[entry]  <= 1'b0;
       end else if (write) begin
@@ -408,10 +466,9 @@ module rbuf
     logic [1:0]           write;
     logic                 table_clk;
     logic [SLOT_BITS-1:0] slot_q;
-    logic [LA_BITS-1:0]   line_q;
 
-    assign write[0] = reserve[0] & slot_writeback[0] & (slot_writeback_index[0] == WB_BITS'(index));
-    assign write[1] = reserve[1] & slot_writeback[1] & (slot_writeback_index[1] == WB_BITS'(index));
+    assign write[0] = claim_writeback_q[0] & (claim_writeback_index_q[0] == WB_BITS'(index));
+    assign write[1] = claim_writeback_q[1] & (claim_writeback_index_q[1] == WB_BITS'(index));
 
     msc_clock_gate u_gate (
       .clk         (clk),
@@ -421,15 +478,13 @@ module rbuf
     );
 
     always_ff @(posedge table_clk) begin
-      slot_q <= write[1] ? slot_index[1] : slot_index[0];
-      line_q <= write[1] ? slot_writeback_line[1] : slot_writeback_line[0];
+      slot_q <= write[1] ? claim_slot_q[1] : claim_slot_q[0];
     end
 
     assign writeback_slot_table[index] = slot_q;
-    assign writeback_line_table[index] = line_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         writeback_waiting_q[index] <= 1'b0;
         writeback_stored_q[index]  <= 1'b0;
       end else if (|write) begin
@@ -460,6 +515,10 @@ module rbuf
     logic [1:0]           lower_enable;
     logic [1:0]           upper_enable;
     logic                 meta_lower;
+    logic                 lookup_respond;
+    logic                 lookup_store;
+    logic [ID_BITS-1:0]   lookup_id;
+    logic                 lookup_meta;
 
     // Beats of one line arrive without another line's beats between them,
     // so every beat goes to the assembling entry. That entry is empty or is
@@ -528,14 +587,14 @@ module rbuf
         store_next[source][entry]     = entry_store_q[source][entry];
         slot_bank_next[source][entry] = entry_slot_q[source][entry][6];
         if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-          store_next[source][entry] = store_pending_q[lookup_slot_q[source]];
+          store_next[source][entry] = lookup_store;
         end
         if (beat_valid[source] & (target == 1'(entry)) & first_beat) begin
           age_next[source][entry]       = 2'd0;
           slot_bank_next[source][entry] = beat_slot[source][6];
         end else begin
           if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-            respond_next[source][entry] = respond_pending_q[lookup_slot_q[source]];
+            respond_next[source][entry] = lookup_respond;
           end else if (bypass_now[source] & (head_q[source] == 1'(entry))) begin
             respond_next[source][entry] = 1'b0;
           end
@@ -546,7 +605,7 @@ module rbuf
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           have_lower_q[source][entry] <= 1'b0;
           have_upper_q[source][entry] <= 1'b0;
         end else begin
@@ -563,23 +622,41 @@ module rbuf
           entry_slot_q[source][entry] <= beat_slot[source];
         end
         if (lookup_valid_q[source] & (lookup_entry_q[source] == 1'(entry))) begin
-          entry_id_q[source][entry]    <= slot_id_table[lookup_slot_q[source]];
-          entry_meta_q[source][entry]  <= slot_meta_table[lookup_slot_q[source]];
+          entry_id_q[source][entry]    <= lookup_id;
+          entry_meta_q[source][entry]  <= lookup_meta;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         lookup_valid_q[source] <= 1'b0;
       end else begin
         lookup_valid_q[source] <= beat_valid[source] & first_beat;
       end
     end
 
+    // The slot is decoded into two one-hot groups before its register, so
+    // the table read behind it is an AND-OR of flops.
     always_ff @(posedge clk) begin
       lookup_entry_q[source] <= target;
-      lookup_slot_q[source]  <= lookup_slot;
+      lookup_high_q[source]  <= 8'(1) << lookup_slot[6:4];
+      lookup_low_q[source]   <= 16'(1) << lookup_slot[3:0];
+    end
+
+    always_comb begin
+      lookup_respond = 1'b0;
+      lookup_store   = 1'b0;
+      lookup_id      = '0;
+      lookup_meta    = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (lookup_high_q[source][slot / 16] & lookup_low_q[source][slot % 16]) begin
+          lookup_respond = lookup_respond | respond_pending_q[slot];
+          lookup_store   = lookup_store | store_pending_q[slot];
+          lookup_id      = lookup_id | slot_id_table[slot];
+          lookup_meta    = lookup_meta | slot_meta_table[slot];
+        end
+      end
     end
 
     // The lower half of a metadata line is parked in the lower register of
@@ -593,17 +670,28 @@ module rbuf
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        assemble_q[source]    <= 1'b0;
-        head_q[source]        <= 1'b0;
-        line_select_q[source] <= 2'b01;
+      if (!rst_n_q) begin
+        assemble_q[source] <= 1'b0;
+        head_q[source]     <= 1'b0;
       end else begin
         if (finishing) begin
           assemble_q[source] <= !assemble_q[source];
         end
         if (|leave[source]) begin
-          head_q[source]        <= !head_q[source];
-          line_select_q[source] <= {line_select_q[source][0], line_select_q[source][1]};
+          head_q[source] <= !head_q[source];
+        end
+      end
+    end
+
+    // Each 64-bit group of the line data has its own copy of the select.
+    // The copies are kept apart in synthesis, which would merge them.
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_line_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          line_select_q[source][group] <= 2'b01;
+        end else if (|leave[source]) begin
+          line_select_q[source][group] <= {line_select_q[source][group][0], line_select_q[source][group][1]};
         end
       end
     end
@@ -627,8 +715,15 @@ module rbuf
 
     // The line data is selected by its own flops, so head_q drives control
     // logic alone and stays off the 512-bit select trees.
-    assign head_line[source] = ({LINE_BITS{line_select_q[source][0]}} & {line_upper[source][0], line_lower[source][0]})
-                             | ({LINE_BITS{line_select_q[source][1]}} & {line_upper[source][1], line_lower[source][1]});
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_head_line
+      logic [LINE_BITS-1:0] line_0;
+      logic [LINE_BITS-1:0] line_1;
+
+      assign line_0 = {line_upper[source][0], line_lower[source][0]};
+      assign line_1 = {line_upper[source][1], line_lower[source][1]};
+      assign head_line[source][group*64 +: 64] = ({64{line_select_q[source][group][0]}} & line_0[group*64 +: 64])
+                                               | ({64{line_select_q[source][group][1]}} & line_1[group*64 +: 64]);
+    end
 
     // A line that only answers a request waits one cycle for the response
     // port before it asks for its bank. A line with a fill or writeback asks
@@ -666,7 +761,7 @@ module rbuf
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       bypass_candidate_q <= '0;
       bypass_pick_q      <= '0;
     end else begin
@@ -713,12 +808,21 @@ module rbuf
                              | ((head_age_next[FABRIC] == head_age_next[bank]) & write_turn_next);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_turn_q[bank]        <= 1'b0;
-        write_data_fabric_q[bank] <= 1'b0;
+      if (!rst_n_q) begin
+        write_turn_q[bank] <= 1'b0;
       end else begin
-        write_turn_q[bank]        <= write_turn_next;
-        write_data_fabric_q[bank] <= fabric_wants_next & (!want_next[bank] | fabric_first_next);
+        write_turn_q[bank] <= write_turn_next;
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_write_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          write_data_fabric_q[bank][group] <= 1'b0;
+        end else begin
+          write_data_fabric_q[bank][group] <= fabric_wants_next & (!want_next[bank] | fabric_first_next);
+        end
       end
     end
 
@@ -798,7 +902,7 @@ module rbuf
                                  : half_read_slot[upper_late_grant[2] ? 2 : (upper_late_grant[1] ? 1 : 0)][5:0];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         reserve_valid_q[bank] <= 1'b0;
         channel_turn_q[bank]  <= 1'b0;
       end else begin
@@ -825,7 +929,7 @@ module rbuf
   // the data, so the grant does not run back into the issue logic of
   // hbm_cmd in the cycle of the request. fab_port gets its grant at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       channel_grant_q <= '0;
     end else begin
       channel_grant_q <= half_grant[1:0];
@@ -844,10 +948,11 @@ module rbuf
   end
 
   // Each SRAM output has its own select flop for each port, so that a
-  // select drives one SRAM's 256 bits.
+  // select drives one SRAM's 256 bits. A port reads zero in the cycle after
+  // a request that was not granted.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 3; port++) begin
-      half_select_q[port] <= 4'(1) << {half_read_slot[port][6], half_read_upper[port]};
+      half_select_q[port] <= half_grant[port] ? (4'(1) << {half_read_slot[port][6], half_read_upper[port]}) : 4'd0;
     end
   end
 
@@ -883,11 +988,13 @@ module rbuf
       .index   (pick)
     );
 
+    // A response read gives way to any half-line request of the bank, granted
+    // or not, so the half-read arbitration does not run into the read issue.
     assign read_possible[bank] = response_offer_valid_q[bank] & !bank_write[bank] & !reserve_valid_q[bank]
-                               & !lower_grant_any[bank] & !upper_grant_any[bank];
+                               & !half_asked[bank];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         response_offer_valid_q[bank] <= 1'b0;
         response_start_q[bank]       <= 6'd0;
       end else begin
@@ -907,7 +1014,7 @@ module rbuf
   assign read_bank  = (read_possible[0] & read_possible[1]) ? read_turn_q : read_possible[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_valid_q <= 1'b0;
       read_turn_q  <= 1'b0;
       favor_read_q <= 1'b0;
@@ -955,26 +1062,30 @@ module rbuf
 
   // The 512-bit data select has one-hot flops of its own, loaded with the
   // bank read and bypass decisions, so the control flops keep a small load.
-  // Without a response the data is zero.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_from_bank_q   <= '0;
-      data_from_source_q <= '0;
-    end else begin
-      data_from_bank_q   <= {read_issue & read_bank, read_issue & !read_bank};
-      data_from_source_q <= pick_next & {3{!read_issue}};
-    end
-  end
+  // Each 64-bit group has its own copy. Without a response the data is zero.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_response_select
+    logic [LINE_BITS-1:0] bank_line_0;
+    logic [LINE_BITS-1:0] bank_line_1;
 
-  always_comb begin
-    response_data = '0;
-    for (int bank = 0; bank < 2; bank++) begin
-      response_data = response_data
-                    | ({LINE_BITS{data_from_bank_q[bank]}} & {sram_read_data[bank][1], sram_read_data[bank][0]});
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        data_from_bank_q[group]   <= '0;
+        data_from_source_q[group] <= '0;
+      end else begin
+        data_from_bank_q[group]   <= {read_issue & read_bank, read_issue & !read_bank};
+        data_from_source_q[group] <= pick_next & {3{!read_issue}};
+      end
     end
-    for (int source = 0; source < 3; source++) begin
-      response_data = response_data | ({LINE_BITS{data_from_source_q[source]}} & head_line[source]);
-    end
+
+    assign bank_line_0 = {sram_read_data[0][1], sram_read_data[0][0]};
+    assign bank_line_1 = {sram_read_data[1][1], sram_read_data[1][0]};
+
+    assign response_data[group*64 +: 64] = ({64{data_from_bank_q[group][0]}} & bank_line_0[group*64 +: 64])
+                                         | ({64{data_from_bank_q[group][1]}} & bank_line_1[group*64 +: 64])
+                                         | ({64{data_from_source_q[group][0]}} & head_line[0][group*64 +: 64])
+                                         | ({64{data_from_source_q[group][1]}} & head_line[1][group*64 +: 64])
+                                         | ({64{data_from_source_q[group][2]}} & head_line[FABRIC][group*64 +: 64]);
   end
 
   assign response_valid  = read_valid_q | (|bypass_candidate);
@@ -989,15 +1100,17 @@ module rbuf
 
   // SRAM BANKS
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    logic read_here;
-
-    assign read_here = read_issue & (read_bank == 1'(bank));
-
-    assign sram_enable[bank][0] = bank_write[bank] | read_here | lower_grant_any[bank];
-    assign sram_enable[bank][1] = bank_write[bank] | read_here | upper_grant_any[bank];
+    // The SRAMs of a bank are enabled whenever one of them may be read, so
+    // the half-read arbitration and the response read stay off the enable
+    // pins. A read that was not granted changes only the read data of the
+    // next cycle, which no port takes then.
+    assign half_asked[bank]     = |(half_read_valid & {half_read_slot[2][6] == 1'(bank), half_read_slot[1][6] == 1'(bank),
+                                                       half_read_slot[0][6] == 1'(bank)});
+    assign sram_enable[bank][0] = bank_write[bank] | half_asked[bank] | response_offer_valid_q[bank];
+    assign sram_enable[bank][1] = bank_write[bank] | half_asked[bank] | reserve_valid_q[bank] | response_offer_valid_q[bank];
 
     // A response read is issued only when the bank has no half-line read,
-    // so the half-read grants pick the address instead of read_here. That
+    // so the half-read grants pick the address instead of the read issue. That
     // keeps the response arbitration off the address pins. A bank without
     // an enable sees the offered slot, which it ignores.
     always_comb begin
@@ -1010,8 +1123,17 @@ module rbuf
       end
     end
 
-    assign sram_write_data[bank][0] = write_data_fabric_q[bank] ? head_line[FABRIC][BEAT_BITS-1:0] : head_line[bank][BEAT_BITS-1:0];
-    assign sram_write_data[bank][1] = write_data_fabric_q[bank] ? head_line[FABRIC][LINE_BITS-1:BEAT_BITS] : head_line[bank][LINE_BITS-1:BEAT_BITS];
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_write_data
+      logic [63:0] write_group;
+
+      assign write_group = write_data_fabric_q[bank][group] ? head_line[FABRIC][group*64 +: 64] : head_line[bank][group*64 +: 64];
+
+      if (group < GROUPS / 2) begin : gen_lower
+        assign sram_write_data[bank][0][group*64 +: 64] = write_group;
+      end else begin : gen_upper
+        assign sram_write_data[bank][1][(group - GROUPS / 2)*64 +: 64] = write_group;
+      end
+    end
 
     msc_sram_64x256 u_lower (
       .clk          (clk),
@@ -1064,7 +1186,7 @@ module rbuf
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fill_offer_valid_q      <= 1'b0;
       fill_start_q            <= '0;
       writeback_offer_valid_q <= 1'b0;
@@ -1104,11 +1226,10 @@ module rbuf
   assign writeback_valid = writeback_offer_valid_q;
   assign writeback_index = writeback_offer_q;
   assign writeback_slot  = writeback_slot_table[writeback_offer_q];
-  assign writeback_line  = writeback_line_table[writeback_offer_q];
 
   // SLOT FLAGS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       respond_pending_q   <= '0;
       store_pending_q     <= '0;
       stored_q            <= '0;

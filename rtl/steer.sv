@@ -22,18 +22,33 @@ module steer (
   output logic [15:0] steer_credit
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int COUNT_BITS = 25;     // two lines a cycle over 2^23 cycles
 
   // INTERVAL
+  // The interval length is decoded into a register, so a write of
+  // STEER_CFG takes effect one cycle later and the decode stays off the
+  // interval end, which enables every count.
   logic [22:0] cycle_q;
-  logic [22:0] interval_last;
+  logic [22:0] interval_last_q;
   logic        interval_end;
 
-  assign interval_last = 23'((24'd1 << (5'd8 + 5'(steer_interval_log2))) - 24'd1);
-  assign interval_end  = cycle_q >= interval_last;
+  always_ff @(posedge clk) begin
+    interval_last_q <= 23'((24'd1 << (5'd8 + 5'(steer_interval_log2))) - 24'd1);
+  end
+
+  assign interval_end = cycle_q >= interval_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       cycle_q <= '0;
     end else if (interval_end) begin
       cycle_q <= '0;
@@ -49,7 +64,7 @@ module steer (
   logic [COUNT_BITS-1:0] fabric_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       hbm_count_q    <= '0;
       fabric_count_q <= '0;
       hbm_last_q     <= '0;
@@ -82,7 +97,7 @@ module steer (
   assign addend = ratio_q[0] ? ((COUNT_BITS+8)'(hbm_last_q) << step_q) : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       multiply_q <= 1'b0;
       step_q     <= '0;
     end else if (interval_end) begin
@@ -121,7 +136,7 @@ module steer (
   logic [9:0] credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       load_q <= 1'b0;
     end else begin
       load_q <= multiply_q && step_q == 3'd7;
@@ -129,7 +144,7 @@ module steer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       credit_q <= '0;
     end else if (load_q) begin
       credit_q <= credit_new;

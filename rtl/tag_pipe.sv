@@ -100,6 +100,15 @@ module tag_pipe
   output logic [FRAME_BITS-1:0] error_frame
 );
 
+  // LOCAL RESET
+  // The core reset is registered in each unit, so that its tree starts
+  // beside the flops it resets.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // Loop operation kinds, shared with miss_ctl
   localparam logic [1:0] K_LOOKUP  = 2'd0;
   localparam logic [1:0] K_INSTALL = 2'd1;
@@ -140,18 +149,11 @@ module tag_pipe
   logic [SLOTS_WQ-1:0][1:0]           wq_way_q;
   logic [SLOTS_WQ-1:0][55:0]          wq_data_q;
   logic [SLOTS_WQ-1:0][6:0]           wq_check_q;    // check bits of wq_data_q, bit 7 is zero
-  logic [2:0]                         wq_free;
-
-  always_comb begin
-    wq_free = 3'd0;
-    for (int s = 0; s < SLOTS_WQ; s++) begin
-      wq_free = wq_free + 3'(!wq_valid_q[s]);
-    end
-  end
 
   // PIPELINE REGISTERS
   logic                  e1_op_q;
-  logic [SET_BITS-1:0]   e1_set_q;            // flag read only
+  logic [15:0]           e1_set_high_q;       // flag read only, set bits 7:4 one-hot
+  logic [15:0]           e1_set_low_q;        // flag read only, set bits 3:0 one-hot
   logic [SET_BITS-1:0]   e1_query_set_q;      // queries, compares and E2
   logic                  e1_busy_q;           // a pass in E1, for the issue count
   logic                  e1_valid;
@@ -180,7 +182,14 @@ module tag_pipe
   logic                  e2_same_frame_2_q;
   logic                  e2_in_flight_q;      // frame table query, asked at E1
   logic                  e2_writeback_q;      // writeback table query, asked at E1
-  logic [WAYS-1:0][SLOTS_WQ-1:0] e2_queue_select_q;
+  logic [WAYS-1:0]       e2_from_e4_q;        // way takes the update of the pass two ahead
+  logic [WAYS-1:0][SLOTS_WQ-1:0] e2_queue_pick_q; // way takes this write-queue slot
+  logic [WAYS-1:0]       e2_raw_pick_q;       // way takes the SRAM word
+  logic [WAYS-1:0]       e2_older_match_q;    // frame tag of the chosen older word matches
+  logic [WAYS-1:0]       e2_older_sector_q;   // its sector is valid and the request's
+  logic [WAYS-1:0]       e2_older_valid_q;    // its valid bit of the request's line
+  logic [WAYS-1:0]       e2_older_dirty_q;    // its dirty bit of the request's line
+  logic [WAYS-1:0][6:0]  e2_syndrome_q;       // of the SRAM word
   logic [WAYS-1:0]       e2_pinned_q;         // ways with a fill or replacement pending, asked at E1
 
   // Pass one ahead (E3) and two ahead (E4), as the loop bypass sees them
@@ -216,7 +225,6 @@ module tag_pipe
   // ISSUE
   // A lookup issues only while every dispatch target has room and the write
   // queue can take an update from each pass in flight and from this one.
-  logic [2:0] in_flight;
   logic       allow;
   logic       op_issue;
   logic       lookup_issue;
@@ -224,9 +232,9 @@ module tag_pipe
   logic       sram_write;
   logic [1:0] write_slot;
   logic [SET_BITS-1:0] sram_address;
+  logic       room_q;                 // free write-queue slots exceed the passes in flight
 
-  assign in_flight    = 3'(e1_busy_q) + 3'(e2_valid_q) + 3'(e3_update_q);
-  assign allow        = hbm_space && fabric_space && egress_space && (wq_free > in_flight);
+  assign allow        = hbm_space && fabric_space && egress_space && room_q;
   assign op_issue     = allow && op_valid;
   assign op_taken     = op_issue;
   assign issue_grant  = allow && !op_valid;
@@ -273,7 +281,7 @@ module tag_pipe
   assign write_word    = {1'b0, wq_check_q[write_slot], wq_data_q[write_slot]} ^ inject_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       ecc_inject_used <= 1'b0;
     end else begin
       ecc_inject_used <= sram_write && inject_active;
@@ -298,7 +306,7 @@ module tag_pipe
   // e1_busy_q equals e1_valid. It is kept apart so that the issue count
   // does not wait on e1_op_q, which selects the whole E1 frame.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e1_op_q   <= 1'b0;
       e1_busy_q <= 1'b0;
     end else begin
@@ -307,13 +315,14 @@ module tag_pipe
     end
   end
 
-  // The set read at E1 has two registers beside the flag array, so that
-  // the lookup register in req_queue does not drive the 256-way flag read
-  // across the floorplan, and the queries to req_queue and miss_ctl do not
-  // wait for the buffer tree of that read. The query copy loads only with
-  // a read, which also keeps synthesis from merging the two.
+  // The set read at E1 is registered twice beside the flag array. The flag
+  // read takes it decoded, so that the lookup register in req_queue does
+  // not drive the 256-way read across the floorplan, and the queries to
+  // req_queue and miss_ctl take a copy that does not wait for the buffer
+  // tree of that read.
   always_ff @(posedge clk) begin
-    e1_set_q <= sram_address;
+    e1_set_high_q <= 16'(1) << sram_address[7:4];
+    e1_set_low_q  <= 16'(1) << sram_address[3:0];
     if (sram_read) begin
       e1_query_set_q <= sram_address;
     end
@@ -342,10 +351,19 @@ module tag_pipe
   flags_t [SETS-1:0]   flags_q;
   flags_t              flags_read;
 
-  assign flags_clear = !rst_n || tag_clear;
+  assign flags_clear = !rst_n_q || tag_clear;
   assign flags_next  = flags_clear ? '0 : {e3_lru_q, e3_changed_bits_q, e3_valid_bits_q};
 
-  assign flags_read = flags_q[e1_set_q];
+  // The set is decoded into two one-hot groups ahead of its register, so
+  // the 256-way read is an AND-OR of flops.
+  always_comb begin
+    flags_read = '0;
+    for (int s = 0; s < SETS; s++) begin
+      if (e1_set_high_q[s / 16] && e1_set_low_q[s % 16]) begin
+        flags_read = flags_read | flags_q[s];
+      end
+    end
+  end
 
   for (genvar s = 0; s < SETS; s++) begin : gen_set
     logic set_clk;
@@ -366,8 +384,37 @@ module tag_pipe
     assign flags_q[s] = stored_q;
   end
 
-  // Write-queue slots that hold a way of the E1 set, decoded a cycle ahead
+  // BYPASS SOURCES AT E1
+  // Every source of the loop word but the pass one ahead is chosen a cycle
+  // early, and its frame tag, sector and line bits are compared there too.
+  // The pass in E3 now is two ahead at E2. A write-queue slot that it
+  // merges into at the edge is masked by that pass, so the slot compare
+  // made here still holds. The SRAM word's syndrome is formed here as well.
   logic [WAYS-1:0][SLOTS_WQ-1:0] queue_select;
+  logic [WAYS-1:0]               from_e4_next;
+  logic [SLOTS_WQ-1:0]           slot_match;
+  logic                          e4_match;
+  logic [WAYS-1:0]               raw_match;
+  logic [WAYS-1:0][SLOTS_WQ-1:0] queue_pick;
+  logic [WAYS-1:0]               raw_pick;
+  logic [WAYS-1:0]               older_match;
+  logic [WAYS-1:0]               older_sector;
+  logic [WAYS-1:0]               older_valid;
+  logic [WAYS-1:0]               older_dirty;
+  logic [WAYS-1:0][6:0]          raw_syndrome;
+  logic [3:0]                    e1_line_index;
+  logic [SECTOR_BITS-1:0]        e1_sector;
+
+  assign e1_line_index = lookup_line[3:0];
+  assign e1_sector     = lookup_line[39:29];
+
+  // Sector match and line bits of a word for the request at E1
+  function automatic logic [2:0] line_view(input logic [55:0] data, input logic [3:0] index,
+                                           input logic [SECTOR_BITS-1:0] sector);
+    meta_data_t view;
+    view = meta_data_t'(data);
+    return {view.sector_valid && view.sector == sector, view.valid[index], view.dirty[index]};
+  endfunction
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -377,9 +424,38 @@ module tag_pipe
     end
   end
 
+  assign e4_match = e3_update_data_q[FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS_WQ; s++) begin
+      slot_match[s] = wq_data_q[s][FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      raw_match[w]    = read_data[w][FTAG_BITS-1:0] == e1_frame[FRAME_BITS-1:SET_BITS];
+      from_e4_next[w] = e3_valid_q && e3_set_q == e1_set && e3_update_q && e3_update_way_q == 2'(w);
+      queue_pick[w]   = from_e4_next[w] ? '0 : queue_select[w];
+      raw_pick[w]     = !from_e4_next[w] && queue_select[w] == '0;
+      older_match[w]  = (from_e4_next[w] && e4_match) || (queue_pick[w] & slot_match) != '0
+                     || (raw_pick[w] && raw_match[w]);
+      raw_syndrome[w] = secded_syndrome(read_data[w]);
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [2:0] bits;
+      bits = from_e4_next[w] ? line_view(e3_update_data_q, e1_line_index, e1_sector) : 3'd0;
+      for (int s = 0; s < SLOTS_WQ; s++) begin
+        bits = bits | (queue_pick[w][s] ? line_view(wq_data_q[s], e1_line_index, e1_sector) : 3'd0);
+      end
+      bits = bits | (raw_pick[w] ? line_view(read_data[w][55:0], e1_line_index, e1_sector) : 3'd0);
+      {older_sector[w], older_valid[w], older_dirty[w]} = bits;
+    end
+  end
+
   // E2
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e2_valid_q <= 1'b0;
     end else begin
       e2_valid_q <= e1_valid;
@@ -409,46 +485,51 @@ module tag_pipe
     e2_same_frame_2_q  <= e3_valid_q && pass_frame == e1_frame;
     e2_in_flight_q     <= frame_in_flight;
     e2_writeback_q     <= writeback_match;
-    e2_queue_select_q  <= queue_select;
+    e2_from_e4_q       <= from_e4_next;
+    e2_queue_pick_q    <= queue_pick;
+    e2_raw_pick_q      <= raw_pick;
+    e2_older_match_q   <= older_match;
+    e2_older_sector_q  <= older_sector;
+    e2_older_valid_q   <= older_valid;
+    e2_older_dirty_q   <= older_dirty;
+    e2_syndrome_q      <= raw_syndrome;
     e2_pinned_q        <= fill_pin_ways | replace_pin_ways;
   end
 
   // LOOP: BYPASS
-  // Newest first: the update of the pass one ahead, then two ahead, then the
-  // write queue slot decoded at E1, then the SRAM word.
+  // Newest first: the update of the pass one ahead, then the older source
+  // chosen at E1 (two ahead, a write-queue slot or the SRAM word).
   logic [SET_BITS-1:0]   set;
   logic [3:0]            line_index;
   logic [WAYS-1:0][55:0] word;
   logic [WAYS-1:0]       newer;
+  logic [WAYS-1:0]       from_e3;
+  logic [WAYS-1:0]       tag_match;
+  logic                  e3_match;
+  logic [2:0]            e3_line_view;
   logic [WAYS-1:0]       way_valid;
   logic [WAYS-1:0]       way_changed;
   logic [2:0]            lru;
 
-  assign e2_line    = {e2_line_high_q, e2_frame_q, e2_line_low_q};
-  assign set        = e2_frame_q[SET_BITS-1:0];
-  assign line_index = e2_line[3:0];
+  assign e2_line      = {e2_line_high_q, e2_frame_q, e2_line_low_q};
+  assign set          = e2_frame_q[SET_BITS-1:0];
+  assign line_index   = e2_line[3:0];
+  assign e3_match     = e3_update_data_q[FTAG_BITS-1:0] == e2_frame_q[FRAME_BITS-1:SET_BITS];
+  assign e3_line_view = line_view(e3_update_data_q, e2_line_low_q[3:0], e2_line_high_q);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      logic from_e3;
-      logic from_e4;
-      logic [55:0] queued;
-      from_e3 = e2_same_set_1_q && e3_update_q && e3_update_way_q == 2'(w);
-      from_e4 = e2_same_set_2_q && e4_update_q && e4_update_way_q == 2'(w);
-      queued  = '0;
+      logic [55:0] older;
+      older = e2_from_e4_q[w] ? e4_update_data_q : 56'd0;
       for (int s = 0; s < SLOTS_WQ; s++) begin
-        queued = queued | (e2_queue_select_q[w][s] ? wq_data_q[s] : 56'd0);
+        older = older | (e2_queue_pick_q[w][s] ? wq_data_q[s] : 56'd0);
       end
-      newer[w] = from_e3 || from_e4 || e2_queue_select_q[w] != '0;
-      if (from_e3) begin
-        word[w] = e3_update_data_q;
-      end else if (from_e4) begin
-        word[w] = e4_update_data_q;
-      end else if (e2_queue_select_q[w] != '0) begin
-        word[w] = queued;
-      end else begin
-        word[w] = e2_raw_q[w][55:0];
-      end
+      older = older | (e2_raw_pick_q[w] ? e2_raw_q[w][55:0] : 56'd0);
+
+      from_e3[w]   = e2_same_set_1_q && e3_update_q && e3_update_way_q == 2'(w);
+      newer[w]     = from_e3[w] || !e2_raw_pick_q[w];
+      word[w]      = from_e3[w] ? e3_update_data_q : older;
+      tag_match[w] = from_e3[w] ? e3_match : e2_older_match_q[w];
     end
   end
 
@@ -483,7 +564,7 @@ module tag_pipe
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      syndrome[w]   = secded_syndrome(e2_raw_q[w]);
+      syndrome[w]   = e2_syndrome_q[w];
       error_way[w]  = way_valid[w] && !newer[w] && syndrome[w] != '0;
       double_way[w] = !syndrome[w][6];
     end
@@ -521,12 +602,10 @@ module tag_pipe
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      meta_data_t view;
-      view              = meta_data_t'(word[w]);
-      tag_hit[w]        = way_valid[w] && view.frame_tag == e2_frame_q[19:8];
-      sector_hit[w]     = view.sector_valid && view.sector == e2_line[39:29];
-      line_valid_way[w] = view.valid[line_index];
-      line_dirty_way[w] = view.dirty[line_index];
+      tag_hit[w]        = way_valid[w] && tag_match[w];
+      sector_hit[w]     = from_e3[w] ? e3_line_view[2] : e2_older_sector_q[w];
+      line_valid_way[w] = from_e3[w] ? e3_line_view[1] : e2_older_valid_q[w];
+      line_dirty_way[w] = from_e3[w] ? e3_line_view[0] : e2_older_dirty_q[w];
     end
   end
 
@@ -905,7 +984,7 @@ module tag_pipe
 
   // E3
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e3_valid_q        <= 1'b0;
       e3_update_q       <= 1'b0;
       e3_flags_write_q  <= 1'b0;
@@ -988,7 +1067,7 @@ module tag_pipe
 
   // E4
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       e4_update_q      <= 1'b0;
       e4_flags_write_q <= 1'b0;
       e4_pin_q         <= 1'b0;
@@ -1010,6 +1089,31 @@ module tag_pipe
     e4_valid_bits_q   <= e3_valid_bits_q;
     e4_changed_bits_q <= e3_changed_bits_q;
     e4_lru_q          <= e3_lru_q;
+  end
+
+  // WRITE QUEUE ROOM
+  // The test of free slots against the passes in flight is registered from
+  // the next values, so the issue grant starts from flops. The loop's own
+  // update comes last and only picks between two precomputed answers.
+  logic [SLOTS_WQ-1:0] wq_valid_next;
+  logic [2:0]          wq_free_next;
+  logic [2:0]          ahead_next;
+
+  always_comb begin
+    wq_free_next = 3'd0;
+    for (int s = 0; s < SLOTS_WQ; s++) begin
+      wq_free_next = wq_free_next + 3'(!wq_valid_next[s]);
+    end
+  end
+
+  assign ahead_next = 3'(sram_read) + 3'(e1_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      room_q <= 1'b1;
+    end else begin
+      room_q <= next_update ? (wq_free_next > ahead_next + 3'd1) : (wq_free_next > ahead_next);
+    end
   end
 
   // WRITE QUEUE
@@ -1056,13 +1160,13 @@ module tag_pipe
     assign insert_here = e3_update_q && insert_slot == 2'(s);
     assign retire_here = sram_write && write_slot == 2'(s);
 
+    assign wq_valid_next[s] = insert_here || (wq_valid_q[s] && !retire_here);
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         wq_valid_q[s] <= 1'b0;
-      end else if (insert_here) begin
-        wq_valid_q[s] <= 1'b1;
-      end else if (retire_here) begin
-        wq_valid_q[s] <= 1'b0;
+      end else begin
+        wq_valid_q[s] <= wq_valid_next[s];
       end
     end
 

@@ -50,7 +50,6 @@ module hbm_cmd_tb;
   logic [1:0][ID_BITS-1:0]     slot_id;
   logic [1:0][1:0]             slot_status;
   logic [1:0]                  slot_writeback;
-  logic [1:0][LA_BITS-1:0]     slot_writeback_line;
   logic [1:0][WB_BITS-1:0]     slot_writeback_index;
   logic [1:0]                  half_read_valid;
   logic [1:0][SLOT_BITS-1:0]   half_read_slot;
@@ -61,6 +60,8 @@ module hbm_cmd_tb;
   logic [ENTRY_BITS-1:0]       wbuf_read_line;
   logic                        wbuf_read_upper;
   logic                        wbuf_read_grant;
+  logic                        wbuf_write_valid;
+  logic                        wbuf_write_beat;
   logic [BEAT_BITS-1:0]        wbuf_read_data;
   logic [1:0]                  lane_valid;
   logic [1:0][47:0]            lane_cmd;
@@ -116,7 +117,6 @@ module hbm_cmd_tb;
     .slot_id              (slot_id),
     .slot_status          (slot_status),
     .slot_writeback       (slot_writeback),
-    .slot_writeback_line  (slot_writeback_line),
     .slot_writeback_index (slot_writeback_index),
     .half_read_valid      (half_read_valid),
     .half_read_slot       (half_read_slot),
@@ -126,7 +126,8 @@ module hbm_cmd_tb;
     .wbuf_read_valid      (wbuf_read_valid),
     .wbuf_read_line       (wbuf_read_line),
     .wbuf_read_upper      (wbuf_read_upper),
-    .wbuf_read_grant      (wbuf_read_grant),
+    .wbuf_write_valid     (wbuf_write_valid),
+    .wbuf_write_beat      (wbuf_write_beat),
     .wbuf_read_data       (wbuf_read_data),
     .lane_valid           (lane_valid),
     .lane_cmd             (lane_cmd),
@@ -409,10 +410,12 @@ module hbm_cmd_tb;
       written[0]  = 1'b1;
       mesh_second = 1'b1;
     end
-    wbuf_read_data = pending_wbuf ? pattern(1, pending_wbuf_line, pending_wbuf_upper) : 'x;
+    wbuf_write_valid = |written;
+    wbuf_write_beat  = written[1];
+    wbuf_read_data   = pending_wbuf ? pattern(1, pending_wbuf_line, pending_wbuf_upper) : 'x;
     // A half-line read is answered in the next cycle, grant and data together.
     for (int channel = 0; channel < 2; channel++) begin
-      half_read_data[channel]  = pending_half[channel] ? pattern(2, pending_half_slot[channel], pending_half_upper[channel]) : 'x;
+      half_read_data[channel]  = pending_half[channel] ? pattern(2, pending_half_slot[channel], pending_half_upper[channel]) : '0;
       half_read_grant[channel] = pending_half[channel];
     end
     #0.05;
@@ -597,9 +600,8 @@ module hbm_cmd_tb;
               if (command.kind == KIND_READ && (slot_id[channel] !== command.id || slot_status[channel] !== command.status)) begin
                 fail($sformatf("channel %0d slot information has the wrong id", channel));
               end
-              if (command.kind == KIND_WRITEBACK && (slot_writeback_line[channel] !== command.line
-                                                     || slot_writeback_index[channel] !== WB_BITS'(command.tag))) begin
-                fail($sformatf("channel %0d writeback line or index differs", channel));
+              if (command.kind == KIND_WRITEBACK && slot_writeback_index[channel] !== WB_BITS'(command.tag)) begin
+                fail($sformatf("channel %0d writeback index differs", channel));
               end
             end
             if (channel == 0) begin
