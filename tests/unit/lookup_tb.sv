@@ -913,6 +913,41 @@ module lookup_tb;
     end
   endtask
 
+  // A replacement that takes a frame-table entry last used by another frame
+  // must still wait for a fill pending in its own frame.
+  task automatic test_cex_replace_reused_entry();
+    int read_id;
+    int write_id;
+    $display("lookup_tb: replacement in a frame-table entry of another frame");
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      int frame;
+      frame = 74 + spacing;
+      request(OP_WRITE, make_line(5, frame, 5));
+      wait_idle();
+
+      // The fetch of another frame leaves that frame in the first table entry
+      request(OP_READ, make_line(5, frame + 512, 0));
+      wait_idle();
+
+      fill_latency = 100;
+      read_id = seq_counter % 4096;
+      request(OP_READ, make_line(5, frame, 0));
+      gap(spacing);
+      write_id = seq_counter % 4096;
+      request(OP_WRITE, make_line(6, frame, 0));
+      wait_idle();
+      fill_latency = 20;
+      if (request_dispatch[write_id] < request_dispatch[read_id] + 100) begin
+        fail("the replacement went ahead of the older fill");
+      end
+
+      request(OP_READ, make_line(6, frame, 0));
+      request(OP_READ, make_line(5, frame, 5));
+      request(OP_READ, make_line(5, frame, 0));
+      wait_idle();
+    end
+  endtask
+
   // A write hit to a frame that becomes the victim of an install in flight
   // must not lose its dirty bit.
   task automatic test_cex_victim_replaced();
@@ -1104,6 +1139,9 @@ module lookup_tb;
   task automatic test_random(input int count, input int seed);
     int unsigned state;
     $display("lookup_tb: random mix of %0d requests", count);
+    if ($value$plusargs("meta_latency=%d", meta_latency)) begin
+      $display("lookup_tb:   metadata latency %0d", meta_latency);
+    end
     state = seed;
     random_space = 1'b1;
     random_ready = 1'b1;
@@ -1157,6 +1195,7 @@ module lookup_tb;
     test_same_set_writes();
     test_write_queue_stall();
     test_cex_replace_younger_fill();
+    test_cex_replace_reused_entry();
     test_cex_replace_younger_hit();
     test_cex_victim_replaced();
     test_cex_ecc_stale_correction();

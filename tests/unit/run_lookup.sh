@@ -21,7 +21,7 @@ taskset -c "$cpus" verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-st
   "$root/tests/unit/cells/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/lookup_tb.sv" > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log"; exit 1; }
 
-taskset -c "${cpus%%-*}" "$out/obj/lookup_tb" | tee "$out/run.log"
+taskset -c "${cpus%%-*}" "$out/obj/lookup_tb" "$@" | tee "$out/run.log"
 
 # A run without its closing verdict is a failure.
 grep -q "^lookup_tb: PASS$" "$out/run.log"
