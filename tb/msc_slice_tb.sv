@@ -1620,6 +1620,30 @@ module msc_slice_tb;
     end
   endtask
 
+  task automatic cex_replace_reused_entry();
+    int unsigned frame;
+    for (int gap = 0; gap < 4; gap++) begin
+      frame = 80 + gap;
+      phase($sformatf("cex_replace_reused_entry, gap %0d", gap));
+      wr(at(1, frame, 5), random_line());
+      wait_idle();
+
+      // Another frame's fetch leaves its number in the first frame-table entry
+      rd(at(1, frame + 512, 0));
+      wait_idle();
+
+      fabric_latency(100);
+      rd(at(1, frame, 0));
+      wr(at(2, frame, 0), random_line(), gap);
+      wait_idle();
+      fabric_latency(0);
+      rd(at(2, frame, 0));
+      rd(at(1, frame, 5));
+      rd(at(1, frame, 0));
+      wait_idle();
+    end
+  endtask
+
   task automatic cex_victim_replaced();
     int unsigned frame;
     u_hbm0.latency = 40;
@@ -1824,6 +1848,7 @@ module msc_slice_tb;
       "cex_ecc_stale_correction": return 108;
       "cex_stale_fabric_return": return 109;
       "cex_same_line_order": return 110;
+      "cex_replace_reused_entry": return 111;
       default: return 0;
     endcase
   endfunction
@@ -1956,6 +1981,7 @@ module msc_slice_tb;
   initial begin wait (running == 108); case_setup(); cex_ecc_stale_correction(); finished = 1'b1; end
   initial begin wait (running == 109); case_setup(); cex_stale_fabric_return(); finished = 1'b1; end
   initial begin wait (running == 110); case_setup(); cex_same_line_order(); finished = 1'b1; end
+  initial begin wait (running == 111); case_setup(); cex_replace_reused_entry(); finished = 1'b1; end
 
   task automatic start(input int number);
     finished = 1'b0;
