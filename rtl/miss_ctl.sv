@@ -372,6 +372,7 @@ module miss_ctl
   logic                   replace_found;
   logic [FRAME_INDEX-1:0] replace_index;
   logic [FRAME_INDEX-1:0] replace_index_q;
+  logic                   replace_found_q;
   logic                   held_q;
   logic                   held_known_q;
   logic                   flush_op;
@@ -392,14 +393,18 @@ module miss_ctl
   end
 
   // The frame goes to req_queue from a register and its answer comes back
-  // into held_q, so held_q answers for the index of two cycles before.
-  // held_known_q and the index compare in can_replace require that index
-  // to have stayed the same over both cycles.
+  // into held_q, so held_q answers for the table entry as it stood two
+  // cycles before. The replacement must have stood in that entry in each of
+  // those cycles, or held_q may answer for the entry's previous frame.
+  // held_known_q and the index compare in can_replace check this over three
+  // cycles.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      held_known_q <= 1'b0;
+      replace_found_q <= 1'b0;
+      held_known_q    <= 1'b0;
     end else begin
-      held_known_q <= replace_found && replace_index == replace_index_q;
+      replace_found_q <= replace_found;
+      held_known_q    <= replace_found && replace_found_q && replace_index == replace_index_q;
     end
     replace_index_q <= replace_index;
     held_frame      <= frame_q[replace_index];
