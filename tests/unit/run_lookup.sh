@@ -25,3 +25,11 @@ taskset -c "${cpus%%-*}" "$out/obj/lookup_tb" "$@" | tee "$out/run.log"
 
 # A run without its closing verdict is a failure.
 grep -q "^lookup_tb: PASS$" "$out/run.log"
+
+# The replacement races of the random mix move with the metadata latency,
+# so the mix runs again at the other latencies from 12 to 15 cycles.
+for latency in 12 13 14 15; do
+  taskset -c "${cpus%%-*}" "$out/obj/lookup_tb" +meta_latency=$latency "$@" > "$out/run_$latency.log"
+  echo "metadata latency $latency: $(grep -E '^lookup_tb: (PASS|FAIL)' "$out/run_$latency.log")"
+  grep -q "^lookup_tb: PASS$" "$out/run_$latency.log"
+done
