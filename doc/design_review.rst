@@ -158,7 +158,7 @@ The revised plan was read again for the cases below, and each was fixed in it.
      - serious
      - reading the plan
      - A replacement starts only when no request that has hit or line-missed in the frame, older or younger, still holds a queue entry. New lookups to the frame are held from then on.
-     - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``replace``, ``msc_protocol``, ``msc_pipeline``
+     - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_replace_reused_entry``, ``replace``, ``msc_protocol``, ``msc_pipeline``
    * - DR-26
      - The victim of an install was picked when the miss was found and written back before the fetch returned. A write hit to the victim's frame in between set a dirty bit that the install then overwrote, and two installs in one set could pick the same way.
      - serious

@@ -82,8 +82,8 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
    * - ``mixed``
      - Initialization of 40 metadata lines from line 2, checked word by word, with its rate and the moment of ``INIT_DONE``. Then 900 hits with one write in three, measured over 600 cycles, and traffic with sector conflicts. A second initialization must make a filled line miss.
      - DR-07, DR-10, DR-15
-   * - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_writeback_after_check``, ``cex_replace_waits_older``
-     - Replacements against younger fills and hits, a writeback-table entry created after a same-line check, and two sectors missing in one frame together.
+   * - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_writeback_after_check``, ``cex_replace_waits_older``, ``cex_replace_reused_entry``
+     - Replacements against younger fills and hits, a writeback-table entry created after a same-line check, two sectors missing in one frame together, and a replacement in a frame-table entry last used by another frame while a fill of its own frame waits. The last case comes from a trace of the lookup unit test (see "Unit tests"), not from the models.
      - DR-01, DR-04, DR-25, DR-31
    * - ``cex_victim_replaced``, ``cex_bypass_written``, ``cex_sector_pingpong``
      - A tag-cache victim changed by a mismatching read or a write hit 0 to 7 cycles after the miss that chose it, a write that must see a replacement in the loop, and requests to two sectors of one frame that must all complete.
@@ -95,7 +95,7 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
 Results
 -------
 
-All twelve runs pass on 40d72f8 (``signoff run --only lock,design,bench,mutants,coverage``). Run alone (``--only lock,design,bench``, on four cores beside a routing run), the sign-off command counts 36.0 s of simulation for the twelve runs together. Before these changes, f834d7a counted 31.4 s the same way an hour earlier, and c4eb421 counted 38.0 s under another load, so the figure moves with the machine's load. Run by run in alternation on one core, the benches of f834d7a and 40d72f8 took 21.7 s and 21.8 s in all. The drain phase adds 1,382 cycles to ``credits`` (9,735 to 11,117), under 1% of the 181,000 cycles of all runs, but the 40 s budget still has little room left.
+All twelve runs pass on 40d72f8 (``signoff run --only lock,design,bench,mutants,coverage``). Run alone (``--only lock,design,bench``, on four cores beside a routing run), the sign-off command counts 36.0 s of simulation for the twelve runs together. Before these changes, f834d7a counted 31.4 s the same way an hour earlier, and c4eb421 counted 38.0 s under another load, so the figure moves with the machine's load. Run by run in alternation on one core, the benches of f834d7a and 40d72f8 took 21.7 s and 21.8 s in all. The drain phase adds 1,382 cycles to ``credits`` (9,735 to 11,117), under 1% of the 181,000 cycles of all runs, but the 40 s budget still has little room left. With ``cex_replace_reused_entry`` added and the frame-table fix of "Unit tests" in place (c036971), ``--only lock,design,bench`` passes and counts 34.5 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +254,44 @@ Every model drives and samples the ports from clocked ``always`` blocks. Verilat
 Unit tests
 ----------
 
-``tests/unit/`` holds Verilator tests of the lookup core (``run_lookup.sh``, with every model counterexample and 3,000 random requests), the read buffer (``run_rbuf.sh``), the HBM command unit (``run_hbm_cmd.sh``), the register block (``run_csr.sh``) and the lanes (``lanes.sh``, with a core reset while the lane clock is stopped). Each was seen to fail on a deliberately broken copy of its unit. They are not part of the sign-off bench.
+``tests/unit/`` holds Verilator tests of the lookup core (``run_lookup.sh``, with every model counterexample and 3,000 random requests, run at metadata latencies of 12 to 16 cycles), the read buffer (``run_rbuf.sh``), the HBM command unit (``run_hbm_cmd.sh``), the register block (``run_csr.sh``) and the lanes (``lanes.sh``, with a core reset while the lane clock is stopped). Each was seen to fail on a deliberately broken copy of its unit. They are not part of the sign-off bench.
 
-The random mix of the lookup test fails on the RTL of the fourth timing pass, and this stands as a listed miss. A fabric read finds main memory older than the last write to its line (for example ``fabric read of 000006f032 returns 378, expected 653``), after the frame changed sector several times with writebacks under way. The failure depends on the timing of metadata returns. With the random mix's metadata latency set from 12 to 16 cycles, the RTL before the pass fails at 14 and 16 cycles (``fabric read of 00400af230 returns 0, expected 285``) and passes at the others, and the RTL of the pass passes at 14 and fails at 13, 15 and 16. The cause has not been found, and it may lie in the RTL or in the unit bench's model of HBM and the fabric. The sign-off bench does not show it. The test shows a metadata line as a lower beat that carries the tag and an upper beat that carries the data, as ``hbm_cmd`` does.
+The test shows a metadata line as a lower beat that carries the tag and an upper beat that carries the data, as ``hbm_cmd`` does. ``+meta_latency`` sets the latency of metadata returns in the random mix.
+
+The random mix used to fail at some metadata latencies. A fabric read found main memory older than the last write to its line (``fabric read of 000006f032 returns 378, expected 653`` at 16 cycles), after the frame had changed sector several times with writebacks under way. We traced that line (sector 0, frame 888, line 2) with prints of the bench. The fault was in the RTL, and the bench's models of HBM and the fabric were right.
+
+- At cycle 42,861 a replacement had just rewritten frame 888 for sector 2. At 42,868 a read of sector 2, line 2 line-missed and went to the fabric with a fill, and its queue entry waited for the fill.
+- At 42,870 a write of sector 0, line 2 found the frame in sector 2, and its replacement took frame-table entry 0, which had last held frame 632.
+- ``miss_ctl`` chose the replacement at 42,872 on the queue's answer for frame 632, so the pending fill did not hold it. The frame had no dirty lines, so the rewrite and the write's HBM command followed at 42,876.
+- The fill landed 12 cycles later on the written line. The line stayed valid and dirty in sector 0 with sector 2's data (378), and its writeback took that data to main memory.
+
+The cause was the registered ``held_frame``. ``held_q`` answers for the frame-table entry as it stood two cycles before, but the check required the same replacement index over two cycles only, and the index of a cycle with no replacement is 0. A replacement allocated in entry 0 was therefore chosen on the answer for the entry's previous frame whenever no request held that frame, and it could pass a fill or command still pending in its own frame (DR-04, DR-25). Which entry and which frame met depended on the timing of metadata returns, which is why the failure moved with the latency. ``miss_ctl`` now registers ``replace_found`` as well, and a replacement is chosen only after it has stood in its entry for three cycles, which adds one cycle to every replacement.
+
+The unit test's case "replacement in a frame-table entry of another frame" and ``cex_replace_reused_entry`` of the testbench repeat the trace. A fetch of another frame leaves its number in entry 0, a read line-misses with a 100-cycle fill, and a write to another sector of the frame follows after 0 to 3 idle cycles. Before the fix the unit case failed at every spacing, and the bench case failed at its first spacing, where the run stops (``response 4 for line 004000a170 returns wrong data in word 0``). Both pass after it.
+
+.. list-table:: Random mix of the lookup test by metadata latency
+   :header-rows: 1
+
+   * - RTL
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - fourth timing pass (7d1111e)
+     - pass
+     - fail
+     - pass
+     - fail
+     - fail
+   * - with the frame-table fix (979c5a4)
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
+The RTL before the fourth timing pass failed in the same way. With its own bench and the latency set by ``+meta_latency``, it failed at 15 cycles with ``fabric read of 00400af230 returns 0, expected 285`` and passed at 12 to 16 once the fix was applied to a copy. The row for 7d1111e was measured with its bench before the new case was added, because that case changes the random sequence that follows it.
 
 Netlist simulations
 -------------------
