@@ -38,7 +38,6 @@ Open:
 - Global routing overflows on the horizontal layers. East-west traffic crosses the read-buffer row, where the SRAMs leave only M6, and the read-buffer pin channels and the read-lane regions are crowded (runs/08_clock_trees_and_global_route.rst). Eight macro arrangements cut the overflow at placement by up to 38%, but none removed it: the read buffer's SRAM data between its two channels and its drain cross the SRAM bodies on M6.
 - Setup on `core_clk` misses by 0.41 ns after placement and by 75 ps after the tree's repair (runs/10_timing_pass_four.rst). After the tree 772 endpoints fail, spread over miss control's issue into the queue, the write lanes' data select, the tag flag read, the fabric port's commit and the read buffer's response select.
 - `scan.py restitch` stops on every placed database of the present floorplan, because each `scan_out` port buffer also drives a functional load, so `make cts` does not run to its end.
-- The random mix of the lookup unit test fails with a stale main-memory read at some metadata latencies, both before the fourth timing pass and after it. Its cause is not found ("Verification", "Unit tests").
 - The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion.
 - The design is about 2.5 times its planned size, mainly storage in flops (plan, "Units").
 - IR drop has not been measured at the workload's activity.
