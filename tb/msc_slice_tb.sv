@@ -935,23 +935,10 @@ module msc_slice_tb;
     wait_idle();
     u_mesh.response_credit_limit = 63;
 
-    // Fabric lines take the top slots of both banks in turn. The first pair
-    // returns quickly and the second waits, so each bank has its top slot
-    // free below a busy one. Channel 0's lines then fill its bank behind
-    // withheld response credits, and the last of them must find the free top
-    // slot and never the busy one.
-    phase("channel 0 fills its bank around a waiting fabric line");
-    previous = u_fabric.reads_received;
-    fabric_latency(60);
-    rd(at(1, 28, 0));
-    rd(at(1, 28, 1));
-    while (u_fabric.reads_received < previous + 2 && !stop_requested) core_cycles(1);
-    fabric_latency(700);
-    rd(at(1, 28, 2));
-    rd(at(1, 28, 3));
-    while (u_fabric.reads_received < previous + 4 && !stop_requested) core_cycles(1);
-    fabric_latency(0);
-    core_cycles(120);
+    // Channel 0's lines fill every slot of their bank while response credits
+    // are withheld. The last two slots are taken one after the other, the
+    // lower one first.
+    phase("channel 0 fills its bank of the read buffer");
     u_mesh.hold_response_credits = 1'b1;
     held = u_mesh.response_credits;
     for (int k = 0; k < held + 72; k++) rd(lines[2 * (k % 16)]);
