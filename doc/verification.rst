@@ -68,7 +68,7 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
      - ``STEER_CFG`` with ratio 255 and 256-cycle intervals. Some clean hits must go to the fabric while dirty hits return their data. With steering off, no hit reaches the fabric. ``STEER_CREDIT`` is compared with the formula at ratios 64 and 195, and at ratio 255 under a stream of 600 hits, which must take the credit to its limit of 1023.
      - DR-14
    * - ``credits``
-     - Mesh response credits withheld until the slice has used every one, then the waiting lines drained under 1,400 hits with at most 34 reads open on each channel, a single response credit, fabric request credits withheld until all are used, and 100-cycle HBM latency under a hit stream.
+     - Mesh response credits withheld until the slice has used every one, then the waiting lines drained under 1,400 hits with at most 34 reads open on each channel, a single response credit, channel 0's lines filling every slot of their read-buffer bank behind withheld response credits, fabric request credits withheld until all are used, and 100-cycle HBM latency under a hit stream.
      - DR-28
    * - ``errors``
      - Dirty bit 15 in all four ways of a set, single and double errors in HBM metadata words (eight reads at once, then four writes), single and double errors injected into tag entries with ``ECC_INJECT``, a lookup of another frame of a set with a damaged way, a double error that makes an entry read as the frame of the next lookup, stray returns on idle tags, and old-epoch returns on open reads and writes. The final flush meets a tag entry with a single error and an HBM word with a double error, and must count and log both.
@@ -95,7 +95,7 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
 Results
 -------
 
-All twelve runs pass on 40d72f8 (``signoff run --only lock,design,bench,mutants,coverage``). Run alone (``--only lock,design,bench``, on four cores beside a routing run), the sign-off command counts 36.0 s of simulation for the twelve runs together. Before these changes, f834d7a counted 31.4 s the same way an hour earlier, and c4eb421 counted 38.0 s under another load, so the figure moves with the machine's load. Run by run in alternation on one core, the benches of f834d7a and 40d72f8 took 21.7 s and 21.8 s in all. The drain phase adds 1,382 cycles to ``credits`` (9,735 to 11,117), under 1% of the 181,000 cycles of all runs, but the 40 s budget still has little room left.
+All twelve runs pass on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``. Run alone (``signoff run --only lock,design,bench``), they report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw (``--only lock,design,bench,mutants``). One after another on one core (``tb/run.sh run``) they took 20.0 s, against 21.8 s for the bench of 40d72f8 measured the same way. The figure moves with the machine's load, so the 40 s budget still has little room left. The drain phase of ``credits`` added 1,382 cycles (9,735 to 11,117) and the bank fill 462 more (11,579), under 1% of the 184,000 cycles of all runs.
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +118,11 @@ All twelve runs pass on 40d72f8 (``signoff run --only lock,design,bench,mutants,
      - at most 6
    * - ``mixed_lookup_rate_pct``
      - ``mixed``
-     - 73.3
+     - 73.2
      - 
    * - ``response_wait_max``
      - ``steering``
-     - 503
+     - 659
      - at most 1,024
    * - ``response_wait_max``
      - ``credits``
@@ -130,12 +130,12 @@ All twelve runs pass on 40d72f8 (``signoff run --only lock,design,bench,mutants,
      - at most 1,024
    * - ``cycles``
      - ``workload``
-     - 2,427
+     - 2,411
      - 
 
-A write occupies the mesh request pins for two cycles, so one write in three allows at most 75 lookups per 100 cycles. In the measured window of ``mixed`` the mix of 440 lookups with 161 writes allowed 73.2, and the slice reached 73.3, within one request of that bound.
+A write occupies the mesh request pins for two cycles, so one write in three allows at most 75 lookups per 100 cycles. In the measured window of ``mixed`` the mix of 439 lookups with 160 writes allowed 73.3, and the slice reached 73.2, within one request of that bound.
 
-Every run prints ``response_wait_max``, the longest wait that the response check counted. No other run counts more than 40. In ``steering`` a line can have lane and fabric reads open at once, and a wrong pairing can only lengthen a count, so its 503 is an upper bound. We also drained the held-back buffer of ``credits`` with a response credit only every other cycle, with an edit of the bench that is not kept. Lines stored while credits were held then waited for up to 786 other responses, until the stream of hits ended. That is why the limit of "Mesh response" applies only while credits flow.
+Every run prints ``response_wait_max``, the longest wait that the response check counted. No other run counts more than 40. In ``steering`` a line can have lane and fabric reads open at once, and a wrong pairing can only lengthen a count, so its 659 is an upper bound. We also drained the held-back buffer of ``credits`` with a response credit only every other cycle, with an edit of the bench that is not kept. Lines stored while credits were held then waited for up to 786 other responses, until the stream of hits ended. That is why the limit of "Mesh response" applies only while credits flow.
 
 Coverage
 --------
@@ -188,7 +188,25 @@ These branches can be reached but are not:
 Mutants
 -------
 
-On the RTL of the third timing pass both draws passed, with two survivors. After the changes below, the mutant check on 40d72f8 catches 30 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14), and one mutant survives.
+The sign-off check draws its mutants from the text of each expression, so the fourth timing pass, which moved many expressions, brought a new draw. On 7d1111e it caught 27 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14), with four survivors. We answered the one that a port can see with a new phase of ``credits`` and left the other three listed. The same draw on c0d2143 catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - 7d1111e
+     - c0d2143
+   * - all modules (bar 26 of 30)
+     - 27 of 30
+     - 28 of 30
+   * - control logic (bar 14 of 20)
+     - 19 of 20
+     - 19 of 20
+   * - survivors
+     - 6, 9, 25, 97
+     - 6, 25, 97
+
+One mutant of the draw over all modules was proved to change no output and replaced, on both commits.
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +215,48 @@ On the RTL of the third timing pass both draws passed, with two survivors. After
    * - mutant
      - what it changes
      - answer
-   * - 8 (all), ``msc_next_set.sv:27`` in ``u_rbuf.gen_response_offer[1].u_pick``, ``node_found[144]`` stuck at 0
-     - The response pick of bank 1 searches from a rotating start. In the copy of the search that begins at the start, slots 32 and 33 are not seen while slots 34 and 35 hold no waiting line, so the pick wraps to the lowest waiting slot instead. While lower slots keep refilling, lines in slots 32 and 33 wait until the traffic stops. Only the order of responses changes, and no data.
-     - Caught in ``credits`` by the response wait check. A window of 34 open reads per channel keeps each bank's lines in its lowest 34 slots, so slots 34 and 35 stay empty.
-   * - 96 (control), ``rbuf.sv:514``, ``!first_beat`` stuck at 1
-     - A line entry keeps its lower-half flag when the first beat of a new line arrives in the cycle in which the entry's old line leaves, if that beat is an upper half.
-     - Not caught, see below.
+   * - 9 (all), ``msc_first_set.sv:24`` in ``u_rbuf.gen_offer[0].u_channel_pick``, ``node_found[62]`` stuck at 1
+     - The lowest-free pick of bank 0, which offers slots to channel 0, takes slot 62 whenever the first free slot lies in the pair 62 and 63. Once slots 0 to 62 are taken and 63 is free, it offers slot 62 again and two lines share it.
+     - Caught in ``credits`` by the phase in which channel 0 fills every slot of its bank, with a read that never gets its response.
+   * - 6 (all), ``msc_pkg.sv:106`` in ``u_tag_pipe.corrected``, the flip condition of data bit 30 (position 37) stuck at 0
+     - A single error in data bit 30 of a tag entry (the valid bit of line 6) is counted, but the entry is written back through the tag write queue with the bit still wrong and with new check bits.
+     - Not caught. No input makes such an error, see below.
+   * - 25 (all), ``rbuf.sv:655`` in ``u_rbuf.gen_source[0].lookup_store``, ``store_pending_q[1]`` stuck at 1
+     - A channel 0 line that lands in slot 1 is treated as one with a fill or writeback to serve. It asks for its bank at once and leaves its line register only through a bank write.
+     - Not caught. Nothing changes at the ports but the timing of one response, see below.
+   * - 97 (control), ``rbuf.sv:573``, ``!first_beat`` stuck at 1
+     - A line entry keeps its lower-half flag when the first beat of a new line arrives in the cycle in which the entry's old line leaves, if that beat is an upper half. This is mutant 96 of the earlier draw.
+     - Not caught. No input reaches it, see below.
 
-The response wait check was seen to fail on both forms of mutant 8 before the sign-off run, with local copies of ``rbuf.sv`` and ``msc_next_set.sv`` that carried the change and were never committed. ``tb/run.sh all credits`` printed these lines.
+Mutant 9 needs a bank whose slots 0 to 62 are all taken while slot 63 is free. No run had filled a bank before. The first phase of ``credits`` holds about 87 lines spread over both banks, and the drain that follows keeps 34 reads open on each channel. The new phase withholds the response credits and sends the slice's held credits plus 72 reads of channel 0 lines, which are hits. The lines beyond the held credits take every slot of bank 0 and wait. Lookups then stall on slots until the credits return, as the plan allows ("Read buffer"), and every read must still get its own line. A first form of the phase also kept a fabric line waiting in the top slot of each bank, but the fabric took slot 63 and channel 0 ended in slot 62, so the mutant passed. The phase adds 462 cycles to ``credits`` (11,117 to 11,579).
+
+We saw the phase fail on mutant 9 before the sign-off run, with a local copy of the RTL in which only the channel pick of bank 0 used a copy of ``msc_first_set`` that carried the change. Neither copy was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - design
+     - result of ``tb/run.sh all credits``
+   * - RTL as committed, first form of the phase
+     - ``PASS 12003 cycles, response_wait_max 287``
+   * - mutant 9, first form of the phase
+     - ``PASS 12003 cycles``, so the phase did not reach the mutant
+   * - RTL as committed, phase as kept
+     - ``PASS 11579 cycles, response_wait_max 287``
+   * - mutant 9, phase as kept
+     - ``FAIL no response to request 1705 (line 00200032be) after 4000 cycles``
+
+Mutant 6 cannot be reached from the ports. The tag SRAMs are written only by the tag write queue, which forms the check bits of every word that it writes. The one way to damage a stored entry from outside is ``ECC_INJECT``, which flips data bit 0, or bits 0 and 1, of the next write ("Interface of the slice", "Registers"). A metadata word with a single error is corrected by ``miss_ctl``, which has its own copy of the correction, before it is installed. A single error in bit 30 of a tag entry would take an upset inside the SRAM, which the bench may not reach. The correction of bit 0 in the same logic is checked by ``errors`` and ``cex_ecc_stale_correction``.
+
+Mutant 25 has no effect that "Interface of the slice" constrains. The store flag is set for every fill and writeback line, so the bank write and the longer stay in the line register are a case that the read buffer already serves. The line still owes its response, and the response bypass picks it from its response flag alone, as it would without the mutant. If the bank write comes first, the line leaves its register and its response is read from the bank a few cycles later, with the same data. The slot's own flags are unchanged, so the slot is freed by the same response. Only the moment of that response, and so its place among the others, can change. Response order is free, and a delay of a few cycles stays far inside the wait limit of "Mesh response". The mutant costs a bank write and nothing that a port can see.
+
+Mutant 97 cannot be killed through the ports either. The flag it changes matters only when a line's upper half is the first beat into a line entry that is still leaving. The read lanes return the lower half first, and a fabric read returns beat 0 first, as "Interface of the slice" states. ``fab_port`` also closes a read's tag at beat 1, so a beat 0 that came after it would be dropped as stray and its line would never complete. The lower half of a metadata line is parked without touching the flags. We tried the fabric's beat order with an edit of the bench that is not kept: with beat 1 sent first, every run that reads the fabric stopped, ``replace`` with ``no response to request 8 (line 002000c878) after 4000 cycles``, on the RTL without mutants. No legal input therefore reaches the changed term. The read-buffer unit test sends upper halves first and could catch it, but it is not one of the sign-off benches.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+On the RTL of the third timing pass the survivors were mutant 96 above and mutant 8, in the response pick of bank 1 (``msc_next_set.sv:27`` in ``u_rbuf.gen_response_offer[1].u_pick``, ``node_found[144]`` stuck at 0). That pick searches from a rotating start. In the copy of the search that begins at the start, slots 32 and 33 were not seen while slots 34 and 35 held no waiting line, so the pick wrapped to the lowest waiting slot instead, and lines in slots 32 and 33 waited until the traffic stopped. The response wait check catches it in ``credits``, where a window of 34 open reads per channel keeps each bank's lines in its lowest 34 slots. We saw the check fail on both forms of that mutant with local copies of ``rbuf.sv`` and ``msc_next_set.sv`` that were never committed.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +273,7 @@ The response wait check was seen to fail on both forms of mutant 8 before the si
    * - the sign-off mutant, 1,400 hits with the window of 34
      - ``FAIL response 345 for line 00200030b3 comes after 1245 other responses with credits flowing, limit 1024``
 
-On 40d72f8 the sign-off check gives mutant 8 as caught by ``test=credits``.
-
-Mutant 96 cannot be killed through the ports, and stays listed. The flag it changes matters only when a line's upper half is the first beat into a line entry that is still leaving. The read lanes return the lower half first, and a fabric read returns beat 0 first, as "Interface of the slice" now states. ``fab_port`` also closes a read's tag at beat 1, so a beat 0 that came after it would be dropped as stray and its line would never complete. The lower half of a metadata line is parked without touching the flags. We tried the fabric's beat order with an edit of the bench that is not kept: with beat 1 sent first, every run that reads the fabric stopped, ``replace`` with ``no response to request 8 (line 002000c878) after 4000 cycles``, on the RTL without mutants. No legal input therefore reaches the changed term. The read-buffer unit test sends upper halves first and could catch it, but it is not one of the sign-off benches.
+On 40d72f8 the sign-off check gave mutant 8 as caught by ``test=credits``, and 30 of 30 over all modules with 19 of 20 in control logic.
 
 Reference model
 ---------------
@@ -324,7 +374,7 @@ Verilator spends about four minutes converting the flat netlist and a minute and
 What is not covered
 -------------------
 
-- Mutants: the first draw caught 23 of 30 over all modules against a bar of 26. After checks of the steering formula, metadata errors in eight queue entries, dirty bit 15 in four ways and two frames in every set were added, it caught 26 of 30 and 20 of 20 in control logic (``signoff run --only mutants`` on merge 2f79ca1), and both draws passed again on 1dd756b and, with the extended runs, on c4eb421. On the RTL of the third timing pass the survivors were the response pick of bank 1 (mutant 8) and the read buffer's lower-half flag at a first beat (mutant 96). The response wait check now catches mutant 8, and mutant 96 stays a survivor that no port can reach, as "Mutants" explains.
+- Mutants: the first draw caught 23 of 30 over all modules against a bar of 26. After checks of the steering formula, metadata errors in eight queue entries, dirty bit 15 in four ways and two frames in every set were added, it caught 26 of 30 and 20 of 20 in control logic (``signoff run --only mutants`` on merge 2f79ca1), and both draws passed again on 1dd756b and, with the extended runs, on c4eb421. The draw on the RTL of the fourth timing pass left four survivors. The bank fill of ``credits`` now catches the channel slot pick (mutant 9). The SECDED correction of bit 30 in ``tag_pipe`` (mutant 6), the store flag of slot 1 read by channel 0 (mutant 25) and the lower-half flag at a first beat (mutant 97) stay listed, because no port can see them, as "Mutants" explains.
 - Gate-level simulation (the sign-off command's own) has not been run yet, and the scan shift and four-state simulations have not yet run on the final routed netlist.
 - The bench does not check the findings on power, floorplan and size (DR-11 to DR-13, DR-23, DR-24), which the flow reports cover. DR-21, the read-clock chains in shift, is covered by the scan shift simulation, which holds both read clocks low.
 - The hit latency is measured only on an idle slice, and the counterexample cases reach their races only as far as the swept spacings allow.
