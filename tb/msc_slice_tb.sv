@@ -935,6 +935,17 @@ module msc_slice_tb;
     wait_idle();
     u_mesh.response_credit_limit = 63;
 
+    // Channel 0's lines fill every slot of their bank while response credits
+    // are withheld. The last two slots are taken one after the other, the
+    // lower one first.
+    phase("channel 0 fills its bank of the read buffer");
+    u_mesh.hold_response_credits = 1'b1;
+    held = u_mesh.response_credits;
+    for (int k = 0; k < held + 72; k++) rd(lines[2 * (k % 16)]);
+    core_cycles(300);
+    u_mesh.hold_response_credits = 1'b0;
+    wait_idle();
+
     phase("fabric request credits at zero");
     for (int k = 0; k < 8; k++) wr(at(1, 26, k), random_line());
     wait_idle();
