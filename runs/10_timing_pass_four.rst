@@ -251,6 +251,50 @@ After the final legalization 772 endpoints fail at SS. No group holds more than 
      - 10,161
      - 10,008
 
+Flow run with the merged fixes
+------------------------------
+
+``make -f flow/flow.mk cts`` on 8 threads on 5afbb24, which carries this pass, the restitch fix of 2a24208 and the lost-line fix in ``miss_ctl`` (one flop), so the figures below are the flow's own, with the chains ordered by clock net. The RTL is the same at 2286c00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - before the pass (2a24208)
+     - 5afbb24
+   * - placed ``core_clk`` WNS, ideal clocks (ps)
+     - -739
+     - -414
+   * - placed ``core_clk`` TNS (ns)
+     - -1,044
+     - -227
+   * - failing endpoints at placement
+     - 4,635
+     - 1,628
+   * - placed cells
+     - 118,120
+     - 111,313
+   * - SLVT share
+     - 17.0%
+     - 12.9%
+   * - longest scan chain
+     - 790
+     - 785
+   * - WNS after the tree's repair, SS and FF loaded (ps)
+     - -327
+     - -134
+   * - hold after the tree's repair (ps)
+     - +10
+     - +10
+   * - hold cells
+     - 4,323 ``HB4xp67`` and 180 buffers
+     - 5,400 ``HB4xp67`` and 98 buffers
+   * - first pass of global routing after the tree
+     - 25,448 at 0.25
+     - 32,356 at 0.15
+
+The worst endpoint after the tree's setup repair is ``pc0_wr_valid``, a write-lane output whose clock is forwarded, so its figure mixes the two loaded corners' latencies (doc/flow.rst, "Clock trees"). The placed write-lane 0 outputs read -65 ps with ideal clocks. Global routing, detailed routing and sign-off were not run on this RTL.
+
 What failed or was not checked
 ------------------------------
 

@@ -184,3 +184,21 @@ Runs
      - not run
      - 20,925
      - 10_timing_pass_four.rst
+   * - lost-line fix merged (5afbb24), placement
+     - detailed placement
+     - -414 (``core_clk``, SS, ideal clocks)
+     - -227,043
+     - not run
+     - not routed
+     - not run
+     - 18,390
+     - 10_timing_pass_four.rst
+   * - lost-line fix merged (5afbb24), clock trees
+     - clock tree repair
+     - -134 (SS and FF, propagated clocks, placement parasitics)
+     - -103,317
+     - +10 ps, 5,400 delay cells and 98 buffers
+     - 32,356 after the first pass at 0.15
+     - not run
+     - not recorded
+     - 10_timing_pass_four.rst

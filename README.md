@@ -4,44 +4,44 @@
 
 ![Placed layout: write-buffer column, read-buffer bank columns around one channel and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
 
-**Not signed off.** The block has been taken through placement, scan, clock trees and their repair. Global routing does not converge yet, so nothing has been routed, streamed to GDS or run through the full sign-off. Every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen.
+**Not signed off.** The block has been taken through placement, scan, clock trees and their repair, and global routing, which converges on the present floorplan. Detailed routing, GDS and the full sign-off run have not been made, and every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the routed run that the freeze waits for has not been made.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| line rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
-| lookup rate on read hits | 100% | 100% | bench `workload` on 0a5d9f1 |
-| tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 0a5d9f1 |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -455 ps after four RTL timing passes, -739 ps before the fourth, -1770 ps at first (missed); -125 ps after the tree and its repair, without chain reordering (-398 ps after the third pass) | runs/10_timing_pass_four.rst |
-| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +117 ps and +169 ps | runs/08_clock_trees_and_global_route.rst |
-| hold at SS and FF | no violation | +10 ps after the tree's repair, placement parasitics; not measured routed | runs/08_clock_trees_and_global_route.rst |
-| utilization at the floorplan | 52% | 52.0%; 57.6% placed | runs/08_clock_trees_and_global_route.rst |
-| SLVT share | at most 35% of cells | 16.9% after placement | runs/08_clock_trees_and_global_route.rst |
-| static IR drop per rail | at most 2.5% at the workload's power | 1.23% VDD, 1.10% VSS at an assumed activity (estimate, open) | runs/08_clock_trees_and_global_route.rst |
-| scan chains | 32, at most 800 flops each | 32, longest 785 | runs/10_timing_pass_four.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; four survivors (runs/10_timing_pass_four.rst) | `signoff run --only mutants` on 0a5d9f1 |
-| RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | `signoff run --only coverage` on 0a5d9f1 |
-| cells | about 48,000 planned | 110,416 synthesized, 110,289 placed; the plan's size is corrected | runs/10_timing_pass_four.rst |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 205 ps and 541 ps at SS after the tree, placement parasitics (missed) | runs/08_clock_trees_and_global_route.rst |
+| line rate on read hits | 100% | 100% | bench `workload` on 2286c00 (CI) |
+| lookup rate on read hits | 100% | 100% | bench `workload` on 2286c00 (CI) |
+| tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 2286c00 (CI) |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -414 ps after four RTL timing passes, -1770 ps at first (missed); -134 ps after the tree and its repair | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +133 ps and +168 ps | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| hold at SS and FF | no violation | +10 ps after the tree's repair, placement parasitics; not measured routed | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| utilization at the floorplan | 52% | 52.0%; 57.9% placed | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| SLVT share | at most 35% of cells | 12.9% after placement | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| static IR drop per rail | at most 2.5% at the workload's power | 1.34% VDD, 1.53% VSS at an assumed activity on 2a24208 (estimate, open) | runs/09_routable_floorplan.rst |
+| scan chains | 32, at most 800 flops each | 32, longest 785 | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors that no legal input reaches are listed | `signoff run --only mutants` on 2286c00 (CI) |
+| RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | `signoff run --only coverage` on 2286c00 (CI) |
+| cells | about 48,000 planned | 111,313 placed; the plan's size is corrected | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 125 ps and 475 ps at SS after the tree, placement parasitics, on 2a24208 (missed) | runs/09_routable_floorplan.rst |
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | not measured on a routed database | |
 | write-lane spread | at most 60 ps at each corner | not measured on a routed database | |
-| global routing | no overflow | 174,872 overflowing edges after the first pass (missed) | runs/08_clock_trees_and_global_route.rst |
+| global routing | no overflow | 0 after 27 extra iterations at a layer adjustment of 0.15, on ddfcb60 | runs/09_routable_floorplan.rst |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
 ## Status
 
-Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through clock trees and their repair, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The stages from global routing to GDS, the target scripts and the hand-off views are written, and `make signoff` and `make handoff` run them, but no run has yet passed global routing.
+Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through global routing, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic and took the first pass of global routing after the tree from 174,872 overflowing edges to 25,448 (runs/09_routable_floorplan.rst). Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The stages from detailed routing to GDS, the target scripts and the hand-off views are written, and `make signoff` and `make handoff` run them, but no run has yet reached them.
 
 Open:
-- Global routing overflows on the horizontal layers. East-west traffic crosses the read-buffer row, where the SRAMs leave only M6, and the read-buffer pin channels and the read-lane regions are crowded (runs/08_clock_trees_and_global_route.rst). Eight macro arrangements cut the overflow at placement by up to 38%, but none removed it: the read buffer's SRAM data between its two channels and its drain cross the SRAM bodies on M6.
-- Setup on `core_clk` misses by 0.41 ns after placement and by 75 ps after the tree's repair (runs/10_timing_pass_four.rst). After the tree 772 endpoints fail, spread over miss control's issue into the queue, the write lanes' data select, the tag flag read, the fabric port's commit and the read buffer's response select.
-- `scan.py restitch` stops on every placed database of the present floorplan, because each `scan_out` port buffer also drives a functional load, so `make cts` does not run to its end.
+- Detailed routing, GDS, the full sign-off run in both modes and the hand-off views on a routed database are still to be made. The global-routing stage's own repair (slew, then hold on the routed estimates) had not finished after an hour on the database of ddfcb60.
+- Setup on `core_clk` misses by 364 ps after placement and by 84 ps after the tree's repair, on 5afbb24 (runs/10_timing_pass_four.rst). With global-routing parasitics the previous RTL read -499 ps, against -327 ps with placement parasitics.
+- Hold with global-routing parasitics read -141 ps on shift paths on ddfcb60, against +10 ps after the tree's repair.
 - The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion.
-- The design is about 2.5 times its planned size, mainly storage in flops (plan, "Units").
+- The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
 - IR drop has not been measured at the workload's activity.
-- Routing, GDS, the full sign-off run in both modes and the hand-off views on a routed database are still to be made.
+- The write-lane 0 outputs read -65 ps at placement with ideal clocks. Their window is judged with the tree by sign-off and `flow/targets.tcl`, which have not run on a routed database.
 
 ## Tools
 
@@ -53,9 +53,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 5c976ff with eight threads for the flow, within the 20 minutes aimed at.
+It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 2286c00 with eight threads for the flow, within the 20 minutes aimed at.
 
-Other targets: `make bench` (testbench runs), `make model` (Murphi models, outside CI), `make place` (flow through detailed placement and its reports), `make scan_sim` and `make xsim` (scan shift and four-state reset simulations of a netlist, `NETLIST_DB=` names the database), `make signoff` (every stage to GDS, the target scripts, both netlist simulations and the full `signoff run`; it stops at global routing while that overflows), `make handoff` (GDS, LEF, netlist, SS and FF timing models, SPEF and SDC per mode in `build/handoff/`). `build/` holds every product and is never committed.
+Other targets: `make bench` (testbench runs), `make model` (Murphi models, outside CI), `make place` (flow through detailed placement and its reports), `make scan_sim` and `make xsim` (scan shift and four-state reset simulations of a netlist, `NETLIST_DB=` names the database), `make signoff` (every stage to GDS, the target scripts, both netlist simulations and the full `signoff run`), `make handoff` (GDS, LEF, netlist, SS and FF timing models, SPEF and SDC per mode in `build/handoff/`). `build/` holds every product and is never committed.
 
 ## Documents
 
