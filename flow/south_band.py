@@ -1,7 +1,7 @@
 import math
 import re
 
-BAND_DEPTH = 35.0         # um of port registers between the south pins and the read-buffer row
+BAND_DEPTH = 35.0         # um of port registers over the south pins
 READ_LANE_WIDTH = 45.0    # um, least span of a read lane's pins and its region
 READ_FILL = 0.70          # cell area over region area
 LAUNCH_ROWS = 13
