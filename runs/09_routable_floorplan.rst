@@ -201,11 +201,17 @@ With global-routing parasitics, setup read -499 ps and hold -141 ps, the latter 
 
 The hold buffers sat beside a read-lane region, where the default displacement of 100 rows finds no free site. The tree's stage legalizes with ``-max_displacement {2000 600}`` for that reason, and the route stage now does the same. Its hold repair may also use the delay cells. The flow's global routing is set to 0.15 (commit ddfcb60).
 
-The flow's own stage on 8 threads (commit ddfcb60) reached the same converged route in 29.5 minutes, with the same congestion report as above. Its repair then fixed slew and capacitance as before, and its hold repair, now with the delay cells, had not finished its first iteration on 1,939 failing endpoints after more than 30 minutes. It was stopped there, so this run has no global-route database and no detailed route.
+The flow's own stage on 8 threads (commit ddfcb60) reached the same converged route in 29.5 minutes, with the same congestion report as above, and wrote its database after its repair, 75 minutes later. The repair fixed slew and capacitance as before. Its hold repair, now with the delay cells, took about 55 minutes over 1,939 failing endpoints and inserted 48 cells before it gave up (``RSZ-0064 Unable to repair all hold checks within margin``). Legalization then passed, and the incremental route ended without overflow. The stage's own report after the repair, with global-routing parasitics at SS and FF::
+
+    worst slack max -690.76
+    worst slack min -174.26
+    tns max -965965.25
+
+Setup went from -499 ps to -691 ps and hold from -141 ps to -174 ps through the repair, which the next run has to explain before detailed routing starts.
 
 Not done
 --------
 
-- The global-routing stage did not write its database, so detailed routing, fill, GDS, the extracted timing, the target scripts and the full sign-off run were not made.
-- The hold repair at global routing needs a look before the next run: on the converged route it found 1,939 failing endpoints, worst -141 ps on shift paths, against +10 ps after the tree with placement parasitics.
+- Detailed routing, fill, GDS, the extracted timing, the target scripts and the full sign-off run were not made. Timing at global routing is far from met, so detailed routing was not started.
+- Setup and hold got worse through the global-routing stage's repair (above). The hold misses sit on shift paths, which read +10 ps after the tree with placement parasitics.
 - IR drop was checked at placement only, at an assumed activity.

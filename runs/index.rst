@@ -139,6 +139,15 @@ Runs
      - not run
      - 20,938
      - 09_routable_floorplan.rst
+   * - north macro rows (ddfcb60), global routing at 0.15
+     - global routing with its repair
+     - -691 (SS and FF, propagated clocks, global-routing parasitics)
+     - -965,965
+     - -174 ps, 48 more hold cells
+     - 0
+     - not run
+     - not recorded
+     - 09_routable_floorplan.rst
    * - fourth RTL timing pass, first placement (1f6e624)
      - detailed placement
      - -504 (``core_clk``, SS, ideal clocks)

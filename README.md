@@ -35,9 +35,9 @@ The bench figures come from `signoff run signoff/msc_slice.toml --only lock,desi
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through global routing, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic and took the first pass of global routing after the tree from 174,872 overflowing edges to 25,448 (runs/09_routable_floorplan.rst). Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The stages from detailed routing to GDS, the target scripts and the hand-off views are written, and `make signoff` and `make handoff` run them, but no run has yet reached them.
 
 Open:
-- Detailed routing, GDS, the full sign-off run in both modes and the hand-off views on a routed database are still to be made. The global-routing stage's own repair (slew, then hold on the routed estimates) had not finished after an hour on the database of ddfcb60.
+- Detailed routing, GDS, the full sign-off run in both modes and the hand-off views on a routed database are still to be made. On the database of ddfcb60 the global-routing stage ended at -691 ps of setup and -174 ps of hold after its own repair, worse than before the repair (-499 ps and -141 ps), so detailed routing was not started.
 - Setup on `core_clk` misses by 364 ps after placement and by 84 ps after the tree's repair, on 5afbb24 (runs/10_timing_pass_four.rst). With global-routing parasitics the previous RTL read -499 ps, against -327 ps with placement parasitics.
-- Hold with global-routing parasitics read -141 ps on shift paths on ddfcb60, against +10 ps after the tree's repair.
+- Hold with global-routing parasitics misses on shift paths, which read +10 ps after the tree's repair with placement parasitics.
 - The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
 - IR drop has not been measured at the workload's activity.
