@@ -293,7 +293,7 @@ Flow run with the merged fixes
      - 25,448 at 0.25
      - 32,356 at 0.15
 
-The worst endpoint after the tree's setup repair is ``pc0_wr_valid``, a write-lane output whose clock is forwarded, so its figure mixes the two loaded corners' latencies (doc/flow.rst, "Clock trees"). The placed write-lane 0 outputs read -65 ps with ideal clocks. Global routing, detailed routing and sign-off were not run on this RTL.
+The worst endpoint after the tree's setup repair is ``pc0_wr_valid``, a write-lane output whose clock is forwarded, so its figure mixes the two loaded corners' latencies (doc/flow.rst, "Clock trees"). The placed write-lane 0 outputs read -65 ps with ideal clocks. The flow's global route of this database (layer adjustment 0.15, 8 threads) had not converged after 39 extra iterations and was stopped there, so detailed routing and sign-off were not run on this RTL.
 
 What failed or was not checked
 ------------------------------

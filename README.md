@@ -4,7 +4,7 @@
 
 ![Placed layout: write-buffer column, read-buffer bank columns around one channel and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
 
-**Not signed off.** The block has been taken through placement, scan, clock trees and their repair, and global routing, which converges on the present floorplan. Detailed routing, GDS and the full sign-off run have not been made, and every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the routed run that the freeze waits for has not been made.
+**Not signed off.** The block has been taken through placement, scan, clock trees and their repair, and global routing, which converged on the present floorplan before the fourth timing pass. Detailed routing, GDS and the full sign-off run have not been made, and every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the routed run that the freeze waits for has not been made.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@
 | `core_clk` skew and insertion | 80 ps, 350 ps | 125 ps and 475 ps at SS after the tree, placement parasitics, on 2a24208 (missed) | runs/09_routable_floorplan.rst |
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | not measured on a routed database | |
 | write-lane spread | at most 60 ps at each corner | not measured on a routed database | |
-| global routing | no overflow | 0 after 27 extra iterations at a layer adjustment of 0.15, on ddfcb60 | runs/09_routable_floorplan.rst |
+| global routing | no overflow | 0 after 27 extra iterations at a layer adjustment of 0.15 on ddfcb60; not converged after 39 on 5afbb24 (stopped) | runs/09_routable_floorplan.rst, runs/10_timing_pass_four.rst |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
