@@ -26,6 +26,58 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# GATED CLOCK NETS
+# clock_gates.py leaves no gate with more than 24 registers, placed at their
+# centre. Given a tree of its own, each such net took a root and two leaf
+# buffers, mostly BUFx16f: 4,121 clock buffers in all, packed into the flag
+# array and the read buffer's slots, where the detailed route of 982e965 left
+# its densest violations (bins of 144 um2 at 82 to 97% cell area). Such a gate
+# now drives its registers directly, as a clock gate at the foot of a tree
+# does, and is sized for it: ICGx5 takes 24 register clock pins (about 18 fF)
+# in some 55 ps with a 60 ps edge at SS, where ICGx1 takes 167 ps. Its clock
+# pin stays a sink of the tree above it. Gates that drive other gates keep a
+# tree.
+set skip_nets {}
+set resized_gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match ICG* $master_name] || [string match "u_pc_wr*/u_forward_gate/u_cell" [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach load [$net getITerms] {
+    if {[$load getInst] == $inst} {
+      continue
+    }
+    set load_master [[$load getInst] getMaster]
+    if {[$load_master isSequential] && ![string match ICG* [$load_master getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$others > 0 || $registers > 24} {
+    continue
+  }
+  # The timing network's handle, since a list of escaped names is not read back.
+  lappend skip_nets [get_nets [$net getName]]
+  regsub {^ICGx[0-9]+} $master_name ICGx5 strong_name
+  set strong [[ord::get_db] findMaster $strong_name]
+  if {$strong == "NULL"} {
+    error "cts: no master $strong_name for [$inst getName]"
+  }
+  if {$strong_name ne $master_name} {
+    $inst swapMaster $strong
+    incr resized_gates
+  }
+}
+puts "cts: [llength $skip_nets] gated nets drive their registers directly, $resized_gates gates resized to ICGx5"
+
 # CLOCK TREES
 # LVT buffers keep the insertion down, and flops and clock buffers stay off
 # SLVT. Every clock of the design gets its tree in the one call. The tree's
@@ -33,6 +85,7 @@ foreach inst [$block getInsts] {
 # rule from 103 tag-set clock nets in the flag array and restarted twice
 # without converging.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set_cts_config -skip_nets $skip_nets
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx16f_ASAP7_75t_L \

@@ -13,12 +13,17 @@ set_wire_rc -clock -layer M5
 # GLOBAL PLACEMENT
 # Routability-driven, and timing-driven unless GPL_TIMING_DRIVEN is 0. The
 # target density leaves the fences and the channels between the SRAMs room
-# for repair and hold buffers. Nets are weighted by slack once, at 30%
+# for repair and hold buffers. At 0.65, the detailed route of 982e965 found
+# the flop arrays at 82 to 97% cell area after the tree and the repairs, and
+# left its densest violations there; about 19 points of that were clock
+# buffers under the gates, which cts.tcl no longer adds, and some 13 were
+# repair and hold buffers and resizing. A target of 0.55, against about 42%
+# of the free area used at this stage, keeps those arrays near 70%. Nets are weighted by slack once, at 30%
 # overflow, because each weighting repairs the whole design and takes 10 to
 # 20 minutes. The placer's own buffering is not kept, since its buffers would
 # join no region; repair_design buffers for real in the next step.
 set_global_routing_layer_adjustment M2-M7 0.25
-set placement_options {-routability_driven -density 0.65 -pad_left 1 -pad_right 1}
+set placement_options {-routability_driven -density 0.55 -pad_left 1 -pad_right 1}
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven -timing_driven_net_reweight_overflow {30} \
     -keep_resize_below_overflow 0
