@@ -339,6 +339,7 @@ Clock trees
 -----------
 
 - ``clock_gates.py`` clones every clock gate that drives more than 24 registers and shares its registers between the clones by location. A clone keeps the gate's clock, enable and test enable, so the logic is unchanged and the tree builder sees leaves of a similar size.
+- A clock gate that drives 24 registers or fewer, and no other gate, drives them directly: ``cts.tcl`` gives its output net no tree of its own (``set_cts_config -skip_nets``) and sizes the gate to ``ICGx5``, which takes 24 register clock pins (about 18 fF) in some 55 ps with a 60 ps edge at SS, where ``ICGx1`` takes 167 ps. The gate's clock pin stays a sink of the tree above it. With a tree of its own, each such net had taken a root and two leaf buffers, mostly ``BUFx16f``: 5,569 tree buffers in all on the placement of 982e965, packed into the flag array and the read buffer's slots at 82 to 97% cell area, where that run's detailed route left its densest violations. On the same placement the tree without them has 1,403 buffers, and the register clock arrivals spread over 142 ps at SS with placement parasitics, against 88 ps, since the tree builder does not count the gate's own delay.
 - ``cts.tcl`` takes the SRAM clock pins and the write lanes' forwarding gates off the clock nets, builds every tree in one call from LVT buffers (``BUFx4`` to ``BUFx16f``) with clock wires estimated on M5, and then joins each of those pins to the nearest leaf net of its own clock that reaches registers through buffers alone. An SRAM then sees the latency of the registers that it talks to, and a forwarded clock leaves with the latency of its lane's launch flops.
 - The ``ctl_clk`` tree is far shorter than the ``core_clk`` tree. Its root is delayed by ``BUFx8`` cells until the mean latency of its registers is within 15 ps of that of the ``core_clk`` registers in ``csr``, where the two clocks meet.
 - ``scan.py restitch`` then orders every chain again. The chains keep their strips, but the flops that share a clock net follow each other, and the groups run in the order of the location chain. Most shift paths then join two flops on one leaf, which see no skew and need no hold buffer. Repair buffers that the new order leaves without loads are removed.
