@@ -331,7 +331,7 @@ Placement
 
 - Port buffering removes the synthesis buffers and puts one ``BUFx2`` on every port that switches. ``buffer_ports`` leaves out the ports that case analysis holds in ``func`` (``scan_en``, ``scan_mode``), so ``ports.tcl`` inserts theirs, and the scan outputs get theirs once the chains are stitched.
 - A signal net of more than 4,000 loads gets a balanced tree of ``BUFx4`` with 24 loads each before placement, its loads grouped by instance name. In this design that is only the scan enable (26,696 loads, 1,162 buffers in three levels). Without it, ``repair_design`` spent over half an hour on that one net, because it re-estimates the whole net after each buffer.
-- Global placement is timing- and routability-driven at a target density of 0.65, with one site of padding on each side of a cell. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
+- Global placement is timing- and routability-driven at a target density of 0.60, with one site of padding on each side of a cell. At 0.65 the flop arrays ended at 82 to 97% cell area after the tree and its repairs, which the detailed route of 982e965 could not clear; at 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
 - ``repair_design`` fixes slew, capacitance, fanout and long wires. Timing repair waits for the clock tree.
 - Detailed placement legalizes, mirrors cells to shorten wires, and fails on any placement violation.
 
