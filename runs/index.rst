@@ -319,3 +319,30 @@ Runs
      - 79,297 after the second iteration (173,305 after the first)
      - not recorded
      - 14_grid_via_stacks.rst
+   * - gates drive their registers, density 0.55 (8f6d705 RTL, a30d4bf)
+     - global routing, stopped
+     - -172 (``core_clk``, SS, after the tree's repair)
+     - -108,122
+     - +10 ps after the tree's repair
+     - 12,564 in the first pass; not converged after 61 extra iterations
+     - not run
+     - not recorded
+     - 15_gate_trees_and_density.rst
+   * - gates drive their registers, density 0.65 (a30d4bf with 0.65)
+     - global routing and its slew repair
+     - -166 (``core_clk``, SS, global-routing parasitics)
+     - -91,036
+     - -55 ps, not repaired
+     - 0 after 14 extra iterations
+     - not run
+     - 19,738
+     - 15_gate_trees_and_density.rst
+   * - gates drive their registers, density 0.60 (flow, fcc6c10)
+     - detailed routing bounded to three iterations, fill, GDS, final reports, full sign-off run
+     - -340 (``core_clk``, SS, extracted from a route that is not clean)
+     - -107,074
+     - -501 ps at SS on ``rd_fclk0``, -171 ps on ``core_clk``
+     - 0 after 23 extra iterations
+     - 52,025 after the third iteration
+     - 19,962 at global routing
+     - 15_gate_trees_and_density.rst
