@@ -4,7 +4,9 @@
 
 ![Placed layout: write-buffer column, read-buffer bank columns around one channel and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
 
-**Not signed off.** The block has been taken through placement, scan, clock trees and their repair, and global routing, which converges with no overflow. Detailed routing has not converged. On the grid of 00dd767, with M5 straps every 2.7 um and about one M2-to-M5 via stack per um2 of core, it still had 121,899 violations in its fourth iteration after nearly three hours. A trial grid with a quarter of the stacks cut the violations by 37% after the first iteration (155,637) and by 47% after the second (74,600), so the grid's stacks are one cause. Half of what was left lay in the tag group, in its flag array and in a gap between two tag SRAMs that the placer had filled with logic and clock buffers. With that gap cleared, the violations gathered elsewhere and their total stayed, so the density of pins over the whole core limits the route (runs/14_grid_via_stacks.rst). GDS and the full sign-off run have not been made, though every stage after routing has been run through on the global-routed database. Every miss found so far stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the routed run that the freeze waits for has not been made.
+![Routed layout of fcc6c10 with fill: the same floorplan after a detailed route bounded to three iterations](runs/routed.png)
+
+**Not signed off.** The block has been taken through every stage to GDS, and the full sign-off run has been made on it in both modes at every corner; its figures are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes. Detailed routing does not converge yet. It is bounded to three iterations, which leave 52,025 violations, a third of them beside the pin edges of the write buffer's SRAM column and the read buffer's west column, so the routed database fails the sign-off command's routing, LVS and DRC checks, and its extracted timing includes the route's shorts and detours (runs/15_gate_trees_and_density.rst). That run ended `SIGNOFF FAIL`: 21 checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, power, placement, macros, grid and the constraint checks, and routing, DRC, LVS, slack, clocks and electrical fail. Its IR check stopped on a stale bump map, which has been regenerated and judged again in a run of its own: 1.97% on VDD and 2.10% on VSS at the workload's 110.7 mW, within 2.5%. Every miss stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the route is not clean.
 
 ## Targets and results
 
@@ -15,33 +17,35 @@
 | tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 3a7122e (CI) |
 | setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -214 ps after six RTL timing passes on 8f6d705, -1770 ps at first (missed); -124 ps after the tree and its repair on 00dd767 | runs/13_timing_pass_six.rst, runs/11_first_route.rst |
 | setup at SS, read clocks, after placement | WNS no worse than -50 ps | +137 ps and +163 ps | runs/13_timing_pass_six.rst, flow run on 8f6d705 |
-| hold at SS and FF | no violation | +10 ps after the tree's repair, placement parasitics; -62 ps with global-routing parasitics before any hold repair on 00dd767; not measured extracted | runs/11_first_route.rst |
-| utilization at the floorplan | 52% | 52.0%; 57.9% placed | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
-| SLVT share | at most 35% of cells | 12.9% after placement | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
-| static IR drop per rail | at most 2.5% at the workload's power | 1.61% VDD, 2.30% VSS at placement at an assumed activity with the present grid (329efc9, on the placement of 42a3f04); 1.34% and 2.26% with the old grid on the same placement (estimates, open) | runs/14_grid_via_stacks.rst |
+| hold at SS and FF | no violation | -171 ps on `core_clk`, -501 ps on `rd_fclk0` and -14 ps on `rd_fclk1` at SS, extracted from the route of fcc6c10, which is not clean; no hold repair after the tree's (missed) | runs/15_gate_trees_and_density.rst |
+| utilization at the floorplan | 52% | 52.0%; 57.9% placed; 60.5% routed (cells, taps and macros over the core) | runs/10_timing_pass_four.rst, `make targets` on fcc6c10 |
+| SLVT share | at most 35% of cells | 13.5% routed (16,008 of 118,870 cells) | `make targets` on fcc6c10 |
+| static IR drop per rail | at most 2.5% at the workload's power | 1.97% VDD, 2.10% VSS on the routed database at 110.7 mW, both worst beside the read buffer's east column at x = 166 um | `signoff run --only ir` on fcc6c10 with the regenerated bump map |
 | scan chains | 32, at most 800 flops each | 32, longest 799; the fabric epoch flop kept off them since 70a7167 | runs/13_timing_pass_six.rst, placement of 8f6d705 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the survivors are listed | `signoff run --only mutants` on 3a7122e (CI) |
 | RTL coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage` on 3a7122e (CI) |
 | cells | about 48,000 planned | 111,313 placed; the plan's size is corrected | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 106 ps and 474 ps at SS after the tree, placement parasitics, on 5afbb24; 208 ps and 566 ps at SS with global-routing parasitics on 00dd767 (missed) | runs/11_first_route.rst, runs/14_grid_via_stacks.rst |
-| read-clock skew and insertion at the capture flops | 80 ps, 350 ps | 27 ps and 336 ps (lane 0), 26 ps and 318 ps (lane 1) at SS with global-routing parasitics on 00dd767; capture-window margins -7.7 and -2.3 ps there (hold); not measured routed | runs/14_grid_via_stacks.rst |
-| write-lane spread | at most 60 ps at each corner | up to 104 ps at SS and 64 ps at FF with global-routing parasitics on 00dd767, before the ECO stage (missed); not measured routed | runs/14_grid_via_stacks.rst |
-| global routing | no overflow | 0 after 11 extra iterations with reserves of 0.20, 0.15 and 0.15 on M2 to M4 and 0.05 above, on the trial grid (42a3f04); 0 after 11 at a flat 0.10 on 00dd767 | runs/14_grid_via_stacks.rst, runs/11_first_route.rst |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 296 ps and 687 ps at SS, 227 ps and 469 ps at FF, routed (missed) | `make targets` on fcc6c10, runs/15_gate_trees_and_density.rst |
+| read-clock skew and insertion at the capture flops | 80 ps, 350 ps | lane 1: 33 ps and 326 ps at SS, 34 ps and 182 ps at FF; lane 0: 107 ps and 826 ps at SS, 98 ps and 457 ps at FF, behind a clock mux that drives a 246.5 um net (missed); capture-window margins -500.6 and -14.4 ps at SS, -151.3 and +119.2 ps at FF (hold) | `make targets` on fcc6c10, runs/15_gate_trees_and_density.rst |
+| write-lane spread | at most 60 ps at each corner | 96.7 and 64.2 ps (lane 0, late and early), 115.5 and 98.6 ps (lane 1) at SS; 70.0 and 68.2 ps late at FF, routed (missed) | `make targets` on fcc6c10 |
+| global routing | no overflow | 0 after 23 extra iterations at a placement density of 0.60 (fcc6c10) | runs/15_gate_trees_and_density.rst |
+| detailed routing | no violation | 52,025 after three iterations, the route's bound (missed) | runs/15_gate_trees_and_density.rst |
+| setup at SS, routed | WNS no worse than 0 at sign-off | -340 ps on `core_clk`, -8.9 ps on `rd_fclk0`, +208 ps on `rd_fclk1`, extracted from the route of fcc6c10, which is not clean (missed) | runs/15_gate_trees_and_density.rst |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
 ## Status
 
-Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through global routing, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst). The clock trees carry no non-default rule, and global routing converges with layered reserves. Setup and hold are repaired on the routed and extracted database in an ECO stage (runs/11_first_route.rst). Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The sign-off command's netlist checks (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`) pass on the tree's database of 00dd767, and `size`, `placement`, `macros` and `grid` on that of 5afbb24. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations and hand-off views) and the sign-off command's layout checks have been run through on the global-routed database of 00dd767, and their bugs fixed (runs/14_grid_via_stacks.rst); no routed run has reached them.
+Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through global routing, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst). The clock trees carry no non-default rule, and global routing converges with layered reserves. An ECO stage that repairs setup and hold on the routed and extracted database is written but has not run (runs/11_first_route.rst). Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The sign-off command's netlist checks (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`) pass on the tree's database of 00dd767, and `size`, `placement`, `macros` and `grid` on that of 5afbb24. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations) have been run on the routed database of fcc6c10, and the full sign-off run in both modes on its GDS; the scan shift through all 32 chains and the four-state reset simulation pass on its netlist (runs/15_gate_trees_and_density.rst). Clock gates of at most 24 registers drive them directly, with no tree of their own, which took 4,166 tree buffers out of the flop arrays on the placement of 982e965.
 
 Open:
-- Detailed routing, the ECO stage, GDS, the full sign-off run in both modes and the hand-off views on a routed database are still to be made. Detailed routing does not converge yet (runs/14_grid_via_stacks.rst). The core grid now has M5 straps every 10.8 um, and every 2.7 um over the read lanes for their drop. Clearing the gaps between back-to-back SRAMs removed the tag group's cluster, but the violations then gathered elsewhere (79,297 after the second iteration on 982e965), so the density of pins over the whole core limits the route. The next run lowers the placement density or gives the core more area.
-- Setup on `core_clk` misses by 164 ps after placement on 8f6d705 (runs/13_timing_pass_six.rst), and by 74 ps after the tree's repair on 00dd767. The 25 `core_clk` scan chains have room for about 40 more flops. With global-routing parasitics and no timing repair, 00dd767 reads -191 ps.
-- Hold reads -62 ps with global-routing parasitics on 00dd767, before the ECO stage's repair.
-- The `core_clk` tree misses its skew and insertion targets. Its gated branches set the insertion, and the tag sets' gated clocks span up to 109 um of the flag array.
+- Detailed routing does not converge. Bounded to three iterations it leaves 52,025 violations; a third lie in two strips beside the SRAM pin edges of the write buffer's column and the read buffer's west column, where global routing also overflowed first (runs/15_gate_trees_and_density.rst). The next floorplan has to give those pin edges room, or turn the columns, and the next route should be judged on the marker map after the second iteration. The placement at density 0.65 with the gates changed routed globally in 14 extra iterations with better timing (-166 ps, hold -55 ps) and has not been through detailed routing.
+- The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree.
+- Setup on `core_clk` misses by 214 ps after placement on 8f6d705 (runs/13_timing_pass_six.rst), and reads -340 ps extracted from the unclean route of fcc6c10. The 25 `core_clk` scan chains have room for about 40 more flops.
+- Read lane 0's clock mux (an `AO22x1`) drives its tree roots over a net that the route took 246.5 um long, with a 945 ps edge: lane 0 misses its clock insertion and skew targets and its capture-window hold by 500.6 ps at SS. The mux needs a clock buffer at its output.
+- The `core_clk` tree misses its skew and insertion targets (296 and 687 ps at SS routed). The tree builder does not count the delay of a clock gate that drives its registers directly, and such gates leave 4,949 clock pins with edges of up to 201.7 ps at TT, against the specification's 60 ps: they need smaller groups, or a leaf buffer where a group is spread.
+- The write lanes' spread misses 60 ps at SS (up to 115.5 ps) and at FF on the late edge.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
-- IR drop has not been measured at the workload's activity. On VSS the flow's estimate is 2.30%, worst at the east tag SRAM in the north-east corner, over the 2.0% that the grid was drawn for.
-- The write-lane 0 outputs read -75 ps at placement with ideal clocks on 8f6d705. Their window is judged with the tree by sign-off and `flow/targets.tcl`, which have not run on a routed database.
 
 ## Tools
 
