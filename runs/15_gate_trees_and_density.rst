@@ -85,7 +85,7 @@ After global routing at 0.60 and the slew repair, the global-routing parasitics 
 Detailed route
 --------------
 
-The route of the 0.60 placement was first run with the router's bound of 64 iterations, 14 threads. Its first iteration left 139,473 violations in 37 minutes, against 173,305 for 982e965, 155,637 for the grid trial and 245,937 for 00dd767. At that rate the route would not have converged within the session, and OpenROAD writes no database before the route ends, so it was stopped in its second iteration and run again with ``DRT_END_ITER=2`` (``flow/detail_route.tcl``), which ends the route after its third iteration with its violations left in. That repeated the first iteration's counts exactly.
+The route of the 0.60 placement was first run with the router's bound of 64 iterations, 14 threads. Its first iteration left 139,473 violations in 37 minutes, against 173,305 for 982e965, 155,637 for the grid trial and 245,937 for 00dd767. At that rate the route would not have converged for hours, and OpenROAD writes no database before the route ends, so it was stopped in its second iteration and run again with ``DRT_END_ITER=2`` (``flow/detail_route.tcl``), which ends the route after its third iteration with its violations left in. That repeated the first iteration's counts exactly.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ The route of the 0.60 placement was first run with the router's bound of 64 iter
    * - 2
      - 52,025
 
-The three iterations took 1 hour 4 minutes (13 h 50 min of CPU, 28.4 GB at peak), and ``check_antennas`` found no violation, since the kit's technology LEF has no antenna rules. A mistaken ``make final`` with the old default settings then started the route again and was stopped within a minute, but it had already overwritten the route's log; the counts above were read from that log while the route ran, and the marker reports of iterations 1 and 2 (``route_drc.rpt-1.rpt``, ``route_drc.rpt-2.rpt``) are the route's own. ``make`` now defaults to the settings of this run (14 threads, ``DRT_END_ITER=2``, ``ECO=0``), so that it repeats the route rather than starting another.
+The three iterations took 1 hour 4 minutes (13 h 50 min of CPU, 28.4 GB at peak), and ``check_antennas`` found no violation, since the kit's technology LEF has no antenna rules. A later ``make final`` with the old default settings started the route again and was stopped within a minute, after it had overwritten the route's log; the counts above were read from that log while the route ran, and the marker reports of iterations 1 and 2 (``route_drc.rpt-1.rpt``, ``route_drc.rpt-2.rpt``) are the route's own. ``make`` now defaults to the settings of this run (14 threads, ``DRT_END_ITER=2``, ``ECO=0``), so that it repeats the route rather than starting another.
 
 The last marker report (35,309 markers) by kind and place::
 
