@@ -199,7 +199,9 @@ Each read lane holds 5,959 cells after the scan swap, which at 70% fill need 51.
 Macros
 ~~~~~~
 
-``macros.py`` finds the SRAMs by master and hierarchy (``u_rbuf``, ``u_wbuf``, ``u_tag_pipe``) and orders them by bank, half, beat and way from their instance names. Each SRAM faces its pin edge onto a channel and gets a 2.16 um keep-out. The rows under the SRAMs and their keep-outs are removed, so no cell can land there. Positions are snapped to the site grid in x and to the rows in y, and then each SRAM moves down by under one M4 pitch (48 nm) so that an M4 track runs through the middle of its pins. The pins are M4 stubs 24 nm high, and off the tracks the detailed router finds no way to them. The SRAMs are ``FIRM``. A gap of up to 21.6 um between two SRAMs that both turn their backs on it loses its rows, because no pin needs it and the placer had filled the gap between the tag pairs with logic and gated-clock buffers, under the detailed router's densest markers. A placement blockage cannot serve, since the global placer counts every blockage as fixed area inside each region (``GPL-0301``). Both rows stand against the north edge, west to east:
+``macros.py`` finds the SRAMs by master and hierarchy (``u_rbuf``, ``u_wbuf``, ``u_tag_pipe``) and orders them by bank, half, beat and way from their instance names. Each SRAM faces its pin edge onto a channel and gets a 2.16 um keep-out. The rows under the SRAMs and their keep-outs are removed, so no cell can land there. Positions are snapped to the site grid in x and to the rows in y, and then each SRAM moves down by under one M4 pitch (48 nm) so that an M4 track runs through the middle of its pins. The pins are M4 stubs 24 nm high, and off the tracks the detailed router finds no way to them. The SRAMs are ``FIRM``. A gap of up to 21.6 um between two SRAMs that both turn their backs on it loses its rows, because no pin needs it and the placer had filled the gap between the tag pairs with logic and gated-clock buffers, under the detailed router's densest markers. A placement blockage cannot serve, since the global placer counts every blockage as fixed area inside each region (``GPL-0301``).
+
+A buffer SRAM (``fakeram7_64x256``) brings about 520 signal pins to one edge, one on every other M4 track over its 46.8 um height, and each wire turns onto M3 or M5 within a few um of its pin. With rows up to the keep-out, the detailed route of fcc6c10 left 10.8 markers per um2 inside the write buffer's keep-out and 8.9 in the next 3 um, mostly M3 and M5 shorts and end-of-line rules, and 0.4 beyond 8 um. A strip 6 um wide in front of each buffer SRAM's pin edge, beyond its keep-out, therefore loses its rows as well, so that the pins fan out before they meet a cell. The write buffer's channel is 24 um wide for the same reason, where it was 15 um. Both rows stand against the north edge, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -209,15 +211,15 @@ Macros
      - channel
    * - write buffer
      - one column, beat 0 over beat 1, flush with the west edge
-     - 15 um to the east
+     - 24 um to the east
    * - read buffer
      - a column for each bank (lower half over upper half), bank 0 facing east and bank 1 facing west
-     - the width that is left, 86 um
+     - the width that is left, 74.4 um
    * - tag group
      - tag pair (ways 0 and 1) and tag pair (ways 2 and 3), 10.8 um apart, flush with the east edge
      - 20 um loop channels
 
-Groups stand 10.8 um apart, two M8 strap pitches, which the power grid needs between macros. In the run of commit e1fb1d7 the columns span y = 68.58 to 166.68 um, with the write buffer at x = 4.32 to 37.57 um, the read buffer's columns at x = 52.60 to 85.85 um and 171.94 to 205.19 um, and the tag group at x = 216.00 to 333.65 um (y from 124.74 um). The south half of the core, from the band up to y = 66.4 um, has no macro.
+Groups stand 10.8 um apart, two M8 strap pitches, which the power grid needs between macros. On the netlist of 8f6d705 the columns span y = 67.20 to 165.31 um, with the write buffer at x = 4.32 to 37.57 um, the read buffer's columns at x = 61.61 to 94.86 um and 169.24 to 202.49 um, and the tag group at x = 213.30 to 330.95 um (y from 123.36 um). The south half of the core, from the band up to y = 66.4 um, has no macro.
 
 Regions after each step
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,27 +331,29 @@ The static drop is estimated on the placed design with the typical Liberty at 0.
 Placement
 ---------
 
-- Port buffering removes the synthesis buffers and puts one ``BUFx2`` on every port that switches. ``buffer_ports`` leaves out the ports that case analysis holds in ``func`` (``scan_en``, ``scan_mode``), so ``ports.tcl`` inserts theirs, and the scan outputs get theirs once the chains are stitched.
+- Port buffering removes the synthesis buffers and puts one ``BUFx2`` on every port that switches. ``buffer_ports`` leaves out the ports that case analysis holds in ``func`` (``scan_en``, ``scan_mode``), so ``ports.tcl`` inserts theirs, and the scan outputs get theirs once the chains are stitched. Where a chain's last flop also drives logic, ``scan.py`` gives the scan output a ``BUFx4f`` of its own, so that every port that switches meets a buffer. On fcc6c10 twelve scan outputs met the logic directly.
 - A signal net of more than 4,000 loads gets a balanced tree of ``BUFx4`` with 24 loads each before placement, its loads grouped by instance name. In this design that is only the scan enable (26,696 loads, 1,162 buffers in three levels). Without it, ``repair_design`` spent over half an hour on that one net, because it re-estimates the whole net after each buffer.
-- Global placement is timing- and routability-driven at a target density of 0.60, with one site of padding on each side of a cell. At 0.65 the flop arrays ended at 82 to 97% cell area after the tree and its repairs, which the detailed route of 982e965 could not clear; at 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
+- Global placement is routability-driven (timing-driven unless ``GPL_TIMING_DRIVEN`` is 0, the default) at a target density of 0.65, with one site of padding on each side of a cell. With a tree under every clock gate, 0.65 left the flop arrays at 82 to 97% cell area, which the detailed route of 982e965 could not clear. Without those trees and with the pin-edge strips cleared, 0.65 gave -80 ps of setup and -46.6 ns of TNS after the tree's repair, against -100 ps and -67.6 ns at 0.60, on the same netlist. At 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
 - ``repair_design`` fixes slew, capacitance, fanout and long wires. Timing repair waits for the clock tree.
 - Detailed placement legalizes, mirrors cells to shorten wires, and fails on any placement violation.
 
 Clock trees
 -----------
 
-- ``clock_gates.py`` clones every clock gate that drives more than 24 registers and shares its registers between the clones by location. A clone keeps the gate's clock, enable and test enable, so the logic is unchanged and the tree builder sees leaves of a similar size.
-- A clock gate that drives 24 registers or fewer, and no other gate, drives them directly: ``cts.tcl`` gives its output net no tree of its own (``set_cts_config -skip_nets``) and sizes the gate to ``ICGx5``, which takes 24 register clock pins (about 18 fF) in some 55 ps with a 60 ps edge at SS, where ``ICGx1`` takes 167 ps. The gate's clock pin stays a sink of the tree above it. With a tree of its own, each such net had taken a root and two leaf buffers, mostly ``BUFx16f``: 5,569 tree buffers in all on the placement of 982e965, packed into the flag array and the read buffer's slots at 82 to 97% cell area, where that run's detailed route left its densest violations. On the same placement the tree without them has 1,403 buffers, and the register clock arrivals spread over 142 ps at SS with placement parasitics, against 88 ps, since the tree builder does not count the gate's own delay.
+- ``clock_gates.py`` clones every clock gate that drives more than 24 registers and shares its registers between the clones by location. A clone keeps the gate's clock, enable and test enable, so the logic is unchanged and the tree builder sees leaves of a similar size. A group is then halved across its longer side until the shortest tree through its clock pins is at most 45 um long, and the gate moves to the centre of its group. Registers that their data paths spread over a few hundred um had given 201.7 ps clock edges at TT on fcc6c10, against the limit of 60 ps. On the placement of 8f6d705 at a density of 0.65 the 650 gates of synthesis become 2,658, where the count alone made 1,129.
+- A clock gate that drives no other gate drives its registers directly: ``cts.tcl`` gives its output net no tree of its own (``set_cts_config -skip_nets``) and sizes the gate to ``ICGx5``, which takes 24 register clock pins and 45 um of wire (about 19 fF) with an edge of about 45 ps at TT. The gate's clock pin stays a sink of the tree above it. With a tree of its own, each such net had taken a root and two leaf buffers, mostly ``BUFx16f``: 5,569 tree buffers in all on the placement of 982e965, packed into the flag array and the read buffer's slots at 82 to 97% cell area, where that run's detailed route left its densest violations.
 - ``cts.tcl`` takes the SRAM clock pins and the write lanes' forwarding gates off the clock nets, builds every tree in one call from LVT buffers (``BUFx4`` to ``BUFx16f``) with clock wires estimated on M5, and then joins each of those pins to the nearest leaf net of its own clock that reaches registers through buffers alone. An SRAM then sees the latency of the registers that it talks to, and a forwarded clock leaves with the latency of its lane's launch flops.
-- The ``ctl_clk`` tree is far shorter than the ``core_clk`` tree. Its root is delayed by ``BUFx8`` cells until the mean latency of its registers is within 15 ps of that of the ``core_clk`` registers in ``csr``, where the two clocks meet.
+- Each read lane's clock mux is an ``AO22x1`` in the RTL, and on fcc6c10 it drove the lane's two tree roots over a net routed 246.5 um long with a 945 ps edge. Once the tree stands, ``cts.tcl`` sizes it to ``AO22x2`` and puts a ``BUFx16f`` beside it ahead of the roots. A buffer inserted before the tree became a sink of the mux, and the tree builder then left the 434 clock pins below it on one net.
+- The tree builder takes the clock gates' clock pins as macro sinks and balances them against the free registers without the gate's own delay. ``cts.tcl`` therefore compares the median clock latency of the gated and the free ``core_clk`` registers and puts ``BUFx16f`` cells ahead of the register tree's root, one at a time, until the two are within 10 ps (at most eight).
+- The ``ctl_clk`` tree is far shorter than the ``core_clk`` tree. Its root is delayed by ``BUFx8`` cells until the mean latency of its registers is within 15 ps of that of the ``core_clk`` registers in ``csr``, where the two clocks meet. The cells are placed at the tree's root, since the port lies on the north edge above the read buffer's east column, out of the legalizer's reach of any row.
 - ``scan.py restitch`` then orders every chain again. The chains keep their strips, but the flops that share a clock net follow each other, and the groups run in the order of the location chain. Most shift paths then join two flops on one leaf, which see no skew and need no hold buffer. Repair buffers that the new order leaves without loads are removed.
-- ``cts_repair.tcl`` legalizes the tree, repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``.
+- ``cts_repair.tcl`` legalizes the tree and runs ``repair_design`` once with the case analysis on ``scan_en`` lifted. Held at 0, the test enable shows no edge to repair, and on fcc6c10 3,664 test-enable pins were over the slew limit, 2.27 ns at the fabric data gates that the split had added. It then repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``.
 - Hold buffers join no region. The legalizer may move a cell up to 600 rows, so that the read-lane regions' hold buffers find room beside them.
 
 Routing
 -------
 
-- Global routing uses M2 to M7, with clocks on M4 to M7 and a resource adjustment of 0.10 on every layer. The kit's 0.25 did not converge on this design, and 0.15 had not converged after 30 extra iterations on the present RTL. The stage stops if any overflow is left after 100 extra iterations, and writes ``5_1_groute.odb``. The next stage (``grt_repair.tcl``) repairs only slew and capacitance on the routed estimates and routes the moved and new cells incrementally. Timing is left to the ECO stage, because the routed estimate puts gated clock branches up to 200 ps later than the tree's own and hold repair there chased misses that extraction need not show.
+- Global routing uses M2 to M7, with clocks on M4 to M7 (``route_layers.tcl``, read by both global-routing stages). The resource adjustment is 0.20 on M2, 0.15 on M3 and M4 and 0.05 above, since the detailed router's trouble lies on M2 to M4 among the cell pins and the grid's via stacks. A 10 um strip in front of each buffer SRAM's pins gets 0.5 on M3 to M5, which keeps through traffic out of the space where the pins fan out. The stage stops if any overflow is left after 100 extra iterations, and writes ``5_1_groute.odb``. The next stage (``grt_repair.tcl``) repairs only slew and capacitance on the routed estimates and routes the moved and new cells incrementally. Timing is left to the ECO stage, because the routed estimate puts gated clock branches up to 200 ps later than the tree's own and hold repair there chased misses that extraction need not show.
 - The clock trees carry no non-default rule. On the flag array the tag sets' gated clock nets, with double spacing, were what global routing could not fit.
 - ``make -f flow/flow.mk congestion_probe PROBE_DB=...`` runs one pass of global routing without extra iterations (``congestion_probe.tcl``, adjustment ``PROBE_ADJUSTMENT``, 0.10 by default, as in the flow) and prints each layer's overflow and a map of the overflow summed over 24 um bins (``congestion_map.py``). ``PROBE_BOX="x0 y0 x1 y1"`` also lists the net groups most often named in that box. A pass takes about a minute, so floorplans and placements are judged with it before a full route.
 - The detailed-route stage first checks that every SRAM signal pin lies on an M4 track and stops at once if one does not, instead of after pin access and part of the first pass.

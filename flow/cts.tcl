@@ -93,6 +93,29 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# READ-LANE CLOCK MUXES
+# The RTL fixes each lane's clock mux as an AO22x1, so that case analysis
+# passes one clock. On fcc6c10 it drove the lane's tree roots itself, one of
+# them 60 um away, over a net routed 246.5 um long with a 945 ps edge. Once
+# the tree stands, the mux is sized up and a clock buffer beside it drives
+# the roots. Inserted before the tree, the buffer became a sink of the mux,
+# and the tree builder left the 434 clock pins below it on one net.
+foreach lane {0 1} {
+  set mux [$block findInst u_pc_rd$lane/u_clock_mux/u_select]
+  if {$mux == "NULL"} {
+    error "cts: no clock mux in read lane $lane"
+  }
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_R]
+  lassign [$mux getLocation] mux_x mux_y
+  set dbu [$block getDbUnitsPerMicron]
+  set roots [llength [[[$mux findITerm Y] getNet] getITerms]]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+    -net [get_nets -of_objects [get_pins u_pc_rd$lane/u_clock_mux/u_select/Y]] \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name clock_buffer -net_name mux_out
+  puts "cts: read lane $lane clock mux buffered ahead of [expr {$roots - 1}] tree roots"
+}
+
 # LEAVES
 # Each of those clock pins joins the nearest leaf net that reaches registers from
 # its own clock port through buffers alone, never through a gate.
@@ -154,15 +177,62 @@ foreach entry $late_clocks {
 }
 puts "cts: $joined SRAM and forwarding gate clock pins joined to register leaves"
 
+# PROPAGATED CLOCKS
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# REGISTER TREE DELAY
+# The tree builder balances the gates' clock pins, which it takes as macro
+# sinks, against the free registers, and leaves out the gate's own delay. On
+# the placement of this run the gated registers' median latency was 416.6 ps
+# and the free registers' 340.5 ps. Buffers ahead of the register tree's
+# root close that gap to within 10 ps.
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc register_latencies {} {
+  set gated {}
+  set free {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set latency [get_property $pin arrival_max_rise]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated $latency
+    } else {
+      lappend free $latency
+    }
+  }
+  return [list [median $gated] [median $free]]
+}
+
+set register_root [$block findNet core_clk_regs]
+if {$register_root == "NULL"} {
+  error "cts: no register tree under core_clk"
+}
+set delays 0
+while 1 {
+  lassign [register_latencies] gated free
+  if {$gated - $free < 10.0 || $delays >= 8} {
+    break
+  }
+  set driver [[$register_root getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  incr delays
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$driver getName]/Y]] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name register_tree_delay -net_name core_clk_regs_delayed
+  estimate_parasitics -placement
+}
+puts "cts: median latency [format %.1f $gated] ps at gated and [format %.1f $free] ps at free registers, $delays buffers ahead of the register tree"
+
 # CTL_CLK BALANCE
 # ctl_clk has a small tree of its own, far shorter than core_clk's. Its root
 # is delayed by buffers until its registers' mean latency is within 15 ps of
 # that of the core_clk registers in csr, so that the crossings between the
 # two see the skew of two balanced trees.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-
 proc mean_latency {pins} {
   set total 0.0
   foreach pin $pins {
@@ -179,10 +249,16 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set control_pins [all_registers -clock ctl_clk -clock_pins]
 set target [mean_latency $core_pins]
+# The port lies on the north edge above the read buffer's east column, where
+# no row is within reach of the legalizer, so the buffers go to the tree's
+# root.
+set control_root [[lindex [[$block findNet ctl_clk] getITerms] 0] getInst]
+lassign [$control_root getLocation] x y
 set added 0
 while {[set current [mean_latency $control_pins]] < $target - 15.0 && $added < 40} {
   incr added
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets ctl_clk] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
     -buffer_name ctl_clk_delay_$added -net_name ctl_clk_delayed_$added
   estimate_parasitics -placement
 }

@@ -13,6 +13,19 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ENABLE
+# With scan_en held at 0 by case analysis, repair sees no edge on it, and the
+# gates split after placement join its nets unrepaired: fcc6c10 left 3,664
+# test-enable pins over the slew limit, 2.27 ns at the fabric data gates. It
+# is freed for one electrical repair, which also covers the chains that the
+# tree's order restitched.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 report_clock_latency
 report_worst_slack -max

@@ -7,16 +7,7 @@ set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set report_dir $::env(REPORT_DIR)
 
-# LAYERS
-# M1 holds the cell pins and rails, M8 and M9 carry only power. Clocks stay
-# on M4 and above, where the wires are wider.
-set_routing_layers -signal M2-M7 -clock M4-M7
-# The detailed router's trouble is on M2 to M4, where the cell pins and
-# the grid's via stacks are, so those layers keep the larger reserve and
-# the upper layers take the rest. A flat 0.25 overflowed on this design.
-foreach {layer adjustment} {M2 0.20 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/route_layers.tcl
 
 # GLOBAL ROUTE
 # The route must converge: without -allow_congestion the stage stops on any

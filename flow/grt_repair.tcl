@@ -7,12 +7,7 @@ set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set report_dir $::env(REPORT_DIR)
 
-# LAYERS
-# As in the global route, for the incremental route of changed nets.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} {M2 0.20 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/route_layers.tcl
 
 # REPAIR
 # Slew and capacitance from the routed estimates. Timing is not repaired

@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from south_band import MACRO_HALO, snap  # noqa: E402
 
 LOOP_CHANNEL = 20.0     # um between a tag pair, for the lookup loop
-WRITE_CHANNEL = 15.0    # um in front of the write-buffer column
+WRITE_CHANNEL = 24.0    # um in front of the write-buffer column
+PIN_ROOM = 6.0          # um without rows beyond the keep-out of a buffer SRAM's pin edge
 TAG_PAIR_GAP = 10.8     # um between the tag pairs, two M8 strap pitches
 
 TAG_SRAM = "fakeram_256x64"
@@ -197,6 +198,24 @@ for west in macros:
             continue
         gaps.append((west_box.xMax(), y0, east_box.xMin(), y1))
         print(f"macros: gap cleared between {west.getName()} and {east.getName()}, {gap:.3f} um")
+
+# PIN EDGE ROOM
+# Each buffer SRAM brings about 520 signal pins to one edge, one on every M4
+# track over 25 um. With rows up to its keep-out, the detailed route of
+# fcc6c10 left a third of its violations in 12 um strips beside the write
+# buffer's and the read buffer's west pin edges, mostly M2 and M3 shorts and
+# end-of-line rules among the cells drawn to the pins. A strip in front of
+# each such edge loses its rows, so the pins fan out over free M2 to M4
+# before they meet a cell.
+for inst in read_buffer + write_buffer:
+    box = inst.getBBox()
+    halo = int(round(MACRO_HALO * dbu))
+    room = int(round(PIN_ROOM * dbu))
+    if facings[inst.getName()] == "east":
+        x0, x1 = box.xMax() + halo, box.xMax() + halo + room
+    else:
+        x0, x1 = box.xMin() - halo - room, box.xMin() - halo
+    gaps.append((x0, box.yMin() - halo, x1, box.yMax() + halo))
 
 # Rows under the macros and their keep-outs go, so no cell can land there.
 design.evalTclString(f"cut_rows -halo_width_x {MACRO_HALO} -halo_width_y {MACRO_HALO}")

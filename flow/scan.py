@@ -27,6 +27,7 @@ SYNC_MODULES = {"msc_sync", "msc_reset_sync"}
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
 REMOVABLE = re.compile(r"^(BUF|TIEHI|TIELO)")
+SCAN_OUT_BUFFER = "BUFx4f_ASAP7_75t_R"
 
 # The fabric epoch flop stays off the chains. A shift would overwrite it, and
 # a fabric response from before the shift could then match the new epoch.
@@ -274,12 +275,35 @@ def connect_output(bterm, net, port):
         buffer_input.connect(net)
     else:
         bterm.disconnect()
-        bterm.connect(net)
         # A net left behind under the port's name would be joined to the
         # port in a Verilog netlist.
         if old_net is not None and plain_name(old_net.getName()) == port:
             old_net.rename(port.replace("[", "_").replace("]", "") + "_logic")
+        port_buffer(bterm, net, port)
     remove_dead_drivers(old_net, port)
+
+
+def port_buffer(bterm, net, port):
+    # The chain's last flop also drives logic, so the port gets a buffer of
+    # its own, placed at the port and legalized with the next placement.
+    block = bterm.getBlock()
+    base = port.replace("[", "_").replace("]", "")
+    master = block.getDataBase().findMaster(SCAN_OUT_BUFFER)
+    if master is None:
+        fail(f"no master {SCAN_OUT_BUFFER}")
+    buffer = odb.dbInst_create(block, master, f"{base}_buffer")
+    port_side = odb.dbNet_create(block, f"{base}_port")
+    if buffer is None or port_side is None:
+        fail(f"{port}: its buffer or net already exists")
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(port_side)
+    bterm.connect(port_side)
+    core = block.getCoreArea()
+    box = bterm.getBBox()
+    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max((box.yMin() + box.yMax()) // 2, core.yMin()), core.yMax() - master.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
 
 
 def remove_dead_buffers(nets):
