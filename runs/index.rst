@@ -346,3 +346,12 @@ Runs
      - 52,025 after the third iteration
      - 19,962 at global routing
      - 15_gate_trees_and_density.rst
+   * - pin-edge room, compact clock gates, density 0.65 (2d08cc1, RTL of 8f6d705)
+     - detailed routing bounded to three iterations, fill, GDS, final reports, full sign-off run
+     - -348 (``core_clk``, SS, extracted from a route that is not clean); -80 after the tree's repair
+     - -91,136
+     - -58 ps at SS on ``rd_fclk0``, -33 ps on ``core_clk``; -88 ps at FF on ``core_clk``
+     - 0 after 27 extra iterations (9,464 in the first pass)
+     - 47,257 after the third iteration (143,424 after the first)
+     - 18,561 placed
+     - 17_pin_edges_and_compact_gates.rst
