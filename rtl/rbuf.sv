@@ -174,8 +174,6 @@ module rbuf
   logic [2:0][LINE_BITS-1:0]        head_line;
 
   // BANK SCHEDULE
-  logic [2:0]            bypass_candidate;
-  logic [2:0]            bypass_candidate_q;
   logic [2:0]            bypass_pick;
   logic [2:0]            bypass_pick_q;
   logic [2:0]            pick_next;
@@ -229,7 +227,9 @@ module rbuf
   logic                  read_bank;
   logic                  read_turn_q;
   logic                  favor_read_q;          // a bypass went ahead of a waiting bank line
-  logic                  bypass_waiting;
+  logic                  favor_read_next;
+  logic                  issue_open_q;          // no bypass line holds a bank read back
+  logic                  issue_open_next;
   logic [GROUPS-1:0][1:0] data_from_bank_q;    // response data select, one-hot
   logic [GROUPS-1:0][2:0] data_from_source_q;
 
@@ -811,8 +811,6 @@ module rbuf
                                                | ({64{line_select_q[source][group][1]}} & line_1[group*64 +: 64]);
     end
 
-    assign bypass_candidate[source] = bypass_candidate_q[source];
-
     for (genvar entry = 0; entry < 2; entry++) begin : gen_leave
       assign leave[source][entry] = (head_q[source] == 1'(entry)) & head_complete[source]
                                   & (write_grant[source] | (!head_store[source] & (bypass_now[source] | !head_respond[source])));
@@ -840,18 +838,14 @@ module rbuf
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      bypass_candidate_q <= '0;
-      bypass_pick_q      <= '0;
+      bypass_pick_q <= '0;
     end else begin
-      bypass_candidate_q <= candidate_next;
-      bypass_pick_q      <= pick_next;
+      bypass_pick_q <= pick_next;
     end
   end
 
   assign bypass_pick = bypass_pick_q;
-
-  assign bypass_now     = bypass_pick & {3{!read_valid_q & response_ready}};
-  assign bypass_waiting = |(bypass_candidate & ~bypass_now);
+  assign bypass_now  = bypass_pick & {3{!read_valid_q & response_ready}};
 
   // BANK WRITES
   // A complete line has at most three cycles before its source needs the
@@ -1127,7 +1121,14 @@ module rbuf
     end
   end
 
-  assign read_issue = response_ready & (|read_possible) & (favor_read_q | !bypass_waiting);
+  // The read issue loads the 512-bit data selects, so it starts from flops.
+  // A bank read waits while a bypass candidate is left over after this
+  // cycle's bypass, unless bank lines have already waited behind one, and
+  // that test is registered from the next values of its terms.
+  assign favor_read_next = !read_issue & (favor_read_q | ((|bypass_now) & (|response_offer_valid_q)));
+  assign issue_open_next = favor_read_next | (read_issue ? !(|candidate_next) : !(|(candidate_next & ~pick_next)));
+
+  assign read_issue = response_ready & (|read_possible) & issue_open_q;
   assign read_bank  = (read_possible[0] & read_possible[1]) ? read_turn_q : read_possible[1];
 
   always_ff @(posedge clk) begin
@@ -1135,13 +1136,13 @@ module rbuf
       read_valid_q <= 1'b0;
       read_turn_q  <= 1'b0;
       favor_read_q <= 1'b0;
+      issue_open_q <= 1'b1;
     end else begin
       read_valid_q <= read_issue;
+      favor_read_q <= favor_read_next;
+      issue_open_q <= issue_open_next;
       if (read_issue) begin
-        read_turn_q  <= !read_bank;
-        favor_read_q <= 1'b0;
-      end else if ((|bypass_now) & (|response_offer_valid_q)) begin
-        favor_read_q <= 1'b1;
+        read_turn_q <= !read_bank;
       end
     end
   end
