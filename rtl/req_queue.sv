@@ -32,6 +32,7 @@ module req_queue
   output logic [ENTRY_BITS-1:0] lookup_entry,
   output logic                  lookup_write,
   output logic [LA_BITS-1:0]    lookup_line,
+  output logic [15:0]           lookup_line_select,   // lookup_line[3:0], one-hot
   output logic [1:0]            lookup_status,
   output logic                  lookup_meta_error,
   output logic                  lookup_hazard,
@@ -298,19 +299,21 @@ module req_queue
   // with lookup_valid or with a replacement pass, which selects its entry.
   always_ff @(posedge clk) begin
     if (load_new) begin
-      lookup_entry      <= alloc_index;
-      lookup_write      <= new_op[0];
-      lookup_line       <= new_line;
-      lookup_status     <= new_status;
-      lookup_meta_error <= 1'b0;
-      lookup_hazard     <= new_match != '0;
+      lookup_entry       <= alloc_index;
+      lookup_write       <= new_op[0];
+      lookup_line        <= new_line;
+      lookup_line_select <= 16'(1) << new_line[3:0];
+      lookup_status      <= new_status;
+      lookup_meta_error  <= 1'b0;
+      lookup_hazard      <= new_match != '0;
     end else begin
-      lookup_entry      <= read_entry;
-      lookup_write      <= read_write;
-      lookup_line       <= read_line;
-      lookup_status     <= read_status;
-      lookup_meta_error <= read_meta_error;
-      lookup_hazard     <= 1'b0;
+      lookup_entry       <= read_entry;
+      lookup_write       <= read_write;
+      lookup_line        <= read_line;
+      lookup_line_select <= 16'(1) << read_line[3:0];
+      lookup_status      <= read_status;
+      lookup_meta_error  <= read_meta_error;
+      lookup_hazard      <= 1'b0;
     end
   end
 

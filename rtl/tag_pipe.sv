@@ -24,6 +24,7 @@ module tag_pipe
   input  logic [ENTRY_BITS-1:0] lookup_entry,
   input  logic                  lookup_write,
   input  logic [LA_BITS-1:0]    lookup_line,
+  input  logic [15:0]           lookup_line_select,
   input  logic [1:0]            lookup_status,
   input  logic                  lookup_meta_error,
   input  logic                  lookup_hazard,
@@ -411,18 +412,21 @@ module tag_pipe
   logic [WAYS-1:0]               older_valid;
   logic [WAYS-1:0]               older_dirty;
   logic [WAYS-1:0][6:0]          raw_syndrome;
-  logic [3:0]                    e1_line_index;
+  logic [15:0]                   e1_line_select;
   logic [SECTOR_BITS-1:0]        e1_sector;
 
-  assign e1_line_index = lookup_line[3:0];
-  assign e1_sector     = lookup_line[39:29];
+  // The line bits are picked with a one-hot copy of the line index, which
+  // req_queue registers beside lookup_line. The binary index fanned out to
+  // the valid and dirty selects of every source in all four SRAM channels.
+  assign e1_line_select = lookup_line_select;
+  assign e1_sector      = lookup_line[39:29];
 
   // Sector match and line bits of a word for the request at E1
-  function automatic logic [2:0] line_view(input logic [55:0] data, input logic [3:0] index,
+  function automatic logic [2:0] line_view(input logic [55:0] data, input logic [15:0] select,
                                            input logic [SECTOR_BITS-1:0] sector);
     meta_data_t view;
     view = meta_data_t'(data);
-    return {view.sector_valid && view.sector == sector, view.valid[index], view.dirty[index]};
+    return {view.sector_valid && view.sector == sector, |(view.valid & select), |(view.dirty & select)};
   endfunction
 
   always_comb begin
@@ -453,11 +457,11 @@ module tag_pipe
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic [2:0] bits;
-      bits = from_e4_next[w] ? line_view(e3_update_data_q, e1_line_index, e1_sector) : 3'd0;
+      bits = from_e4_next[w] ? line_view(e3_update_data_q, e1_line_select, e1_sector) : 3'd0;
       for (int s = 0; s < SLOTS_WQ; s++) begin
-        bits = bits | (queue_pick[w][s] ? line_view(wq_data_q[s], e1_line_index, e1_sector) : 3'd0);
+        bits = bits | (queue_pick[w][s] ? line_view(wq_data_q[s], e1_line_select, e1_sector) : 3'd0);
       end
-      bits = bits | (raw_pick[w] ? line_view(read_data[w][55:0], e1_line_index, e1_sector) : 3'd0);
+      bits = bits | (raw_pick[w] ? line_view(read_data[w][55:0], e1_line_select, e1_sector) : 3'd0);
       {older_sector[w], older_valid[w], older_dirty[w]} = bits;
     end
   end
@@ -548,7 +552,7 @@ module tag_pipe
   assign e2_line      = {e2_line_high_q, e2_frame_q, e2_line_low_q};
   assign set          = e2_frame_q[SET_BITS-1:0];
   assign line_index   = e2_line[3:0];
-  assign e3_line_view = line_view(e3_update_data_q, e2_line_low_q[3:0], e2_line_high_q);
+  assign e3_line_view = line_view(e3_update_data_q, 16'(1) << e2_line_low_q[3:0], e2_line_high_q);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin

@@ -44,6 +44,7 @@ module lookup_tb;
   logic [ENTRY_BITS-1:0]       id_read_entry;
   logic [ID_BITS-1:0]          id_read;
   logic [LA_BITS-1:0]          lookup_line;
+  logic [15:0]                 lookup_line_select;
   logic [1:0]                  lookup_status;
   logic                        lookup_meta_error;
   logic                        lookup_hazard;
@@ -167,6 +168,7 @@ module lookup_tb;
     .id_read_entry       (id_read_entry),
     .id_read             (id_read),
     .lookup_line         (lookup_line),
+    .lookup_line_select  (lookup_line_select),
     .lookup_status       (lookup_status),
     .lookup_meta_error   (lookup_meta_error),
     .lookup_hazard       (lookup_hazard),
@@ -207,6 +209,7 @@ module lookup_tb;
     .id_read_entry     (id_read_entry),
     .id_read           (id_read),
     .lookup_line       (lookup_line),
+    .lookup_line_select (lookup_line_select),
     .lookup_status     (lookup_status),
     .lookup_meta_error (lookup_meta_error),
     .lookup_hazard     (lookup_hazard),
