@@ -429,26 +429,54 @@ module miss_ctl
   logic                   choose;
   logic                   choose_found;
   logic [FRAME_INDEX-1:0] choose_index;
+  logic [FRAMES-1:0]      choose_select;     // choose_index, one-hot
 
   always_comb begin
-    choose_found = 1'b0;
-    choose_index = '0;
+    choose_found  = 1'b0;
+    choose_index  = '0;
+    choose_select = FRAMES'(1);
     for (int f = FRAMES - 1; f >= 0; f--) begin
       if (can_replace[f]) begin
-        choose_found = 1'b1;
-        choose_index = FRAME_INDEX'(f);
+        choose_found  = 1'b1;
+        choose_index  = FRAME_INDEX'(f);
+        choose_select = FRAMES'(1) << f;
       end
     end
     for (int f = FRAMES - 1; f >= 0; f--) begin
       if (can_rewrite[f]) begin
-        choose_found = 1'b1;
-        choose_index = FRAME_INDEX'(f);
+        choose_found  = 1'b1;
+        choose_index  = FRAME_INDEX'(f);
+        choose_select = FRAMES'(1) << f;
       end
     end
     for (int f = FRAMES - 1; f >= 0; f--) begin
       if (can_install[f]) begin
-        choose_found = 1'b1;
-        choose_index = FRAME_INDEX'(f);
+        choose_found  = 1'b1;
+        choose_index  = FRAME_INDEX'(f);
+        choose_select = FRAMES'(1) << f;
+      end
+    end
+  end
+
+  // The chosen frame's fields are read with the one-hot select, so the
+  // choice reaches the operation flops through AND-OR gates and not through
+  // a mux tree on the two index bits, whose nets spread over every field.
+  logic [2:0]             chosen_state;
+  logic [FRAME_BITS-1:0]  chosen_frame;
+  logic [ENTRY_BITS-1:0]  chosen_request;
+  logic [63:0]            chosen_word;
+
+  always_comb begin
+    chosen_state   = '0;
+    chosen_frame   = '0;
+    chosen_request = '0;
+    chosen_word    = '0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (choose_select[f]) begin
+        chosen_state   = chosen_state | frame_state_q[f];
+        chosen_frame   = chosen_frame | frame_q[f];
+        chosen_request = chosen_request | request_q[f];
+        chosen_word    = chosen_word | word_q[f];
       end
     end
   end
@@ -516,7 +544,7 @@ module miss_ctl
     if (!rst_n_q) begin
       op_entry_valid <= 1'b0;
     end else if (choose) begin
-      op_entry_valid <= !flush_op && frame_state_q[choose_index] != F_FETCHED;
+      op_entry_valid <= !flush_op && chosen_state != F_FETCHED;
     end else if (op_taken) begin
       op_entry_valid <= 1'b0;
     end
@@ -544,17 +572,17 @@ module miss_ctl
     if (op_free_q) begin
       op_flush_q    <= flush_op;
       op_index_q    <= choose_index;
-      op_request    <= request_q[choose_index];
-      op_word       <= word_q[choose_index][55:0];
-      op_check_q    <= word_q[choose_index][63:56];
+      op_request    <= chosen_request;
+      op_word       <= chosen_word[55:0];
+      op_check_q    <= chosen_word[63:56];
       if (flush_op) begin
         op_kind    <= K_FLUSH;
         op_rewrite <= 1'b0;
         op_frame   <= {10'd0, flush_tag_index_q[9:8], flush_tag_index_q[7:0]};
       end else begin
-        op_kind    <= (frame_state_q[choose_index] == F_FETCHED) ? K_INSTALL : K_REPLACE;
-        op_rewrite <= frame_state_q[choose_index] == F_REWRITE;
-        op_frame   <= frame_q[choose_index];
+        op_kind    <= (chosen_state == F_FETCHED) ? K_INSTALL : K_REPLACE;
+        op_rewrite <= chosen_state == F_REWRITE;
+        op_frame   <= chosen_frame;
       end
     end else if (op_repair_step_q) begin
       op_word        <= op_repaired[55:0];
