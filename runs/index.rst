@@ -346,3 +346,21 @@ Runs
      - 52,025 after the third iteration
      - 19,962 at global routing
      - 15_gate_trees_and_density.rst
+   * - seventh RTL timing pass, RTL of 8f6d705 placed again (9cc45fa)
+     - detailed placement
+     - -191 (``core_clk``, SS, ideal clocks)
+     - -13,687
+     - not run
+     - not routed
+     - not run
+     - 18,676
+     - 16_timing_pass_seven.rst
+   * - seventh RTL timing pass, third step (835aeef)
+     - detailed placement
+     - -201 (``core_clk``, SS, ideal clocks)
+     - -8,557
+     - not run
+     - not routed
+     - not run
+     - 18,489
+     - 16_timing_pass_seven.rst
