@@ -346,6 +346,24 @@ Runs
      - 52,025 after the third iteration
      - 19,962 at global routing
      - 15_gate_trees_and_density.rst
+   * - seventh RTL timing pass, RTL of 8f6d705 placed again (9cc45fa)
+     - detailed placement
+     - -191 (``core_clk``, SS, ideal clocks)
+     - -13,687
+     - not run
+     - not routed
+     - not run
+     - 18,676
+     - 16_timing_pass_seven.rst
+   * - seventh RTL timing pass, third step (835aeef)
+     - detailed placement
+     - -201 (``core_clk``, SS, ideal clocks)
+     - -8,557
+     - not run
+     - not routed
+     - not run
+     - 18,489
+     - 16_timing_pass_seven.rst
    * - pin-edge room, compact clock gates, density 0.65 (2d08cc1, RTL of 8f6d705)
      - detailed routing bounded to three iterations, fill, GDS, final reports, full sign-off run
      - -348 (``core_clk``, SS, extracted from a route that is not clean); -80 after the tree's repair
