@@ -31,7 +31,10 @@ SCAN_OUT_BUFFER = "BUFx4f_ASAP7_75t_R"
 
 # The fabric epoch flop stays off the chains. A shift would overwrite it, and
 # a fabric response from before the shift could then match the new epoch.
-OFF_CHAIN = re.compile(r"^u_fab_port/epoch_q")
+# The registered reset that toggles it stays off too: on a chain it took the
+# shifted bits while the reset was high, and the epoch toggled once for each
+# 0 among them (gate-level run reset_core on the routed netlist of 2d08cc1).
+OFF_CHAIN = re.compile(r"^u_fab_port/(epoch_q|reset_q)")
 
 
 def fail(message):
