@@ -419,7 +419,7 @@ What is not covered
 -------------------
 
 - Mutants: the first draw caught 23 of 30 over all modules against a bar of 26. After checks of the steering formula, metadata errors in eight queue entries, dirty bit 15 in four ways and two frames in every set were added, it caught 26 of 30 and 20 of 20 in control logic (``signoff run --only mutants`` on merge 2f79ca1), and both draws passed again on 1dd756b and, with the extended runs, on c4eb421. The draw on the RTL of the fourth timing pass left four survivors. The bank fill of ``credits`` now catches the channel slot pick (mutant 9). The SECDED correction of bit 30 in ``tag_pipe`` (mutant 6), the store flag of slot 1 read by channel 0 (mutant 25) and the lower-half flag at a first beat (mutant 97) stay listed, because no port can see them, as "Mutants" explains.
-- Gate-level simulation (the sign-off command's own ``gatesim``) has run on tree databases only. On that of 5afbb24 ``reset_core`` failed on the final netlist, first because the bench's scan phase reset only the core and then because the shift rewrote the fabric epoch flop. With both fixes all 24 items pass on the tree's database of 00dd767. The scan shift simulation passes there too. Neither it nor the four-state simulation has run on a routed netlist.
+- Gate-level simulation (the sign-off command's own ``gatesim``) has run on tree databases only. On that of 5afbb24 ``reset_core`` failed on the final netlist, first because the bench's scan phase reset only the core and then because the shift rewrote the fabric epoch flop. With both fixes all 24 items pass on the tree's database of 00dd767. The scan shift simulation passes there too. On the routed netlist of 2d08cc1 ``reset_core`` failed again with seeds 1 and 3, all 23 other items passing: fabric requests after the shift carried the epoch from before the reset. The fabric port's registered reset was on a chain and took the shifted bits while the reset pin was high, and the epoch flop toggled once for each 0 among them, so the result depended on the chain order. ``scan.py`` now keeps that flop off the chains as well.
 - The bench does not check the findings on power, floorplan and size (DR-11 to DR-13, DR-23, DR-24), which the flow reports cover. DR-21, the read-clock chains in shift, is covered by the scan shift simulation, which holds both read clocks low.
 - The hit latency is measured only on an idle slice, and the counterexample cases reach their races only as far as the swept spacings allow.
 - The Murphi models are small (see "Protocol and pipeline models"), and the protocol model does not carry the replacement pass that completes the request's own access.

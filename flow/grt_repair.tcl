@@ -19,7 +19,14 @@ source flow/route_layers.tcl
 # routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Case analysis holds the test inputs, so repair sees no edge on their nets.
+# Both are lifted here, as after the tree: on 2d08cc1 the clock muxes'
+# selects and the forwarding gates' test enables read 1.5 ns at sign-off, and
+# 1,623 test-enable pins were over 320 ps, most by under 10%, so the repair
+# also keeps a 10% slew margin against the extracted wires.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Buffers beside a read-lane region may have to travel over 100 rows to a
 # free site, as after the tree's repair.
 detailed_placement -max_displacement {2000 600}
