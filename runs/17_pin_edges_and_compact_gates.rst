@@ -120,9 +120,63 @@ The worst setup path starts at the read buffer's ``half_select_q[9]``, whose net
 
 Lane 0 carries 2.68 markers per um2 against 0.45 in lane 1, and its capture skew is four times lane 1's on the same tree, so its figures include the route's detours.
 
+Sign-off run
+------------
+
+``signoff run signoff/msc_slice.toml -j 9 --record`` on the routed database and GDS of 2d08cc1 took 60 minutes and ended ``SIGNOFF FAIL``. The figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fcc6c10
+     - 2d08cc1
+   * - lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, goals
+     - pass
+     - pass
+   * - power, ir
+     - 110.7 mW; IR judged in a run of its own at 2.10%
+     - 117.5 mW; 2.45% (17.2 mV), a pass
+   * - gatesim
+     - pass
+     - fail: ``final/test=reset_core``, seeds 1 and 3
+   * - routing
+     - 11,793 shorts
+     - 9,183 shorts
+   * - drc
+     - 2,011
+     - 2,397, mostly M4 spacing and bends
+   * - lvs
+     - 1,361 shorts
+     - 1,528 shorts
+   * - slack
+     - setup -339.7 ps, hold -500.6 ps (func, SS), -1047.8 ps (shift, SS)
+     - setup -348.4 ps, hold -57.6 ps (func, SS) and -71.8 ps (func, FF), -625.2 ps (shift, SS)
+   * - clocks
+     - edges of 201.7 ps at TT at 4,949 pins; port skew 98.4 and 166.4 ps
+     - edges of 90.4 ps at TT at 86 pins; port skew 98.3 ps (``core_clk``) and 72.6 ps (``rd_fclk0``)
+   * - electrical
+     - 6,377 slew pins at SS, 2.27 ns worst; 12 scan outputs unbuffered
+     - 4,082 slew pins at SS, 1.54 ns worst; every switching port buffered
+
+The bench failure is new and comes from the scan chains. The bench shifts 30 random words with the core reset high, then resets the core and checks that fabric requests carry the new epoch. The fabric port's registered reset (``reset_q``) was on a chain, so during the shift it took the chain's bits while the reset pin was high, and the epoch flop, which is kept off the chains, toggled once for each 0 among them. Whether the epoch ended right depended on the chain order, which the restitch of this run changed. ``scan.py`` keeps that flop off the chains from 22bca64 on.
+
+The slew failures that remain lie behind ``scan_mode``, which case analysis holds in ``func``: the read-lane clock muxes' selects (1.54 ns) and the forwarding gates' test enables (1.48 ns). The test-enable pins behind ``scan_en`` fell from 3,664 to 1,623, most of them within 10% of the limit once extracted. From 7268ca0 on, the global-routing repair lifts the case analysis on both inputs and keeps a 10% slew margin.
+
+Frozen RTL on this flow
+-----------------------
+
+The RTL of the seventh timing pass (73dfc0f) was placed with the flow of 7268ca0, which adds only the scan and repair changes above (``make final NUM_THREADS=5``)::
+
+    placement (reports.tcl)   core_clk  -423.4 ps   TNS -19,979 ps   399 failing
+    after the tree's repair   core_clk  -112.2 ps   TNS -48,153 ps   hold +10.0 ps
+
+The RTL of 8f6d705 on 2d08cc1 gave -287.9 ps and -80.1 ps at the same steps, and 73dfc0f itself, before the scan change, gave -386.3 ps and -84.5 ps. The worst placed path runs from ``miss_ctl`` to ``csr``'s ``flush_start`` through six wire buffers, where the seventh pass had found -201 ps on its own floorplan.
+
 Not run or unchecked
 --------------------
 
 - The ECO stage did not run (``ECO=0``), since the route is not clean.
+- Neither the scan change of 22bca64 nor the repair change of 7268ca0 has been judged by the sign-off command.
 - The 0.60 placement was not routed. Its clock arrivals were not measured.
 - The higher reserves were tried only as one first pass of global routing.

@@ -6,7 +6,9 @@
 
 ![Routed layout of fcc6c10 with fill: the same floorplan after a detailed route bounded to three iterations](runs/routed.png)
 
-**Not signed off.** The block has been taken through every stage to GDS, and the full sign-off run has been made on it in both modes at every corner; its figures are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes. Detailed routing does not converge yet. It is bounded to three iterations, which leave 52,025 violations, a third of them beside the pin edges of the write buffer's SRAM column and the read buffer's west column, so the routed database fails the sign-off command's routing, LVS and DRC checks, and its extracted timing includes the route's shorts and detours (runs/15_gate_trees_and_density.rst). That run ended `SIGNOFF FAIL`: 21 checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, power, placement, macros, grid and the constraint checks, and routing, DRC, LVS, slack, clocks and electrical fail. Its IR check stopped on a stale bump map, which has been regenerated and judged again in a run of its own: 1.97% on VDD and 2.10% on VSS at the workload's 110.7 mW, within 2.5%. Every miss stands in `signoff/pending` with its figure. The RTL is not frozen, because setup on `core_clk` still misses and the route is not clean.
+**Not signed off.** The block has been taken through every stage to GDS twice, and the full sign-off run has been made on each in both modes at every corner; the figures of the latest, on the routed database of 2d08cc1, are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes. Detailed routing does not converge yet. It is bounded to three iterations, which leave 47,257 violations, three quarters of them in the south half of the core, so the routed database fails the sign-off command's routing, LVS and DRC checks, and its extracted timing includes the route's shorts and detours (runs/17_pin_edges_and_compact_gates.rst). That run ended `SIGNOFF FAIL`: 21 checks pass, among them bench, coverage, mutants, equiv, rtl, crossings, power (117.5 mW), IR (2.45%), placement, macros, grid and the constraint checks; routing, DRC, LVS, slack, clocks and electrical stand open, and gatesim failed in one run of its bench (`reset_core`, seeds 1 and 3). The cause of that failure is a scan chain through the fabric port's registered reset, which the flow has kept off the chains since 22bca64. Every miss stands in `signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen at 73dfc0f, after the seventh timing pass (runs/16_timing_pass_seven.rst). The worst setup paths that remain are set by distance rather than logic depth: on the routed database of 2d08cc1 the worst runs through nine wire buffers, and on the placement of 7268ca0 the worst crosses the core from `miss_ctl` to `csr` through six. From here on, an RTL change names in its commit the report, review finding or failing test that calls for it.
 
 ## Targets and results
 
@@ -15,36 +17,37 @@
 | line rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
 | lookup rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
 | tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 3a7122e (CI) |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -214 ps after six RTL timing passes on 8f6d705, -1770 ps at first (missed); -124 ps after the tree and its repair on 00dd767 | runs/13_timing_pass_six.rst, runs/11_first_route.rst |
-| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +137 ps and +163 ps | runs/13_timing_pass_six.rst, flow run on 8f6d705 |
-| hold at SS and FF | no violation | -171 ps on `core_clk`, -501 ps on `rd_fclk0` and -14 ps on `rd_fclk1` at SS, extracted from the route of fcc6c10, which is not clean; no hold repair after the tree's (missed) | runs/15_gate_trees_and_density.rst |
-| utilization at the floorplan | 52% | 52.0%; 57.9% placed; 60.5% routed (cells, taps and macros over the core) | runs/10_timing_pass_four.rst, `make targets` on fcc6c10 |
-| SLVT share | at most 35% of cells | 13.5% routed (16,008 of 118,870 cells) | `make targets` on fcc6c10 |
-| static IR drop per rail | at most 2.5% at the workload's power | 1.97% VDD, 2.10% VSS on the routed database at 110.7 mW, both worst beside the read buffer's east column at x = 166 um | `signoff run --only ir` on fcc6c10 with the regenerated bump map |
-| scan chains | 32, at most 800 flops each | 32, longest 799; the fabric epoch flop kept off them since 70a7167 | runs/13_timing_pass_six.rst, placement of 8f6d705 |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -423 ps on the frozen RTL with the flow of 7268ca0 (399 endpoints), -288 ps on the RTL of 8f6d705 with the flow of 2d08cc1, -1770 ps at first (missed); -112 and -80 ps after the tree and its repair | runs/17_pin_edges_and_compact_gates.rst, runs/16_timing_pass_seven.rst |
+| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +148 ps and +185 ps | flow run on 7268ca0 |
+| hold at SS and FF | no violation | -58 ps at SS and -72 ps at FF (624 endpoints) in `func`, -625 ps at SS in `shift`, at read lane 0's capture flops and on `core_clk`, extracted from the route of 2d08cc1, which is not clean; no hold repair after the tree's (missed) | `signoff run` on 2d08cc1 |
+| utilization at the floorplan | 52% | 52.0%; 57.8% placed; 61.5% routed (cells, taps and macros over the core) | runs/17_pin_edges_and_compact_gates.rst, `make targets` on 2d08cc1 |
+| SLVT share | at most 35% of cells | 13.4% routed (16,071 of 120,167 cells) | `make targets` on 2d08cc1 |
+| static IR drop per rail | at most 2.5% at the workload's power | 2.45% (17.2 mV) on the routed database of 2d08cc1 at 117.5 mW | `signoff run` on 2d08cc1 |
+| scan chains | 32, at most 800 flops each | 32, longest 799; the fabric epoch flop and its registered reset kept off them (since 70a7167 and 22bca64) | `make scan_sim` on 2d08cc1, flow run on 7268ca0 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the survivors are listed | `signoff run --only mutants` on 3a7122e (CI) |
 | RTL coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage` on 3a7122e (CI) |
-| cells | about 48,000 planned | 111,313 placed; the plan's size is corrected | runs/10_timing_pass_four.rst, flow run on 5afbb24 |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 296 ps and 687 ps at SS, 227 ps and 469 ps at FF, routed (missed) | `make targets` on fcc6c10, runs/15_gate_trees_and_density.rst |
-| read-clock skew and insertion at the capture flops | 80 ps, 350 ps | lane 1: 33 ps and 326 ps at SS, 34 ps and 182 ps at FF; lane 0: 107 ps and 826 ps at SS, 98 ps and 457 ps at FF, behind a clock mux that drives a 246.5 um net (missed); capture-window margins -500.6 and -14.4 ps at SS, -151.3 and +119.2 ps at FF (hold) | `make targets` on fcc6c10, runs/15_gate_trees_and_density.rst |
-| write-lane spread | at most 60 ps at each corner | 96.7 and 64.2 ps (lane 0, late and early), 115.5 and 98.6 ps (lane 1) at SS; 70.0 and 68.2 ps late at FF, routed (missed) | `make targets` on fcc6c10 |
-| global routing | no overflow | 0 after 23 extra iterations at a placement density of 0.60 (fcc6c10) | runs/15_gate_trees_and_density.rst |
-| detailed routing | no violation | 52,025 after three iterations, the route's bound (missed) | runs/15_gate_trees_and_density.rst |
-| setup at SS, routed | WNS no worse than 0 at sign-off | -340 ps on `core_clk`, -8.9 ps on `rd_fclk0`, +208 ps on `rd_fclk1`, extracted from the route of fcc6c10, which is not clean (missed) | runs/15_gate_trees_and_density.rst |
+| cells | about 48,000 planned | 110,451 placed on 7268ca0; the plan's size is corrected | flow run on 7268ca0 |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 168.6 ps and 487.7 ps at SS, 138.6 ps and 333.9 ps at FF, routed (missed at SS) | `make targets` on 2d08cc1, runs/17_pin_edges_and_compact_gates.rst |
+| read-clock skew and insertion at the capture flops | 80 ps, 350 ps | lane 1: 31.3 ps and 247.8 ps at SS, 31.8 ps and 155.2 ps at FF; lane 0: 130.5 ps and 358.5 ps at SS, 116.0 ps and 247.0 ps at FF, in a region that holds 2.68 route markers per um2 (missed); capture-window margins -57.6 and +54.1 ps at SS, +44.9 and +137.4 ps at FF (hold) | `make targets` on 2d08cc1, runs/17_pin_edges_and_compact_gates.rst |
+| write-lane spread | at most 60 ps at each corner | 102.2 and 91.6 ps (lane 0, late and early), 108.5 and 93.8 ps (lane 1) at SS; 82.1, 60.7, 69.3 and 58.9 ps at FF, routed (missed) | `make targets` on 2d08cc1 |
+| global routing | no overflow | 0 after 27 extra iterations at a placement density of 0.65 (2d08cc1) | runs/17_pin_edges_and_compact_gates.rst |
+| detailed routing | no violation | 47,257 after three iterations, the route's bound (missed) | runs/17_pin_edges_and_compact_gates.rst |
+| setup at SS, routed | WNS no worse than 0 at sign-off | -348 ps on `core_clk`, +100 ps on `rd_fclk0`, +233 ps on `rd_fclk1`, extracted from the route of 2d08cc1, which is not clean (missed) | `signoff run` on 2d08cc1 |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
 ## Status
 
-Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through global routing, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst). The clock trees carry no non-default rule, and global routing converges with layered reserves. An ECO stage that repairs setup and hold on the routed and extracted database is written but has not run (runs/11_first_route.rst). Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation. The sign-off command's netlist checks (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`) pass on the tree's database of 00dd767, and `size`, `placement`, `macros` and `grid` on that of 5afbb24. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations) have been run on the routed database of fcc6c10, and the full sign-off run in both modes on its GDS; the scan shift through all 32 chains and the four-state reset simulation pass on its netlist (runs/15_gate_trees_and_density.rst). Clock gates of at most 24 registers drive them directly, with no tree of their own, which took 4,166 tree buffers out of the flop arrays on the placement of 982e965.
+Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations) and the full sign-off run in both modes have been run on the routed database of 2d08cc1 (runs/17_pin_edges_and_compact_gates.rst).
 
 Open:
-- Detailed routing does not converge. Bounded to three iterations it leaves 52,025 violations; a third lie in two strips beside the SRAM pin edges of the write buffer's column and the read buffer's west column, where global routing also overflowed first (runs/15_gate_trees_and_density.rst). The next floorplan has to give those pin edges room, or turn the columns, and the next route should be judged on the marker map after the second iteration. The placement at density 0.65 with the gates changed routed globally in 14 extra iterations with better timing (-166 ps, hold -55 ps) and has not been through detailed routing.
-- The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree.
-- Setup on `core_clk` misses by 214 ps after placement on 8f6d705 (runs/13_timing_pass_six.rst), and reads -340 ps extracted from the unclean route of fcc6c10. The 25 `core_clk` scan chains have room for about 40 more flops.
-- Read lane 0's clock mux (an `AO22x1`) drives its tree roots over a net that the route took 246.5 um long, with a 945 ps edge: lane 0 misses its clock insertion and skew targets and its capture-window hold by 500.6 ps at SS. The mux needs a clock buffer at its output.
-- The `core_clk` tree misses its skew and insertion targets (296 and 687 ps at SS routed). The tree builder does not count the delay of a clock gate that drives its registers directly, and such gates leave 4,949 clock pins with edges of up to 201.7 ps at TT, against the specification's 60 ps: they need smaller groups, or a leaf buffer where a group is spread.
-- The write lanes' spread misses 60 ps at SS (up to 115.5 ps) and at FF on the late edge.
+- Detailed routing does not converge. Bounded to three iterations it leaves 47,257 violations, three quarters of them in the south half between x = 48 and 216 um, on M2 to M4. A first pass of global routing with larger reserves on M2 to M4 overflowed mostly on the horizontal layers, so that area needs more horizontal tracks or less east-west traffic, which is a floorplan matter: where the read buffer's logic sits once its channel has lost rows, and the order of the south band (runs/17_pin_edges_and_compact_gates.rst).
+- Setup on `core_clk` misses: -423 ps after placement on 7268ca0, -112 ps after the tree's repair, and -348 ps extracted from the unclean route of 2d08cc1. The worst paths are long wires: the read buffer's `half_select_q` through nine wire buffers to `fab_req_data`, and `miss_ctl` to `csr` across the core. Timing-driven placement, which CI leaves off, has not been tried on this floorplan.
+- The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree, and misses by 58 ps at SS and 72 ps at FF in `func`, 625 ps at SS in `shift` at read lane 0's capture flops.
+- The `core_clk` tree misses skew (168.6 ps at SS routed) and insertion at SS (487.7 ps); registers on port paths spread 98 ps from their mean against 50 ps. Read lane 0 misses its capture skew (130.5 ps) and insertion (358.5 ps) in a region with 2.68 route markers per um2, where lane 1 passes both.
+- Slew: the test inputs' nets are held by case analysis, so no repair saw the read-lane clock muxes' selects (1.5 ns) or some test enables. The global-routing repair of 7268ca0 lifts that case analysis and keeps a 10% margin; the route of 7268ca0 with it, with the fabric port's registered reset off the chains and the frozen RTL, had not finished when these figures were recorded.
+- The write lanes' spread misses 60 ps at SS (up to 108.5 ps) and at FF on three of four edges.
+- The flow's own static IR estimate at placement reads 2.96% on VDD for the frozen RTL, over its 2.5% limit, so `make place` stops there on that netlist; the sign-off command's IR check passes on the routed database of 2d08cc1 at 2.45%.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
 
 ## Tools
