@@ -301,6 +301,11 @@ def port_buffer(bterm, net, port):
     buffer.findITerm("A").connect(net)
     buffer.findITerm("Y").connect(port_side)
     bterm.connect(port_side)
+    for supply in ("VDD", "VSS"):
+        supply_net = block.findNet(supply)
+        if supply_net is None:
+            fail(f"no {supply} net for the buffer of {port}")
+        buffer.findITerm(supply).connect(supply_net)
     core = block.getCoreArea()
     box = bterm.getBBox()
     x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - master.getWidth())
