@@ -173,10 +173,12 @@ The RTL of the seventh timing pass (73dfc0f) was placed with the flow of 7268ca0
 
 The RTL of 8f6d705 on 2d08cc1 gave -287.9 ps and -80.1 ps at the same steps, and 73dfc0f itself, before the scan change, gave -386.3 ps and -84.5 ps. The worst placed path runs from ``miss_ctl`` to ``csr``'s ``flush_start`` through six wire buffers, where the seventh pass had found -201 ps on its own floorplan.
 
+Global routing of that placement had not converged after 48 extra iterations, where the RTL of 8f6d705 had needed 27, and was stopped there, so the route of the frozen RTL, and with it a sign-off judgement of the scan and repair changes, is still to be made.
+
 Not run or unchecked
 --------------------
 
 - The ECO stage did not run (``ECO=0``), since the route is not clean.
-- Neither the scan change of 22bca64 nor the repair change of 7268ca0 has been judged by the sign-off command.
+- Neither the scan change of 22bca64 nor the repair change of 7268ca0 has been judged by the sign-off command, since the global route of 7268ca0 was stopped unconverged.
 - The 0.60 placement was not routed. Its clock arrivals were not measured.
 - The higher reserves were tried only as one first pass of global routing.

@@ -373,3 +373,12 @@ Runs
      - 47,257 after the third iteration (143,424 after the first)
      - 18,561 placed
      - 17_pin_edges_and_compact_gates.rst
+   * - frozen RTL (73dfc0f) on the flow of 7268ca0
+     - global routing, stopped
+     - -423 (``core_clk``, SS, after placement); -112 after the tree's repair
+     - -48,153 after the tree's repair
+     - +10 ps after the tree's repair
+     - not converged after 48 extra iterations
+     - not run
+     - 18,468 placed
+     - 17_pin_edges_and_compact_gates.rst
