@@ -333,8 +333,8 @@ Placement
 
 - Port buffering removes the synthesis buffers and puts one ``BUFx2`` on every port that switches. ``buffer_ports`` leaves out the ports that case analysis holds in ``func`` (``scan_en``, ``scan_mode``), so ``ports.tcl`` inserts theirs, and the scan outputs get theirs once the chains are stitched. Where a chain's last flop also drives logic, ``scan.py`` gives the scan output a ``BUFx4f`` of its own, so that every port that switches meets a buffer. On fcc6c10 twelve scan outputs met the logic directly.
 - A signal net of more than 4,000 loads gets a balanced tree of ``BUFx4`` with 24 loads each before placement, its loads grouped by instance name. In this design that is only the scan enable (26,696 loads, 1,162 buffers in three levels). Without it, ``repair_design`` spent over half an hour on that one net, because it re-estimates the whole net after each buffer.
-- Global placement is routability-driven (timing-driven unless ``GPL_TIMING_DRIVEN`` is 0, the default) at a target density of 0.65, with one site of padding on each side of a cell. With a tree under every clock gate, 0.65 left the flop arrays at 82 to 97% cell area, which the detailed route of 982e965 could not clear. Without those trees and with the pin-edge strips cleared, 0.65 gave -80 ps of setup and -46.6 ns of TNS after the tree's repair, against -100 ps and -67.6 ns at 0.60, on the same netlist. At 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
-- ``repair_design`` fixes slew, capacitance, fanout and long wires. Timing repair waits for the clock tree.
+- Global placement is routability-driven (timing-driven unless ``GPL_TIMING_DRIVEN`` is 0, the default) at a target density of 0.65, with one site of padding on each side of a cell. With a tree under every clock gate, 0.65 left the flop arrays at 82 to 97% cell area, which the detailed route of 982e965 could not clear. Without those trees and with the pin-edge strips cleared, 0.65 gave -80 ps of setup and -46.6 ns of TNS after the tree's repair, against -100 ps and -67.6 ns at 0.60, on the same netlist. At 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Timing-driven placement was tried once on the frozen RTL and left placement at -27 ps after setup repair, against -15 ps without it, with a static drop of 2.50% on VDD, so it stays off. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
+- ``repair_design`` fixes slew, capacitance, fanout and long wires. Setup repair follows it with ideal clocks, on the worst path of each group as after the tree, since each port budget counts from the clock edge here as it counts from the tree's mean arrival later. Hold repair waits for the tree. On the frozen RTL, setup repair took placement from -427 ps to -15 ps after legalization, for 307 resized cells and 3 buffers (runs/18_placement_setup_repair.rst).
 - Detailed placement legalizes, mirrors cells to shorten wires, and fails on any placement violation.
 
 Clock trees

@@ -17,8 +17,8 @@
 | line rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
 | lookup rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
 | tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 3a7122e (CI) |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -423 ps on the frozen RTL with the flow of 7268ca0 (399 endpoints), -288 ps on the RTL of 8f6d705 with the flow of 2d08cc1, -1770 ps at first (missed); -112 and -80 ps after the tree and its repair | runs/17_pin_edges_and_compact_gates.rst, runs/16_timing_pass_seven.rst |
-| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +148 ps and +185 ps | flow run on 7268ca0 |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -15.4 ps (7 endpoints) on the frozen RTL, with setup repair at placement; -423 ps before that repair was added, -1770 ps at first; -114 ps after the tree and its repair | runs/18_placement_setup_repair.rst |
+| setup at SS, read clocks, after placement | WNS no worse than -50 ps | +147.8 ps and +185.4 ps | runs/18_placement_setup_repair.rst |
 | hold at SS and FF | no violation | -58 ps at SS and -72 ps at FF (624 endpoints) in `func`, -625 ps at SS in `shift`, at read lane 0's capture flops and on `core_clk`, extracted from the route of 2d08cc1, which is not clean; no hold repair after the tree's (missed) | `signoff run` on 2d08cc1 |
 | utilization at the floorplan | 52% | 52.0%; 57.8% placed; 61.5% routed (cells, taps and macros over the core) | runs/17_pin_edges_and_compact_gates.rst, `make targets` on 2d08cc1 |
 | SLVT share | at most 35% of cells | 13.4% routed (16,071 of 120,167 cells) | `make targets` on 2d08cc1 |
@@ -42,7 +42,7 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - Detailed routing does not converge. Bounded to three iterations it leaves 47,257 violations, three quarters of them in the south half between x = 48 and 216 um, on M2 to M4. A first pass of global routing with larger reserves on M2 to M4 overflowed mostly on the horizontal layers, so that area needs more horizontal tracks or less east-west traffic, which is a floorplan matter: where the read buffer's logic sits once its channel has lost rows, and the order of the south band (runs/17_pin_edges_and_compact_gates.rst).
-- Setup on `core_clk` misses: -423 ps after placement on 7268ca0, -112 ps after the tree's repair, and -348 ps extracted from the unclean route of 2d08cc1. The worst paths are long wires: the read buffer's `half_select_q` through nine wire buffers to `fab_req_data`, and `miss_ctl` to `csr` across the core. Timing-driven placement, which CI leaves off, has not been tried on this floorplan.
+- Setup on `core_clk` meets its placement target since placement repairs setup (-15.4 ps), but misses after the tree's repair (-113.8 ps, worst at the write lane's outputs) and by -348 ps extracted from the unclean route of 2d08cc1. The worst routed paths are long wires: the read buffer's `half_select_q` through nine wire buffers to `fab_req_data`, and `miss_ctl` to `csr` across the core. Timing-driven placement gave -27.1 ps placed and a static drop of 2.50% on VDD, so it stays off (runs/18_placement_setup_repair.rst).
 - The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree, and misses by 58 ps at SS and 72 ps at FF in `func`, 625 ps at SS in `shift` at read lane 0's capture flops.
 - The `core_clk` tree misses skew (168.6 ps at SS routed) and insertion at SS (487.7 ps); registers on port paths spread 98 ps from their mean against 50 ps. Read lane 0 misses its capture skew (130.5 ps) and insertion (358.5 ps) in a region with 2.68 route markers per um2, where lane 1 passes both.
 - Slew: the test inputs' nets are held by case analysis, so no repair saw the read-lane clock muxes' selects (1.5 ns) or some test enables. The global-routing repair of 7268ca0 lifts that case analysis and keeps a 10% margin; the run of 7268ca0 with it, with the fabric port's registered reset off the chains and the frozen RTL, was stopped in global routing, unconverged after 48 extra iterations (27 for the RTL of 8f6d705), so neither change has been judged by the sign-off command.
