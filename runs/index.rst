@@ -391,3 +391,12 @@ Runs
      - not run
      - 18,469 placed
      - 18_placement_setup_repair.rst
+   * - eighth RTL timing pass, not taken (idle status from flops, fabric select copies)
+     - detailed placement; IR estimate 2.81% stopped ``make place``
+     - -45 (``core_clk``, SS, after placement); -217 before setup repair
+     - -73 after placement
+     - not run
+     - not run
+     - not run
+     - 18,547 placed
+     - 19_timing_pass_eight_trial.rst
