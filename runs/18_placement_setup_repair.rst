@@ -70,9 +70,13 @@ One pass of global routing on this placement, with the flow's layer reserves and
 
 The nets most often named there are the read buffer's response selects (``bank_line_0`` and ``bank_line_1``, 17,373 together), the write buffer's read data (4,480) and the half-line read data (3,587). The cells in that box fill 49% of it, no more than elsewhere in the south half, so the overflow comes from the wide buses crossing it east to west, not from cell density.
 
+The full global route after the tree (``make global_route NUM_THREADS=6``) had not converged after 66 extra iterations, each slower than the last, and was stopped there, as the route of 7268ca0 was after 48.
+
+Two placements with a partial placement blockage over that box (``create_blockage -max_density`` of 40 and then 50) stopped in global placement, where the placer diverged (``GPL-0305``), so spreading the cells there could not be judged.
+
 Not run or unchecked
 --------------------
 
-- The full global route of this placement, detailed routing and sign-off were not finished in this run, so neither the scan change of 22bca64 nor the repair change of 7268ca0 has been judged by the sign-off command yet.
+- Global routing did not converge, so detailed routing and sign-off were not run, and neither the scan change of 22bca64 nor the repair change of 7268ca0 has been judged by the sign-off command yet.
 - Setup after the tree is still -113.8 ps. Its repair there works on the worst path only, as before.
 - Timing-driven placement was run once, and its tree and route were not made.

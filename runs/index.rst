@@ -383,11 +383,11 @@ Runs
      - 18,468 placed
      - 17_pin_edges_and_compact_gates.rst
    * - setup repair at placement, frozen RTL (73dfc0f)
-     - the tree's repair; global routing started
+     - global routing, stopped
      - -15 (``core_clk``, SS, after placement); -114 after the tree's repair
      - -29 after placement; -41,565 after the tree's repair
      - +10 ps after the tree's repair
-     - 16,229 in one pass on the placement
+     - 16,229 in one pass on the placement; not converged after 66 extra iterations
      - not run
      - 18,469 placed
      - 18_placement_setup_repair.rst

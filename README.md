@@ -41,11 +41,11 @@ The bench figures come from `signoff run signoff/msc_slice.toml --only lock,desi
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations) and the full sign-off run in both modes have been run on the routed database of 2d08cc1 (runs/17_pin_edges_and_compact_gates.rst).
 
 Open:
-- Detailed routing does not converge. Bounded to three iterations it leaves 47,257 violations, three quarters of them in the south half between x = 48 and 216 um, on M2 to M4. A first pass of global routing with larger reserves on M2 to M4 overflowed mostly on the horizontal layers, so that area needs more horizontal tracks or less east-west traffic, which is a floorplan matter: where the read buffer's logic sits once its channel has lost rows, and the order of the south band (runs/17_pin_edges_and_compact_gates.rst).
+- Detailed routing does not converge. Bounded to three iterations it leaves 47,257 violations, three quarters of them in the south half between x = 48 and 216 um, on M2 to M4. A first pass of global routing with larger reserves on M2 to M4 overflowed mostly on the horizontal layers, so that area needs more horizontal tracks or less east-west traffic, which is a floorplan matter: where the read buffer's logic sits once its channel has lost rows, and the order of the south band (runs/17_pin_edges_and_compact_gates.rst). On the frozen RTL global routing itself no longer converges (stopped after 48 extra iterations on 7268ca0 and 66 on 2d1d2a6). Nine tenths of the first pass's overflow lies between x = 48 and 144 um and y = 24 and 96 um, where the read buffer's 512-bit response selects and the write buffer's read data cross east to west at ordinary cell density (runs/18_placement_setup_repair.rst).
 - Setup on `core_clk` meets its placement target since placement repairs setup (-15.4 ps), but misses after the tree's repair (-113.8 ps, worst at the write lane's outputs) and by -348 ps extracted from the unclean route of 2d08cc1. The worst routed paths are long wires: the read buffer's `half_select_q` through nine wire buffers to `fab_req_data`, and `miss_ctl` to `csr` across the core. Timing-driven placement gave -27.1 ps placed and a static drop of 2.50% on VDD, so it stays off (runs/18_placement_setup_repair.rst).
 - The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree, and misses by 58 ps at SS and 72 ps at FF in `func`, 625 ps at SS in `shift` at read lane 0's capture flops.
 - The `core_clk` tree misses skew (168.6 ps at SS routed) and insertion at SS (487.7 ps); registers on port paths spread 98 ps from their mean against 50 ps. Read lane 0 misses its capture skew (130.5 ps) and insertion (358.5 ps) in a region with 2.68 route markers per um2, where lane 1 passes both.
-- Slew: the test inputs' nets are held by case analysis, so no repair saw the read-lane clock muxes' selects (1.5 ns) or some test enables. The global-routing repair of 7268ca0 lifts that case analysis and keeps a 10% margin; the run of 7268ca0 with it, with the fabric port's registered reset off the chains and the frozen RTL, was stopped in global routing, unconverged after 48 extra iterations (27 for the RTL of 8f6d705), so neither change has been judged by the sign-off command.
+- Slew: the test inputs' nets are held by case analysis, so no repair saw the read-lane clock muxes' selects (1.5 ns) or some test enables. The global-routing repair of 7268ca0 lifts that case analysis and keeps a 10% margin; the run of 7268ca0 with it, with the fabric port's registered reset off the chains and the frozen RTL, was stopped in global routing, unconverged after 48 extra iterations (27 for the RTL of 8f6d705), and that of 2d1d2a6 after 66, so neither change has been judged by the sign-off command.
 - The write lanes' spread misses 60 ps at SS (up to 108.5 ps) and at FF on three of four edges.
 - The flow's own static IR estimate at placement sits near its 2.5% limit and moves with the placement: on the frozen RTL it read 2.96% on VDD for the placement of 73dfc0f, where `make place` stops, and 2.33% on VSS for that of 7268ca0. The sign-off command's IR check passes on the routed database of 2d08cc1 at 2.45%.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
