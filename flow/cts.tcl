@@ -229,6 +229,19 @@ lappend tree_nets ctl_clk
 foreach lane {0 1} {
   lappend tree_nets [[[[$block findInst u_pc_rd$lane/u_clock_mux/u_select] findITerm Y] getNet] getName]
 }
+# The tree builder can leave a sink of a tap unconnected: on the placement
+# of 6c11556 made at eight threads, one clock gate's clock pin was on no net
+# after it, and the scan restitch stopped on its registers. Every tap's sinks
+# are listed here, and one left without a net joins the nearest register
+# leaf below, as the SRAMs do.
+set tap_sinks {}
+dict for {key net} $taps {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend tap_sinks $iterm
+    }
+  }
+}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_cts_config -skip_nets $skip_nets
 clock_tree_synthesis \
@@ -239,6 +252,14 @@ clock_tree_synthesis \
   -macro_clustering_size 12 \
   -macro_clustering_max_diameter 30 \
   -apply_ndr none
+set dropped 0
+foreach iterm $tap_sinks {
+  if {[$iterm getNet] == "NULL"} {
+    lappend late_clocks [list $iterm core_clk]
+    incr dropped
+  }
+}
+puts "cts: $dropped of [llength $tap_sinks] tap sinks left without a net by the tree builder"
 
 # TAP ROOTS
 # The tree builder needs a driven net for each tap and puts the roots of its

@@ -77,12 +77,8 @@ def signal_iterms(inst, output):
             yield iterm
 
 
-def data_path_members(block, srams):
-    """Logic of the read buffer between its line registers and its SRAMs:
-    the select cone forward from the read pins, the write-data cone back
-    from the write pins, and the registers that start the latter."""
-    found = {}
-    nets = [iterm.getNet() for sram in srams for iterm in signal_iterms(sram, output=True)]
+def forward_cone(nets, found):
+    """Combinational read-buffer cells forward from nets, up to registers."""
     seen = set()
     while nets:
         net = nets.pop()
@@ -95,6 +91,16 @@ def data_path_members(block, srams):
                 continue
             found[inst.getName()] = inst
             nets += [out.getNet() for out in signal_iterms(inst, output=True)]
+
+
+def data_path_members(block, srams):
+    """Logic of the read buffer between its line registers and its SRAMs:
+    the select cone forward from the read pins, the write-data cone back
+    from the write pins, the registers that start the latter, the metadata
+    half selects forward from those registers, and every cell that lies
+    between members on both sides."""
+    found = {}
+    forward_cone([iterm.getNet() for sram in srams for iterm in signal_iterms(sram, output=True)], found)
     nets = [iterm.getNet() for sram in srams for iterm in signal_iterms(sram, output=False)
             if iterm.getMTerm().getName().startswith("wd_in")]
     seen = set()
@@ -110,6 +116,38 @@ def data_path_members(block, srams):
             found[inst.getName()] = inst
             if not sequential(inst):
                 nets += [pin.getNet() for pin in signal_iterms(inst, output=False)]
+
+    # The metadata half selects read the line registers and leave the read
+    # buffer, so that 512 bits leave the region where the registers' 1,024
+    # did. Placed outside, they filled the channel above the region, and
+    # global routing overflowed along its top edge (6c11556).
+    registers = [inst for inst in found.values() if sequential(inst) and not inst.getMaster().isBlock()]
+    forward_cone([out.getNet() for inst in registers for out in signal_iterms(inst, output=True)], found)
+
+    # A cell that is driven by a member and drives only members lies on a
+    # path between the two cones (the bypass of write data into the
+    # response select) and joins too.
+    changed = True
+    while changed:
+        changed = False
+        for inst in list(found.values()):
+            for pin in signal_iterms(inst, output=False):
+                for iterm in pin.getNet().getITerms():
+                    driver = iterm.getInst()
+                    if not iterm.isOutputSignal() or driver.getName() in found or sequential(driver) \
+                            or not driver.getName().startswith("u_rbuf/"):
+                        continue
+                    outputs = list(signal_iterms(driver, output=True))
+                    loads = [load.getInst().getName() for out in outputs for load in out.getNet().getITerms()
+                             if load.isInputSignal()]
+                    if any(out.getNet().getBTerms() for out in outputs) or not all(name in found for name in loads):
+                        continue
+                    fed = any(source.isOutputSignal() and source.getInst().getName() in found
+                              for input_pin in signal_iterms(driver, output=False)
+                              for source in input_pin.getNet().getITerms())
+                    if fed:
+                        found[driver.getName()] = driver
+                        changed = True
 
     # The line registers' clock gates go with them. Left outside, they
     # crowded the region's edge and dropped 18 mV there in the placed IR
