@@ -71,7 +71,7 @@ Stages
      - setup at SS by clock, cells and utilization, static IR drop, a picture
    * - ``cts``
      - ``4_2_cts_repaired.odb``
-     - ``clock_gates.py``, ``cts.tcl``, ``scan.py restitch``, ``cts_repair.tcl``, ``regions.py join``, ``detail_place.tcl``
+     - ``clock_gates.py``, ``cts.tcl``, ``scan.py restitch``, ``cts_repair.tcl``, ``shift_repair.tcl``, ``regions.py join``, ``detail_place.tcl``
      - wide clock gates split, clock trees, SRAM and forwarding-gate clock pins on register leaves, ``ctl_clk`` balanced to ``core_clk``, chains ordered by clock net, setup and hold repair at SS and FF
    * - ``global_route``
      - ``5_1_groute.odb``, ``5_1_grt.odb``
@@ -226,7 +226,7 @@ Regions after each step
 
 Region members are kept in a group of the region's name, which is what the placers read, and the hierarchy prefix is stored on the region. ``regions.py join`` first adds every instance under the prefix again except buffers and inverters, because the scan swap replaces the flops. Buffers are left out of that step because ``repair_design`` can name a repeater after the module of its driver and put it on a long wire far from the region. A buffer or inverter joins only when its connections all lead to members of one region or to ports under it, and the rule repeats until nothing changes, so that chains of buffers join too. The flow calls it after port buffering, after ``repair_design``, after the clock tree is built and after the repair that follows it.
 
-The read buffer's data path region (``read_data_path``) has no hierarchy prefix. Its members are the logic between the line registers and the read buffer's SRAM pins, found as cones from the pins, with the line registers and their clock gates, and ``regions.py join`` finds them again after each step. After the tree, ``tree_join.py`` adds the tree cells whose loads all lie in the group, moves the tree cells that drive loads outside it and stand inside it or in the rowless pin room beside it to the region's nearer end, and brings members that repair left across its edge inside, since the legalizer stopped on each of these cases (DPL-0036, DPL-0017). Clock gates of more than 64 registers keep 2.16 um clear on either side at every legalization, because before the tree a gate alone drives 256 clock pins.
+The read buffer's data path region (``read_data_path``) has no hierarchy prefix. Its members are the logic between the line registers and the read buffer's SRAM pins, found as cones from the pins, with the line registers and their clock gates, the metadata half selects forward from those registers, and every cell that a member drives and that drives only members, and ``regions.py join`` finds them again after each step. After the tree, ``tree_join.py`` adds the tree cells whose loads all lie in the group, moves the tree cells that drive loads outside it and stand inside it or in the rowless pin room beside it to the region's nearer end, and brings members that repair left across its edge inside, since the legalizer stopped on each of these cases (DPL-0036, DPL-0017). Clock gates of more than 64 registers keep 2.16 um clear on either side at every legalization, because before the tree a gate alone drives 256 clock pins.
 
 Power grid
 ----------
@@ -350,8 +350,10 @@ The ``core_clk`` tree starts with a trunk that ``cts.tcl`` places itself: two H 
 - Each read lane's clock mux is an ``AO22x1`` in the RTL, and on fcc6c10 it drove the lane's two tree roots over a net routed 246.5 um long with a 945 ps edge. Once the tree stands, ``cts.tcl`` sizes it to ``AO22x2`` and puts a ``BUFx16f`` beside it ahead of the roots. A buffer inserted before the tree became a sink of the mux, and the tree builder then left the 434 clock pins below it on one net.
 - The tree builder takes the clock gates' clock pins as macro sinks and balances them against the free registers without the gate's own delay. ``cts.tcl`` therefore compares the median clock latency of the gated and the free ``core_clk`` registers and puts ``BUFx16f`` cells ahead of the register tree's root, one at a time, until the two are within 10 ps (at most eight).
 - The ``ctl_clk`` tree is far shorter than the ``core_clk`` tree. Its root is delayed by ``BUFx8`` cells until the mean latency of its registers is within 15 ps of that of the ``core_clk`` registers in ``csr``, where the two clocks meet. The cells are placed at the tree's root, since the port lies on the north edge above the read buffer's east column, out of the legalizer's reach of any row.
+- In shift a read lane's registers take ``core_clk`` through the clock mux's scan input. Joined to a register leaf, that input reached them about 240 ps after the mean of the ``core_clk`` registers at SS, and the lane pins' inputs, timed from that mean in shift, missed hold by 258 ps (-625.2 ps on the route of 2d08cc1). ``cts.tcl`` therefore drives each mux's scan input from the trunk's centre net through a ``BUFx16f`` beside the centre buffer, and adds ``BUFx8`` cells at the mux while the lane's estimated shift arrival (the scan input's arrival plus the lane tree's delay from the functional input) lies more than 15 ps under that mean. On the placement of 270e05c it lands 18 and 24 ps after the mean.
+- The tree builder can leave a sink of a tap without a net (one clock gate on an eight-thread placement of 6c11556). ``cts.tcl`` lists every tap's sinks before the call and joins any that lost its net to the nearest register leaf.
 - ``scan.py restitch`` then orders every chain again. The chains keep their strips, but the flops that share a clock net follow each other, and the groups run in the order of the location chain. Most shift paths then join two flops on one leaf, which see no skew and need no hold buffer. Repair buffers that the new order leaves without loads are removed.
-- ``cts_repair.tcl`` legalizes the tree and runs ``repair_design`` once with the case analysis on ``scan_en`` lifted. Held at 0, the test enable shows no edge to repair, and on fcc6c10 3,664 test-enable pins were over the slew limit, 2.27 ns at the fabric data gates that the split had added. It then repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``.
+- ``cts_repair.tcl`` legalizes the tree and runs ``repair_design`` once with the case analysis on ``scan_en`` lifted. Held at 0, the test enable shows no edge to repair, and on fcc6c10 3,664 test-enable pins were over the slew limit, 2.27 ns at the fabric data gates that the split had added. It then repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``. ``shift_repair.tcl`` then repairs hold in ``shift`` with the same delay cells and a 10 ps margin, at most 5% of the cells in buffers. The ``core_clk`` registers see the same tree in both modes, so this mostly concerns the read lanes' registers, which take a different clock in each.
 - Hold buffers join no region. The legalizer may move a cell up to 600 rows, so that the read-lane regions' hold buffers find room beside them.
 
 Routing

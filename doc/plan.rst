@@ -929,7 +929,7 @@ On the floorplan of 6c11556 (``make bus_plan``) every cut stays at or below 51% 
      - 832 to 1,600
      - 20% to 39%
 
-The count decides where the selects sit. With each select by its sinks, as synthesis and placement left them, the four SRAMs' 1,024 read bits run to the response register and to each of the three half-line sinks, and the cuts beside the ``core_clk`` pin reach 100% (3,136 bits). With every select in the read buffer's channel only 512 + 3 x 256 result bits leave it, and the worst cut falls to 51%. The selects, the write-data selects, the line registers and their clock gates are therefore held in an exclusive region (``read_data_path``) between the channel's pin edges, found by query as the logic between the line registers and the SRAM pins. The region starts at the foot of the lower SRAMs and is sized for a fill of 0.50, which gives 65.5 x 59.2 um. Buffers that only serve its members join it after each step. The M5 pairs over it stand 5.4 um apart, because its clock gates drive 256 registers each.
+The count decides where the selects sit. With each select by its sinks, as synthesis and placement left them, the four SRAMs' 1,024 read bits run to the response register and to each of the three half-line sinks, and the cuts beside the ``core_clk`` pin reach 100% (3,136 bits). With every select in the read buffer's channel only 512 + 3 x 256 result bits leave it, and the worst cut falls to 51%. The selects, the write-data selects, the line registers and their clock gates are therefore held in an exclusive region (``read_data_path``) between the channel's pin edges, found by query as the logic between the line registers and the SRAM pins. The metadata half selects, which read the line registers, belong to it as well, so that their 512 bits leave the region in place of the registers' 1,024, and so does every cell that a member drives and that drives only members (the write-data bypass into the response select, gated by its select). Left outside, those 3,047 cells filled the channel above the region, and global routing overflowed along its top edge (run record "Bus plan and floorplan candidates"). The region starts at the foot of the lower SRAMs and is sized for a fill of 0.50: 12,920 cells and 2,198 um2 of cell area give 65.5 x 67.1 um. Buffers that only serve its members join it after each step. The M5 pairs over it stand 5.4 um apart, because its clock gates drive 256 registers each.
 
 Two other arrangements were counted and placed. With the read buffer at the west edge and the write buffer in the middle, the half-line and write-buffer buses cross the middle of the core and the worst cut rises to 59%. With the read buffer's channel widened to 131 um and the write buffer as a pair under the tag group, the cuts stay at 51%, but six SRAMs and the fabric port then share the north-east corner and the placed IR estimate reads 3.4%. The plan keeps the macro rows above and moves only the selects.
 

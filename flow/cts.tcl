@@ -348,7 +348,8 @@ foreach lane {0 1} {
 # through a gate. An SRAM (25 fF on its clock pin) gets a BUFx16f of its
 # own beside the nearest leaf buffer and on that buffer's input, so that it
 # sees one buffer where the registers see the leaf buffer. The forwarding
-# gates and the lane clock muxes' scan inputs join the nearest leaf net.
+# gates and the lane clock muxes' scan inputs join the nearest leaf net; the
+# scan inputs move to the trunk once the tree is balanced (below).
 proc clock_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -570,6 +571,49 @@ while {[set current [mean_latency $control_pins]] < $target - 15.0 && $added < 4
   estimate_parasitics -placement
 }
 puts "cts: ctl_clk mean latency [format %.1f $current] ps against [format %.1f $target] ps of csr's core_clk registers, $added buffers added"
+
+# SHIFT CLOCK OF THE READ LANES
+# In shift the lane's registers take core_clk through the clock mux's scan
+# input and the lane's own tree below it. Joined to a leaf of the register
+# tree, that input reached them about 240 ps after the mean of core_clk's
+# registers at SS, and the lane pins' inputs, timed from that mean in shift,
+# missed hold by 258 ps at the capture flops (-625.2 ps on the route of
+# 2d08cc1), as the port registers missed the skew bar in shift. The scan
+# input now takes the trunk's centre net through a buffer of its own beside
+# the centre buffer, which drives the wire to the mux (a buffer beside the
+# mux, on the long wire from the loaded centre net, read 42 ps late), and
+# BUFx8s are added at the mux until the lane's estimated shift
+# arrival, the scan input's arrival plus the lane tree's delay from the
+# functional input, is within 15 ps below that mean.
+set core_mean [mean_latency [all_registers -clock core_clk -clock_pins]]
+foreach lane {0 1} {
+  set mux [$block findInst u_pc_rd$lane/u_clock_mux/u_select]
+  set scan_input [$mux findITerm B1]
+  set lane_tree [expr {[mean_latency [all_registers -clock rd_fclk$lane -clock_pins]] \
+                       - [get_property [get_pins u_pc_rd$lane/u_clock_mux/u_select/A1] arrival_max_rise]}]
+  lassign [$mux getLocation] mux_x mux_y
+  lassign [[$block findInst clock_trunk] getLocation] centre_x centre_y
+  $scan_input disconnect
+  set shift_net [trunk_buffer clock_shift_$lane [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
+                   [lindex $trunk_nets 0]]
+  $scan_input connect $shift_net
+  estimate_parasitics -placement
+  set scan_pin [get_pins u_pc_rd$lane/u_clock_mux/u_select/B1]
+  set added 0
+  while {[set shift_arrival [expr {[get_property $scan_pin arrival_max_rise] + $lane_tree}]] < $core_mean - 15.0
+         && $added < 20} {
+    incr added
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects $scan_pin] -load_pins $scan_pin \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name clock_shift_${lane}_delay_$added -net_name clock_shift_${lane}_delayed_$added
+    estimate_parasitics -placement
+  }
+  if {$shift_arrival > $core_mean + 100.0} {
+    error "cts: lane $lane's shift clock arrives [format %.1f [expr {$shift_arrival - $core_mean}]] ps after core_clk's mean"
+  }
+  puts "cts: lane $lane shift arrival [format %.1f $shift_arrival] ps (lane tree [format %.1f $lane_tree] ps)\
+        against core_clk's mean [format %.1f $core_mean] ps, $added buffers added"
+}
 
 # REGION MEMBERS
 # The tree builder places a tap's buffers and dummy loads at its clusters'

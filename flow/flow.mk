@@ -9,6 +9,8 @@ DRT_END_ITER ?= 64
 GPL_TIMING_DRIVEN ?= 0
 ECO          ?= 0
 SETUP_REPAIR_TNS ?= 0
+# The ECO stage repairs every failing endpoint, not only each group's worst.
+ECO_REPAIR_TNS ?= 100
 SETUP_REPAIR_ITERATIONS ?= 300
 PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
@@ -50,7 +52,7 @@ STAMP_resize       = $(PLACE_SCRIPTS) flow/resize.tcl flow/ports.tcl flow/region
 STAMP_detail_place = flow/detail_place.tcl
 STAMP_reports      = $(PLACE_SCRIPTS) flow/reports.tcl flow/ir.tcl flow/layout_image.py $(FLOW_SDC)
 STAMP_cts          = flow/platform.tcl flow/tree_join.py flow/clock_gates.py flow/cts.tcl flow/regions.py flow/scan.py $(FLOW_SDC)
-STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC)
+STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/shift_repair.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC) constraints/shift.sdc
 STAMP_global_route = flow/platform.tcl flow/route_layers.tcl flow/global_route.tcl $(FLOW_SDC)
 STAMP_grt_repair   = flow/platform.tcl flow/route_layers.tcl flow/grt_repair.tcl $(FLOW_SDC)
 STAMP_detail_route = flow/platform.tcl flow/detail_route.tcl
@@ -61,7 +63,7 @@ STAMP_gds          = flow/gds.py
 STAMP_final_reports = flow/platform.tcl flow/parasitics.tcl flow/final_report.tcl flow/layout_image.py $(FLOW_SDC)
 SETTINGS_cts_repair = SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 SETTINGS_detail_route = ROUTE_THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER)
-SETTINGS_eco = SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
+SETTINGS_eco = ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_fill = ECO=$(ECO)
 SETTINGS_global_place = GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
 SETTINGS_resize = SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
@@ -163,7 +165,8 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_5_place_dp.odb $(FLOW_STAMPS)/cts.md5
 
 $(FLOW_DIR)/4_2_cts_repaired.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_STAMPS)/cts_repair.md5
 	$(call logged,CORNERS="SS FF" IN_DB=$< OUT_DB=$(FLOW_DIR)/4_2_repaired.odb $(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
-	$(call logged,$(OPENROAD_PY) flow/regions.py join $(FLOW_DIR)/4_2_repaired.odb $(FLOW_DIR)/4_2_region_join.odb,4_2_join)
+	$(call logged,CORNERS="SS FF" IN_DB=$(FLOW_DIR)/4_2_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_shift_repaired.odb $(OPENROAD_TCL) flow/shift_repair.tcl,4_2_shift_repair)
+	$(call logged,$(OPENROAD_PY) flow/regions.py join $(FLOW_DIR)/4_2_shift_repaired.odb $(FLOW_DIR)/4_2_region_join.odb,4_2_join)
 	$(call logged,$(OPENROAD_PY) flow/tree_join.py $(FLOW_DIR)/4_2_region_join.odb $(FLOW_DIR)/4_2_joined.odb,4_2_tree_join)
 	$(call logged,IN_DB=$(FLOW_DIR)/4_2_joined.odb OUT_DB=$@ $(OPENROAD_TCL) flow/detail_place.tcl,4_2_detail_place)
 
@@ -189,7 +192,7 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/extract.md5
 	$(call logged,IN_DB=$< OUT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_2_extract)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(FLOW_STAMPS)/eco.md5
-	$(call logged,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" IN_DB=$< IN_SPEF=$(FLOW_DIR)/5_2_route.spef OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/eco.tcl,5_3_eco)
+	$(call logged,NUM_THREADS=$(ROUTE_THREADS) SETUP_REPAIR_TNS=$(ECO_REPAIR_TNS) CORNERS="SS FF" IN_DB=$< IN_SPEF=$(FLOW_DIR)/5_2_route.spef OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/eco.tcl,5_3_eco)
 
 global_route: $(FLOW_DIR)/5_1_grt.odb
 detail_route: $(FLOW_DIR)/5_2_route.odb

@@ -135,6 +135,17 @@ On the placement of W16 the same 30 extra iterations, at six threads, ended at 9
 
 Neither floorplan reaches zero overflow within about ten extra iterations, the condition for starting detailed routing. The remaining overflow sits where the region's members meet the upper SRAMs' write pins above it. The next step is that top edge (the region's height against the upper SRAMs' pins), judged the same way, then the flow's global route on the tree of e3796bc.
 
+The top edge of the region (270e05c)
+------------------------------------
+
+On the placement of W16, 8,196 cells stood in the channel above the region (1,097 um2 over 2,700 um2 of rows), 3,886 of them read-buffer cells outside the group: 512 OA21 with their inverters and NAND gates, the metadata half selects that read the line registers and drive ``meta_lower_data``, and about 800 NOR2 and AND2 gates that take a member's output, are gated by a select and drive members again (the write-data bypass into the response select). Neither cone from the SRAM pins reaches such a cell, since it lies between them. Of the 1,033 nets named in the 30-iteration congestion report, 590 ran between a cell in that channel and a member. The region now takes both kinds (``data_path_members`` in ``flow/regions.py``): the cone forward from the line registers, and every read-buffer cell that a member drives and that drives only members. It holds 12,920 cells (2,197.6 um2) and, at the same fill of 0.50, is 65.5 x 67.1 um.
+
+Placed at six threads (``make place NUM_THREADS=6``), then the same probe of 30 extra iterations on ``3_5_place_dp.odb`` at six threads. Global routing reached zero overflow after three extra iterations, in 2 min 20 s, with 14% less wire (1,822,154 um against 2,125,413 um on W16)::
+
+    Total          7964017       2724402           34.21%             0 /  0 /  0
+
+The placement's own figures: check_floorplan 0 failures, placed IR 10.10 mV (1.44%) on VDD and 16.60 mV (2.37%) on VSS, setup WNS -50.4 ps at SS with ideal clocks on 4 endpoints (the worst a fabric request port register placed away from its pin, TNS -86.9 ps). This floorplan meets the condition for detailed routing at placement.
+
 Not run
 -------
 
