@@ -5,7 +5,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The detailed router's trouble is on M2 to M4, where the cell pins and
 # the grid's via stacks are, so those layers keep the larger reserve and
 # the upper layers take the rest. A flat 0.25 overflowed on this design.
-foreach {layer adjustment} {M2 0.20 M3 0.15 M4 0.15 M5 0.05 M6 0.05 M7 0.05} {
+# With 0.20, 0.15 and 0.15 global routing of 6d0ee02 ended without overflow,
+# but the detailed route stalled at 54,284 violations after its third
+# iteration, most of them M2 to M4 shorts and end-of-line keep-outs where
+# the wide buses leave the read buffer's channel, while M5 to M7 stood at 9
+# to 34% usage.
+foreach {layer adjustment} {M2 0.35 M3 0.30 M4 0.30 M5 0.05 M6 0.05 M7 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

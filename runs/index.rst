@@ -427,3 +427,21 @@ Runs
      - not run
      - not read
      - 22_clock_tree.rst
+   * - data path region's top edge (270e05c, frozen RTL)
+     - detailed placement, global routing with extra iterations on the placement
+     - -50.4 (``core_clk``, SS, after placement, ideal clocks)
+     - -87 after placement
+     - not run
+     - 0 after 3 extra iterations on the placement (93 after 30 on 6c11556)
+     - not run
+     - not read
+     - 21_bus_plan_floorplans.rst
+   * - detailed route of the data path floorplan (6d0ee02, frozen RTL)
+     - clock tree, global route, detailed route stopped in its fourth iteration
+     - -108.4 (``core_clk``, SS, global-routing parasitics)
+     - -31,018 after the slew repair of global routing
+     - -7.6 ps (global-routing parasitics)
+     - 0 after 4 extra iterations on the tree
+     - 162,268, 61,220 and 54,284 after iterations 0 to 2 (stopped)
+     - not read
+     - 24_route_of_the_data_path_floorplan.rst

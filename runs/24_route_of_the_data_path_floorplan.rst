@@ -1,0 +1,74 @@
+Detailed route of the data path floorplan
+=========================================
+
+Run: ``make global_route NUM_THREADS=8`` and ``make detail_route ROUTE_THREADS=13`` on 6d0ee02 (frozen RTL of 73dfc0f, floorplan of 270e05c with the extended data path region, the ``core_clk`` trunk, the lanes' shift clock from the trunk and the repair of hold in ``shift``), after ``make place NUM_THREADS=6`` and ``make cts NUM_THREADS=8``. The route ran with the router's bound of 64 iterations and was stopped in its fourth iteration.
+
+Tree and global route
+---------------------
+
+The tree stage reported, at SS with placement parasitics::
+
+    cts: lane 0 shift arrival 355.7 ps (lane tree 209.7 ps) against core_clk's mean 337.7 ps, 0 buffers added
+    cts: lane 1 shift arrival 361.2 ps (lane tree 207.9 ps) against core_clk's mean 337.7 ps, 0 buffers added
+    shift repair: before  worst slack min -61.08, tns min -23505.51 (683 endpoints)
+    shift repair: after   worst slack min 10.01, 684 hold buffers
+
+The tree's repair in ``func`` inserted 4,079 hold buffers and ended at -59.2 ps setup and +10.0 ps hold. Before the shift clock came from the trunk, hold in ``shift`` at read lane 0's capture flops read -257.8 ps on the same placement, the flops' clock arriving about 240 ps after the mean of the ``core_clk`` registers.
+
+The flow's global route on the tree reached zero overflow after four extra iterations (2 min 37 s for the routing itself), the first time on the frozen RTL::
+
+    Total          7960629       2932985           36.84%             0 /  0 /  0
+
+Setup read -108.7 ps (TNS -33.2 ns) and hold -7.3 ps on the global-routing parasitics, and -108.4 ps after the slew repair, which inserted 975 buffers on 582 nets.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 162,268
+     - 28 min
+   * - 1
+     - 61,220
+     - 22 min
+   * - 2
+     - 54,284
+     - 19 min
+
+The second iteration removed only 11% of what the first left, as on 0.60 density of the earlier floorplan (139,473, 54,057, 52,025, runs/15_gate_trees_and_density.rst), so the route was stopped early in the third. Peak memory was 27.7 GB. The marker report of iteration 2 (36,395 markers) by kind and place::
+
+    $ python3 flow/drc_map.py route_drc.rpt-2.rpt mouth=84,54,120,78 southwest=0,0,156,60 dp_region=95,67,161,134 ...
+        4893 Lef58EolKeepOut on M2
+        4235 Short on M2
+        3230 Metal Spacing on M3
+        3140 Short on M3
+        2120 Short on M4
+    mouth: 7367 markers, 20.2% of all, 8.53 per um2
+    southwest: 15537 markers, 42.7% of all, 1.66 per um2
+    dp_region: 8081 markers, 22.2% of all, 1.83 per um2
+
+A fifth of the markers lie in one box of 36 x 24 um at the foot of the read buffer's west bank, where the region's corner meets the lower SRAM's read pins (12.4 markers per um2 in its densest 20 x 16 um). The nets named there are the wide buses: the write buffer's read data, the half-line reads, the beat data, the response data and the bank lines, with the fabric port's and the channel logic's own nets. Cell density there is 0.54, so the cause is the crossing of those buses, not the cells. Global routing had counted the box as fitting, with M2 to M4 at 47 to 50% of their reduced capacity, while M5, M6 and M7 stood at 28, 34 and 9%.
+
+Fix
+---
+
+``route_layers.tcl`` raises the reduction of M2 to 0.35 and of M3 and M4 to 0.30, so that global routing gives the wide buses to the upper layers. A probe of global routing on the same tree with those values (two threads, no pin access step) reached zero overflow after 12 extra iterations, with M2 to M4 demand down by 9 to 12% and 5% more wire::
+
+    M2              912216        495587           54.33%             0 /  0 /  0
+    M3             1371287        744847           54.32%             0 /  0 /  0
+    M4             1021851        579923           56.75%             0 /  0 /  0
+    M5             1503660        510408           33.94%             0 /  0 /  0
+    M6             1188937        496727           41.78%             0 /  0 /  0
+    M7             1206219        191540           15.88%             0 /  0 /  0
+    Total          7204170       3019032           41.91%             0 /  0 /  0
+
+Not run
+-------
+
+- The ECO stage, fill, GDS, the final reports and the sign-off run were not made on this route.
+- Setup and hold on extracted parasitics were not read.
