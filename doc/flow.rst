@@ -359,7 +359,7 @@ The ``core_clk`` tree starts with a trunk that ``cts.tcl`` places itself: two H 
 Routing
 -------
 
-- Global routing uses M2 to M7, with clocks on M4 to M7 (``route_layers.tcl``, read by both global-routing stages). The resource adjustment is 0.20 on M2, 0.15 on M3 and M4 and 0.05 above, since the detailed router's trouble lies on M2 to M4 among the cell pins and the grid's via stacks. A 10 um strip in front of each buffer SRAM's pins gets 0.5 on M3 to M5, which keeps through traffic out of the space where the pins fan out. The stage stops if any overflow is left after 100 extra iterations, and writes ``5_1_groute.odb``. The next stage (``grt_repair.tcl``) repairs only slew and capacitance on the routed estimates, with a 10% slew margin and the case analysis on ``scan_en`` and ``scan_mode`` lifted, and routes the moved and new cells incrementally. Timing is left to the ECO stage, because the routed estimate puts gated clock branches up to 200 ps later than the tree's own and hold repair there chased misses that extraction need not show.
+- Global routing uses M2 to M7, with clocks on M4 to M7 (``route_layers.tcl``, read by both global-routing stages). The resource adjustment is 0.35 on M2, 0.30 on M3 and M4 and 0.05 above, since the detailed router's trouble lies on M2 to M4 among the cell pins and the grid's via stacks. With 0.20, 0.15 and 0.15 the global route of 6d0ee02 converged, but its detailed route stalled at 54,284 violations where the wide buses leave the read buffer's channel, while M5 to M7 stood at 9 to 34% usage (run record "Detailed route of the data path floorplan"). A 10 um strip in front of each buffer SRAM's pins gets 0.5 on M3 to M5, which keeps through traffic out of the space where the pins fan out. The stage stops if any overflow is left after 100 extra iterations, and writes ``5_1_groute.odb``. The next stage (``grt_repair.tcl``) repairs only slew and capacitance on the routed estimates, with a 10% slew margin and the case analysis on ``scan_en`` and ``scan_mode`` lifted, and routes the moved and new cells incrementally. Timing is left to the ECO stage, because the routed estimate puts gated clock branches up to 200 ps later than the tree's own and hold repair there chased misses that extraction need not show.
 - The clock trees carry no non-default rule. On the flag array the tag sets' gated clock nets, with double spacing, were what global routing could not fit.
 - ``make -f flow/flow.mk congestion_probe PROBE_DB=...`` runs one pass of global routing without extra iterations (``congestion_probe.tcl``, adjustment ``PROBE_ADJUSTMENT``, 0.10 by default, as in the flow) and prints each layer's overflow and a map of the overflow summed over 24 um bins (``congestion_map.py``). ``PROBE_BOX="x0 y0 x1 y1"`` also lists the net groups most often named in that box. A pass takes about a minute, so floorplans and placements are judged with it before a full route.
 - The detailed-route stage first checks that every SRAM signal pin lies on an M4 track and stops at once if one does not, instead of after pin access and part of the first pass.
