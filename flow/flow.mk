@@ -52,7 +52,7 @@ STAMP_resize       = $(PLACE_SCRIPTS) flow/resize.tcl flow/ports.tcl flow/region
 STAMP_detail_place = flow/detail_place.tcl
 STAMP_reports      = $(PLACE_SCRIPTS) flow/reports.tcl flow/ir.tcl flow/layout_image.py $(FLOW_SDC)
 STAMP_cts          = flow/platform.tcl flow/tree_join.py flow/clock_gates.py flow/cts.tcl flow/regions.py flow/scan.py $(FLOW_SDC)
-STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/shift_repair.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC) constraints/shift.sdc
+STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/shift_repair.tcl flow/launch.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC) constraints/shift.sdc
 STAMP_global_route = flow/platform.tcl flow/route_layers.tcl flow/global_route.tcl $(FLOW_SDC)
 STAMP_grt_repair   = flow/platform.tcl flow/route_layers.tcl flow/grt_repair.tcl $(FLOW_SDC)
 STAMP_detail_route = flow/platform.tcl flow/detail_route.tcl
@@ -155,7 +155,9 @@ place: $(FLOW_DIR)/3_5_place_dp.odb flow_reports ir layout_image check_floorplan
 # CLOCK TREES
 # Tree buffers and repair cells join the regions before each legalization,
 # as in placement. The chains are reordered once the tree
-# stands, so that neighbours in a chain share a clock net.
+# stands, so that neighbours in a chain share a clock net. After the repair
+# the write lanes' launch cells are placed under their pins on a clock
+# branch of their own.
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_5_place_dp.odb $(FLOW_STAMPS)/cts.md5
 	$(call logged,$(OPENROAD_PY) flow/clock_gates.py $< $(FLOW_DIR)/4_0_gates.odb,4_0_clock_gates)
 	$(call logged,IN_DB=$(FLOW_DIR)/4_0_gates.odb OUT_DB=$(FLOW_DIR)/4_1_tree.odb $(OPENROAD_TCL) flow/cts.tcl,4_1_cts)
@@ -166,7 +168,8 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_5_place_dp.odb $(FLOW_STAMPS)/cts.md5
 $(FLOW_DIR)/4_2_cts_repaired.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_STAMPS)/cts_repair.md5
 	$(call logged,CORNERS="SS FF" IN_DB=$< OUT_DB=$(FLOW_DIR)/4_2_repaired.odb $(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
 	$(call logged,CORNERS="SS FF" IN_DB=$(FLOW_DIR)/4_2_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_shift_repaired.odb $(OPENROAD_TCL) flow/shift_repair.tcl,4_2_shift_repair)
-	$(call logged,$(OPENROAD_PY) flow/regions.py join $(FLOW_DIR)/4_2_shift_repaired.odb $(FLOW_DIR)/4_2_region_join.odb,4_2_join)
+	$(call logged,IN_DB=$(FLOW_DIR)/4_2_shift_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_launch.odb $(OPENROAD_TCL) flow/launch.tcl,4_2_launch)
+	$(call logged,$(OPENROAD_PY) flow/regions.py join $(FLOW_DIR)/4_2_launch.odb $(FLOW_DIR)/4_2_region_join.odb,4_2_join)
 	$(call logged,$(OPENROAD_PY) flow/tree_join.py $(FLOW_DIR)/4_2_region_join.odb $(FLOW_DIR)/4_2_joined.odb,4_2_tree_join)
 	$(call logged,IN_DB=$(FLOW_DIR)/4_2_joined.odb OUT_DB=$@ $(OPENROAD_TCL) flow/detail_place.tcl,4_2_detail_place)
 
