@@ -71,8 +71,8 @@ Stages
      - setup at SS by clock, cells and utilization, static IR drop, a picture
    * - ``cts``
      - ``4_2_cts_repaired.odb``
-     - ``clock_gates.py``, ``cts.tcl``, ``scan.py restitch``, ``cts_repair.tcl``, ``shift_repair.tcl``, ``regions.py join``, ``detail_place.tcl``
-     - wide clock gates split, clock trees, SRAM and forwarding-gate clock pins on register leaves, ``ctl_clk`` balanced to ``core_clk``, chains ordered by clock net, setup and hold repair at SS and FF
+     - ``clock_gates.py``, ``cts.tcl``, ``scan.py restitch``, ``cts_repair.tcl``, ``shift_repair.tcl``, ``launch.tcl``, ``regions.py join``, ``detail_place.tcl``
+     - wide clock gates split, clock trees, SRAM and forwarding-gate clock pins on register leaves, ``ctl_clk`` balanced to ``core_clk``, chains ordered by clock net, setup and hold repair at SS and FF, write-lane launch cells placed by pin on a clock branch of their own
    * - ``global_route``
      - ``5_1_groute.odb``, ``5_1_grt.odb``
      - ``global_route.tcl``, ``grt_repair.tcl``
@@ -354,6 +354,7 @@ The ``core_clk`` tree starts with a trunk that ``cts.tcl`` places itself: two H 
 - The tree builder can leave a sink of a tap without a net (one clock gate on an eight-thread placement of 6c11556). ``cts.tcl`` lists every tap's sinks before the call and joins any that lost its net to the nearest register leaf.
 - ``scan.py restitch`` then orders every chain again. The chains keep their strips, but the flops that share a clock net follow each other, and the groups run in the order of the location chain. Most shift paths then join two flops on one leaf, which see no skew and need no hold buffer. Repair buffers that the new order leaves without loads are removed.
 - ``cts_repair.tcl`` legalizes the tree and runs ``repair_design`` once with the case analysis on ``scan_en`` lifted. Held at 0, the test enable shows no edge to repair, and on fcc6c10 3,664 test-enable pins were over the slew limit, 2.27 ns at the fabric data gates that the split had added. It then repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``. ``shift_repair.tcl`` then repairs hold in ``shift`` with the same delay cells and a 10 ps margin, at most 5% of the cells in buffers. The ``core_clk`` registers see the same tree in both modes, so this mostly concerns the read lanes' registers, which take a different clock in each.
+- ``launch.tcl`` then rebuilds each write lane's launch cells as the plan derives them ("Write lanes"). Every bit gets the same flop, inverter and port buffer, placed under its own pin, and the lane's flops and forwarding gate hang on 13 leaves of one branch buffer, which takes the net that fed the gate's branch. The chain hops inside the lane follow the new placement, and the valid bit's NOR2 gets a ``scan_mode`` buffer of its own. The step ends with ``repair_design``, because a flop under its pin can stand as far as the block's width (57 um) from where global placement had put it, next to the logic that feeds it. It stops if a lane port is not a port buffer behind an inverter (a NOR2 on the valid) behind a lane flop, or if a lane's chains do not account for every flop.
 - Hold buffers join no region. The legalizer may move a cell up to 600 rows, so that the read-lane regions' hold buffers find room beside them.
 
 Routing

@@ -469,6 +469,51 @@ Each bit must be stable from 250 ps before to 250 ps after the rising edge of ``
 
 The 60 ps spread is split into 20 ps of clock skew across the launch block, 10 ps of clock-to-output difference between flops and 20 ps of difference between the output paths, which leaves 10 ps. The pins of a lane sit directly over its launch block, so no output wire is longer than the block is wide.
 
+Launch structure
+^^^^^^^^^^^^^^^^
+
+Left to the tree builder and to repair, the lanes missed that split. On the repaired tree database of the flow at 6d0ee02, with placement parasitics, the late arrivals at SS spread by 65.6 ps in lane 0 and 68.4 ps in lane 1 (run record "Write-lane spread"). We split each pin's arrival into the clock arrival at its launch flop, the flop's clock to output and the path from the flop's output to the pin:
+
+- Clock. Lane 0's flops hung on 15 leaves of two taps and lane 1's on 16 leaves of one tap, shared with other registers. Their arrivals spread by 28.5 ps in lane 0 and 7.9 ps in lane 1.
+- Clock to output. The flops were ``SDFHx1`` in RVT and SLVT (184 and 121 in lane 0), and each flop's output also drove the scan input of its chain neighbour wherever that stood. The spread was 55.9 and 46.5 ps.
+- Output path. Global placement put the flops inside the block but not under their pins, so some inverters drove tens of um to their port buffer (9.2 fF on ``pc0_wr_cmd[7]``). The port buffers were ``BUFx2`` in RVT and SLVT and one ``BUFx6f``. The spread was 55.9 and 31.9 ps.
+
+``flow/launch.tcl`` therefore builds each lane as follows after the tree's repair:
+
+- One master per stage for every bit: ``SDFHx1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L`` and a ``BUFx4_ASAP7_75t_L`` port buffer. The forwarded clock leaves through the same inverter and port buffer behind its gate. The valid bit's mask is ``NOR2x1_ASAP7_75t_L``, which of the NOR2 cells tried came closest to the inverter's delay.
+- Placement by pin. Bit k in pin order takes row k mod 14 of the block, its port buffer, inverter and flop side by side under its own pin. At 0.187 um between pins, bits k and k + 14 stand 2.6 um apart, and a bit takes 1.94 um, so the block is 74% full and no port buffer stands more than 6 um from its pin.
+- One clock branch. A ``BUFx16f`` above the block's centre takes the net that fed the forwarding gate's branch, and 13 ``BUFx16f`` leaves in the block's middle row each drive 23 or 24 neighbouring flops. The gate hangs on the centre leaf. The depth (branch and leaf under the tap's branch net) is that of the local trees, so the lane's latency stays with its tap's registers.
+- Scan hops in placement order. Each run of a chain through the lane keeps its length, entry and exit, and each flop's output drives the scan input of the flop in the next row. A run's last flop drives its exit through a buffer.
+- A ``scan_mode`` buffer beside the valid bit's NOR2. The ``scan_mode`` net reaches the lanes with edges of about 1 ns until the routing stage repairs it, and the timer carries that edge through the NOR2 even though case analysis holds the input. The valid then came 41 ps after every other bit at SS.
+
+Measured the same way after the step, the parts and the whole read as below (late arrivals at SS, lane 0 and lane 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the spread
+     - budget (ps)
+     - tree builder and repair (ps)
+     - launch structure (ps)
+   * - clock arrival at the launch flops
+     - 20
+     - 28.5 and 7.9
+     - 5.0 and 5.2
+   * - clock to output
+     - 10
+     - 55.9 and 46.5
+     - 6.4 and 7.5
+   * - flop output to pin
+     - 20
+     - 55.9 and 31.9
+     - 15.0 and 10.5
+   * - arrivals at the pins
+     - 60
+     - 65.6 and 68.4
+     - 17.1 and 12.6
+
+The parts do not add up to the whole, because their extremes fall on different pins. In lane 0 the valid bit, behind its NOR2, still arrives 5 ps after the latest data bit. With placement parasitics every figure at SS and FF stays within 18 ps, well under the 45 ps that we aim at before routing. Routing adds the wire of the leaf nets and of output wires of at most 6 um, which should cost a few ps, so the 42 ps that remain against 60 ps are margin for routing.
+
 Resets
 ~~~~~~
 

@@ -427,3 +427,12 @@ Runs
      - not run
      - not read
      - 22_clock_tree.rst
+   * - write-lane spread (launch structure on the repaired tree of 6d0ee02)
+     - clock tree and its repair, then the launch step on a copy; lane reports on placement parasitics
+     - -48.2 (SS, func; -52.8 before the step)
+     - -920 (-1,300 before the step)
+     - +7.3 ps at FF in func, +6.8 ps at FF in shift
+     - not run
+     - not run
+     - not read
+     - 23_write_lane_spread.rst

@@ -46,7 +46,7 @@ Open:
 - The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired only after the tree, and misses by 58 ps at SS and 72 ps at FF in `func`, 625 ps at SS in `shift` at read lane 0's capture flops.
 - The `core_clk` tree misses skew (168.6 ps at SS routed) and insertion at SS (487.7 ps); registers on port paths spread 98 ps from their mean against 50 ps. Read lane 0 misses its capture skew (130.5 ps) and insertion (358.5 ps) in a region with 2.68 route markers per um2, where lane 1 passes both.
 - Slew: the test inputs' nets are held by case analysis, so no repair saw the read-lane clock muxes' selects (1.5 ns) or some test enables. The global-routing repair of 7268ca0 lifts that case analysis and keeps a 10% margin; the run of 7268ca0 with it, with the fabric port's registered reset off the chains and the frozen RTL, was stopped in global routing, unconverged after 48 extra iterations (27 for the RTL of 8f6d705), and that of 2d1d2a6 after 66, so neither change has been judged by the sign-off command.
-- The write lanes' spread misses 60 ps at SS (up to 108.5 ps) and at FF on three of four edges.
+- The write lanes' spread misses 60 ps at SS (up to 108.5 ps) and at FF on three of four edges. With the launch structure of `flow/launch.tcl` a trial on the repaired tree with placement parasitics reads at most 17.1 ps at SS and 12.3 ps at FF, not yet routed (run record "Write-lane spread").
 - The flow's own static IR estimate at placement sits near its 2.5% limit and moves with the placement: on the frozen RTL it read 2.96% on VDD for the placement of 73dfc0f, where `make place` stops, and 2.33% on VSS for that of 7268ca0. The sign-off command's IR check passes on the routed database of 2d08cc1 at 2.45%.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
 
