@@ -142,11 +142,14 @@ A trace of every chain from its scan input found the same 32 chains, each with t
     PASS pc0_wr_valid and pc1_wr_valid low in all 927 cycles
     scan_sim: PASS 32 chains, 24680 flops, longest 799 (927 shift cycles)
 
+On a copy of ``4_2_cts_repaired.odb`` with the port buffer of ``pc0_wr_data[5]`` removed, the step stopped before it wrote a database (exit 1)::
+
+    Error: launch.tcl, 402 launch: pc0_wr_data[5] is driven by u_pc_wr0/_557_, not a port buffer
+
 Not run or unchecked
 --------------------
 
 - The full tree stage with the step in it (``make cts``) has not run, because only the repaired database was at hand. The step ran on ``4_2_cts_repaired.odb``, which had already been through ``regions.py join``, ``tree_join.py`` and ``detail_place.tcl`` once.
 - Nothing has been routed or extracted with the step, so every figure rests on placement parasitics. The wire of the leaf nets and of the output wires (at most 6 um) is estimated, not extracted.
 - The shift simulation ran with a chain report traced from the database, not with the report of ``scan.py restitch``. If a chain starts or ends inside a lane, the first or last flop that report names is no longer the one on the database, which we did not check.
-- The step's stops on an unexpected lane structure were not tried on a bad input.
 - The window is still off centre. With the launch structure the data reaches the pins about 50 ps after the forwarded edge's matched point, since the flop's clock to output (about 70 ps at SS) stands against the gate's (22 ps), so the setup margin is about 100 ps smaller than the hold margin at SS.
