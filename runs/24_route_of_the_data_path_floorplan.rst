@@ -67,8 +67,70 @@ Fix
     M7             1206219        191540           15.88%             0 /  0 /  0
     Total          7204170       3019032           41.91%             0 /  0 /  0
 
+Route with the new reductions (8bc2e41)
+---------------------------------------
+
+Run: ``make global_route NUM_THREADS=10`` and ``make detail_route ROUTE_THREADS=14`` on the tree of 6d0ee02 with the reductions of 8bc2e41. The flow's global route reached zero overflow after 12 extra iterations (9 min 44 s for the routing itself). Setup read -144.5 ps (TNS -37.1 ns) and hold -13.0 ps on the global-routing parasitics, and -137.1 ps after the slew repair, which inserted 1,438 buffers on 815 nets. The wires that move up cost setup about 30 ps at this estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it, 6d0ee02
+     - violations after it, 8bc2e41
+   * - 0
+     - 162,268
+     - 127,574 (28 min)
+   * - 1
+     - 61,220
+     - 42,375 (29 min)
+   * - 2
+     - 54,284
+     - 37,805 (20 min)
+
+Every iteration leaves 20 to 31% fewer violations than on 6d0ee02, but the second again removes only 11% of what the first left. The marker report of iteration 2 (29,752 markers) by place::
+
+    mouth: 4465 markers, 15.0% of all, 5.17 per um2
+    southwest: 11374 markers, 38.2% of all, 1.22 per um2
+    dp_region: 7213 markers, 24.2% of all, 1.63 per um2
+    tag_flags: 1762 markers, 5.9% of all, 0.82 per um2
+    read_lane0: 1200 markers, 4.0% of all, 0.69 per um2
+    read_lane1: 1398 markers, 4.7% of all, 0.81 per um2
+
+Cause
+-----
+
+The buses that meet at the mouth were traced from their drivers to their sinks on the database after global routing (median positions, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from
+     - to
+   * - ``wbuf_read_data``
+     - 512
+     - write buffer, x 48, y 87
+     - ``hbm_cmd`` and ``fab_port`` registers, x 116, y 62
+   * - ``half_read_data``
+     - 768
+     - region, x 117, y 74
+     - ``hbm_cmd`` and ``fab_port`` registers, x 118, y 61
+   * - ``response_data``
+     - 512
+     - region, x 113, y 102
+     - ``mesh_egress``, x 80, y 63
+   * - ``beat_data``
+     - 512
+     - read lanes, x 127, y 64
+     - region and ``miss_ctl``, x 126 to 128, y 67 to 86
+
+The placer draws the channel and fabric registers that take both the write buffer's data and the half-line reads to the foot of the region, and the write buffer's 512 bits reach them under the west bank, eastwards, where the 512 response bits leave the region westwards for the mesh egress. The two buses cross at the corner of the region and the west bank's lower SRAM. Inside the region the markers are mostly M3 shorts and spacing on the read buffer's own nets and the bank lines, with 721 on the supply nets under the M5 pairs at 5.4 um. The next candidates are the places of those registers and of the response register (the write buffer's data reaching its sinks without crossing the response), and a sparser grid over the region now that its clock gates are split; both are judged by the first iterations of a route, since global routing no longer tells them apart.
+
 Not run
 -------
 
-- The ECO stage, fill, GDS, the final reports and the sign-off run were not made on this route.
+- Both routes were stopped before they converged, so the ECO stage, fill, GDS, the final reports and the sign-off run were not made on either.
 - Setup and hold on extracted parasitics were not read.
+- The write lanes' launch structure (run record "Write-lane spread") was merged after the second route had started and is in neither route.
