@@ -3,7 +3,7 @@ Integration notes
 
 ``msc_slice`` is one slice of the memory-side HBM cache controller. A chip places 32 of them, one for each HBM3E channel across two stacks, each beside its own mesh stop and HBM controller-and-PHY macro and with its own link across the die to the fabric. The slice is a hard block built flat in ASAP7. It routes signals on M2 to M7 over its whole area and has the top of its power grid on M8 and M9, so the chip routes nothing across it and reaches it only at its pins on the south and north edges.
 
-The block is not signed off. No routed database of the frozen RTL (73dfc0f) exists yet, because its global route has not converged on any floorplan so far (the read buffer's data path region of 7645a39 came within 133 overflowing edges at placement), and the latest routed database (2d08cc1, RTL of 8f6d705) fails routing, DRC and LVS. Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
+The block is not signed off. No clean routed database of the frozen RTL (73dfc0f) exists yet. Global routing of the read buffer's data path floorplan converges (270e05c, 6d0ee02), and the detailed route of 8bc2e41 was converging but had not finished when these notes were written (run record "Detailed route of the data path floorplan"). The latest finished route (2d08cc1, RTL of 8f6d705) fails routing, DRC and LVS. Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
 
 Outline
 -------
@@ -289,7 +289,7 @@ Before a planned core reset, software clears ``CTRL.ENABLE``, waits for ``STATUS
 Scan chains
 -----------
 
-Scan uses 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each in one clock domain and at most 800 flops long. Synchronizer, reset-synchronizer and asynchronously reset flops stay off the chains, and so do the fabric epoch flop and the registered reset that toggles it. Every stage of the ``SDFH`` flop inverts, so a chain of odd length returns its input inverted. Both ends of every chain lie near the scan pins on the north edge. The stitch report of the final database (``reports/scan_chains.txt``, or ``scan_chains_restitched.txt`` after the chains are ordered by clock net) gives each chain's length, inversion and end flops.
+Scan uses 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each in one clock domain and at most 800 flops long. Synchronizer, reset-synchronizer and asynchronously reset flops stay off the chains, and so do the fabric epoch flop and the registered reset that toggles it. Every stage of the ``SDFH`` flop inverts, so a chain of odd length returns its input inverted. Both ends of every chain lie near the scan pins on the north edge. In ``shift`` each read lane's clock mux takes ``core_clk`` from the trunk's centre, so that the lane chains shift within about 25 ps of the mean ``core_clk`` register at SS (estimate after the tree of 6d0ee02). The stitch report of the final database (``reports/scan_chains.txt``, or ``scan_chains_restitched.txt`` after the chains are ordered by clock net) gives each chain's length, inversion and end flops.
 
 .. list-table::
    :header-rows: 1
