@@ -87,8 +87,29 @@ Run: ``make global_route NUM_THREADS=10`` and ``make detail_route ROUTE_THREADS=
    * - 2
      - 54,284
      - 37,805 (20 min)
+   * - 3
+     - stopped
+     - 9,987 (11 min)
+   * - 4
+     -
+     - 5,024 (5 min)
+   * - 5
+     -
+     - 3,505 (3 min)
+   * - 6
+     -
+     - 2,842 (4 min)
+   * - 7
+     -
+     - 2,340 (3 min)
+   * - 8
+     -
+     - 1,819 (4 min)
+   * - 9
+     -
+     - 1,389 (6 min)
 
-Every iteration leaves 20 to 31% fewer violations than on 6d0ee02, but the second again removes only 11% of what the first left. The marker report of iteration 2 (29,752 markers) by place::
+The first three iterations leave 20 to 31% fewer violations than on 6d0ee02, and the second again removes only 11% of what the first left. The third, where the router's rip-up widens, takes them from 37,805 to 9,987, and each later one removes 19 to 24% of what is left. The route was still running, at the router's bound of 64 iterations, when this record was written, about 2 h 5 min after its start and with 21.8 GB in use. At the rate of iterations 6 to 9 it would need some 25 more iterations of about 5 minutes. The stopped route of 6d0ee02 may have turned the same way in its third iteration, so the reductions are judged by the first three iterations only. The marker report of iteration 2 (29,752 markers) by place::
 
     mouth: 4465 markers, 15.0% of all, 5.17 per um2
     southwest: 11374 markers, 38.2% of all, 1.22 per um2
@@ -131,6 +152,6 @@ The placer draws the channel and fabric registers that take both the write buffe
 Not run
 -------
 
-- Both routes were stopped before they converged, so the ECO stage, fill, GDS, the final reports and the sign-off run were not made on either.
+- The first route was stopped in its fourth iteration, and the second had not finished when this record was written, so the ECO stage, fill, GDS, the final reports and the sign-off run were not made on either.
 - Setup and hold on extracted parasitics were not read.
 - The write lanes' launch structure (run record "Write-lane spread") was merged after the second route had started and is in neither route.
