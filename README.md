@@ -6,7 +6,7 @@
 
 ![Routed layout of fcc6c10 with fill: the same floorplan after a detailed route bounded to three iterations](runs/routed.png)
 
-**Not signed off.** The block has been taken through every stage to GDS twice, and the full sign-off run has been made on each in both modes at every corner; the figures of the latest, on the routed database of 2d08cc1, are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes. Detailed routing does not converge yet. It is bounded to three iterations, which leave 47,257 violations, three quarters of them in the south half of the core, so the routed database fails the sign-off command's routing, LVS and DRC checks, and its extracted timing includes the route's shorts and detours (runs/17_pin_edges_and_compact_gates.rst). That run ended `SIGNOFF FAIL`: 21 checks pass, among them bench, coverage, mutants, equiv, rtl, crossings, power (117.5 mW), IR (2.45%), placement, macros, grid and the constraint checks; routing, DRC, LVS, slack, clocks and electrical stand open, and gatesim failed in one run of its bench (`reset_core`, seeds 1 and 3). The cause of that failure is a scan chain through the fabric port's registered reset, which the flow has kept off the chains since 22bca64. Every miss stands in `signoff/pending` with its figure.
+**Not signed off.** The block has been taken through every stage to GDS twice, and the full sign-off run has been made on each in both modes at every corner; the figures of the latest, on the routed database of 2d08cc1, are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes. That route was bounded to three iterations, which left 47,257 violations, so it fails the sign-off command's routing, LVS and DRC checks, and its extracted timing includes the route's shorts and detours (runs/17_pin_edges_and_compact_gates.rst). The frozen RTL's route on the data path floorplan now runs to the router's own bound and converges, but has not finished (runs/24_route_of_the_data_path_floorplan.rst). That run ended `SIGNOFF FAIL`: 21 checks pass, among them bench, coverage, mutants, equiv, rtl, crossings, power (117.5 mW), IR (2.45%), placement, macros, grid and the constraint checks; routing, DRC, LVS, slack, clocks and electrical stand open, and gatesim failed in one run of its bench (`reset_core`, seeds 1 and 3). The cause of that failure is a scan chain through the fabric port's registered reset, which the flow has kept off the chains since 22bca64. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at 73dfc0f, after the seventh timing pass (runs/16_timing_pass_seven.rst). The worst setup paths that remain are set by distance rather than logic depth: on the routed database of 2d08cc1 the worst runs through nine wire buffers, and on the placement of 7268ca0 the worst crosses the core from `miss_ctl` to `csr` through six. From here on, an RTL change names in its commit the report, review finding or failing test that calls for it.
 
