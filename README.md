@@ -2,7 +2,7 @@
 
 `msc_slice` is one slice of a server processor's memory-side HBM cache controller. It takes 64-byte line requests from its mesh stop, resolves them in a four-way tag cache of 1 KB sector metadata, and serves each line from its HBM3E pseudo-channel pair or from main memory over the fabric. A steering unit sends a share of clean hits and fills to main memory so that neither source idles while the other saturates. The slice runs at 1.0 GHz in ASAP7, flat, with ten SRAM macros, and sustains one lookup and one line per cycle on a stream of read hits.
 
-![Placed layout of 6c11556: write-buffer column, read-buffer bank columns around one channel whose data path region (framed) holds the selects and line registers, and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
+![Placed layout of 270e05c: write-buffer column, read-buffer bank columns around one channel whose data path region (framed) holds the selects, line registers and metadata half selects, and tag pairs along the north edge; read-lane regions (orange) and write-lane launch blocks (green) over their south pins](runs/placed.png)
 
 ![Routed layout of fcc6c10 with fill: the same floorplan after a detailed route bounded to three iterations](runs/routed.png)
 
