@@ -108,8 +108,14 @@ Run: ``make global_route NUM_THREADS=10`` and ``make detail_route ROUTE_THREADS=
    * - 9
      -
      - 1,389 (6 min)
+   * - 10
+     -
+     - 999
+   * - 11
+     -
+     - 656
 
-The first three iterations leave 20 to 31% fewer violations than on 6d0ee02, and the second again removes only 11% of what the first left. The third, where the router's rip-up widens, takes them from 37,805 to 9,987, and each later one removes 19 to 24% of what is left. The route was still running, at the router's bound of 64 iterations, when this record was written, about 2 h 5 min after its start and with 21.8 GB in use. At the rate of iterations 6 to 9 it would need some 25 more iterations of about 5 minutes. The stopped route of 6d0ee02 may have turned the same way in its third iteration, so the reductions are judged by the first three iterations only. The marker report of iteration 2 (29,752 markers) by place::
+The first three iterations leave 20 to 31% fewer violations than on 6d0ee02, and the second again removes only 11% of what the first left. The third, where the router's rip-up widens, takes them from 37,805 to 9,987, and each later one removes 19 to 24% of what is left. The route was still running, at the router's bound of 64 iterations, when this record was written, about 2 h 30 min after its start and with 21.8 GB in use. Iterations 10 and 11 took about 12 minutes each. The stopped route of 6d0ee02 may have turned the same way in its third iteration, so the reductions are judged by the first three iterations only. The marker report of iteration 2 (29,752 markers) by place::
 
     mouth: 4465 markers, 15.0% of all, 5.17 per um2
     southwest: 11374 markers, 38.2% of all, 1.22 per um2

@@ -451,6 +451,6 @@ Runs
      - -31,018 after the slew repair of global routing
      - -7.6 ps (global-routing parasitics)
      - 0 after 4 extra iterations on the tree
-     - 162,268, 61,220 and 54,284 after iterations 0 to 2 (stopped); 8bc2e41: 127,574, 42,375, 37,805, then 9,987 after iteration 3 and 1,389 after 9, unfinished
+     - 162,268, 61,220 and 54,284 after iterations 0 to 2 (stopped); 8bc2e41: 127,574, 42,375, 37,805, then 9,987 after iteration 3 and 656 after 11, unfinished
      - not read
      - 24_route_of_the_data_path_floorplan.rst

@@ -31,7 +31,7 @@
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | lane 1: 31.3 ps and 247.8 ps at SS, 31.8 ps and 155.2 ps at FF; lane 0: 130.5 ps and 358.5 ps at SS, 116.0 ps and 247.0 ps at FF, in a region that holds 2.68 route markers per um2 (missed); capture-window margins -57.6 and +54.1 ps at SS, +44.9 and +137.4 ps at FF (hold) | `make targets` on 2d08cc1, runs/17_pin_edges_and_compact_gates.rst |
 | write-lane spread | at most 60 ps at each corner | 102.2 and 91.6 ps (lane 0, late and early), 108.5 and 93.8 ps (lane 1) at SS; 82.1, 60.7, 69.3 and 58.9 ps at FF, routed (missed) | `make targets` on 2d08cc1 |
 | global routing | no overflow | 0 after 4 extra iterations, the flow's stage on the tree of 6d0ee02 (floorplan of 270e05c); 0 after 12 with the reductions of 8bc2e41; 0 after 3 on the placement of 270e05c, where 93 remained after 30 on 6c11556 and 133 on 7645a39 | runs/24_route_of_the_data_path_floorplan.rst, runs/21_bus_plan_floorplans.rst |
-| detailed routing | no violation | 1,389 after 10 of the router's 64 iterations on 8bc2e41 (127,574 after the first, 9,987 after the fourth), still running when this was written; 54,284 after three on 6d0ee02, stopped as not converging (missed) | runs/24_route_of_the_data_path_floorplan.rst |
+| detailed routing | no violation | 656 after 12 of the router's 64 iterations on 8bc2e41 (127,574 after the first, 9,987 after the fourth), still running when this was written; 54,284 after three on 6d0ee02, stopped as not converging (missed) | runs/24_route_of_the_data_path_floorplan.rst |
 | setup at SS, routed | WNS no worse than 0 at sign-off | -348 ps on `core_clk`, +100 ps on `rd_fclk0`, +233 ps on `rd_fclk1`, extracted from the route of 2d08cc1, which is not clean (missed) | `signoff run` on 2d08cc1 |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
@@ -41,7 +41,7 @@ The bench figures come from `signoff run signoff/msc_slice.toml --only lock,desi
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, target scripts, netlist simulations) and the full sign-off run in both modes have been run on the routed database of 2d08cc1 (runs/17_pin_edges_and_compact_gates.rst).
 
 Open:
-- The frozen RTL has no clean route yet. Global routing now converges: the read buffer's data path region also holds the metadata half selects and the cells between its two cones (270e05c), and 30 extra iterations on the placement, which had left 93 overflowing edges on 6c11556, end at zero after three; the flow's stage on the tree reaches zero after four (runs/21_bus_plan_floorplans.rst). The detailed route of that tree (6d0ee02) stalled at 54,284 violations after its third iteration (162,268 and 61,220 before), a fifth of them where the wide buses leave the read buffer's channel, and was stopped (runs/24_route_of_the_data_path_floorplan.rst). Global routing now keeps more of M2 to M4 free (8bc2e41) and still converges on that tree, after 12 extra iterations. That route converges: 37,805 violations after its third iteration, 9,987 after its fourth and 1,389 after its tenth, losing about a fifth of what is left each iteration, and it had not finished when this was written. The ECO stage, the final reports and the sign-off run therefore wait for the route.
+- The frozen RTL has no clean route yet. Global routing now converges: the read buffer's data path region also holds the metadata half selects and the cells between its two cones (270e05c), and 30 extra iterations on the placement, which had left 93 overflowing edges on 6c11556, end at zero after three; the flow's stage on the tree reaches zero after four (runs/21_bus_plan_floorplans.rst). The detailed route of that tree (6d0ee02) stalled at 54,284 violations after its third iteration (162,268 and 61,220 before), a fifth of them where the wide buses leave the read buffer's channel, and was stopped (runs/24_route_of_the_data_path_floorplan.rst). Global routing now keeps more of M2 to M4 free (8bc2e41) and still converges on that tree, after 12 extra iterations. That route converges: 37,805 violations after its third iteration, 9,987 after its fourth and 656 after its twelfth, losing about a fifth of what is left each iteration, and it had not finished when this was written. The ECO stage, the final reports and the sign-off run therefore wait for the route.
 - Setup on `core_clk` meets its placement target since placement repairs setup (-15.4 ps), but misses after the tree's repair (-113.8 ps, worst at the write lane's outputs) and by -348 ps extracted from the unclean route of 2d08cc1. The worst routed paths are long wires: the read buffer's `half_select_q` through nine wire buffers to `fab_req_data`, and `miss_ctl` to `csr` across the core. Timing-driven placement gave -27.1 ps placed and a static drop of 2.50% on VDD, so it stays off (runs/18_placement_setup_repair.rst).
 - The ECO stage has never run, because its own route would start on every violation that the main route leaves. Hold is repaired after the tree in `func` and, since 6d0ee02, in `shift`; each read lane's clock mux now takes its scan input from the trunk, so the lanes' shift clock lands 18 and 24 ps after the mean of the `core_clk` registers at SS with placement parasitics, where it was about 240 ps late and hold in `shift` read -625 ps at read lane 0's capture flops on the route of 2d08cc1.
 - The `core_clk` tree misses skew (168.6 ps at SS routed) and insertion at SS (487.7 ps); registers on port paths spread 98 ps from their mean against 50 ps. Read lane 0 misses its capture skew (130.5 ps) and insertion (358.5 ps) in a region with 2.68 route markers per um2, where lane 1 passes both.
