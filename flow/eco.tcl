@@ -61,6 +61,16 @@ set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # database took setup at SS from -204.1 to -9.8 ps with 1,083 resized cells
 # and 2 buffers (run record "Route of the tree with the write lanes' launch
 # structure").
+# Slew and capacitance are repaired first, on the extracted wires: the
+# route of 874ec36 left 1,452 pins over the 320 ps slew limit at SS at
+# sign-off (the worst 458 ps, on the read buffer's select nets and the
+# scan-enable leaves), against estimates that had met it at global route.
+# The test inputs are lifted from case analysis as in grt_repair.tcl.
+if {$eco_mode eq "func"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 if {$eco_mode eq "func"} {
   repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -setup_margin 0 -sequence "vt_swap,sizeup,split" {*}$moves {*}$iterations
 }
@@ -156,73 +166,6 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$eco_mode.rpt
 
-# DETAILED ROUTE
-# The func round always routes, since its route also carries on the main
-# route's own (doc/flow.rst, "Routing"). A shift round with no net to route
-# again leaves the route as it is.
-#
-# The router can stop on a pin of a net that the repair did not touch,
-# whose old wires now leave it no access point (DRT-1231; the second ECO
-# run on the route of 874ec36 stopped so on a flop's SE pin after the
-# track assignment). The router's log is read back, the wires of that pin's
-# net are removed, and the route starts again, up to 20 times.
-proc pin_net {block pin} {
-  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-    return NULL
-  }
-  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm $term_name]
-      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-  }
-  return NULL
-}
-if {$eco_mode eq "func" || [dict size $touched] > 0} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $report_dir/eco_route_drc_$eco_mode.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "eco: the detailed route stopped: $message"
-    }
-    set net [pin_net $block $pin]
-    if {$net eq "NULL" || [incr attempts] > 20} {
-      error "eco: the detailed route stopped on $pin (DRT-1231), and its net could not be routed again"
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      error "eco: $pin has no access point, and its net [$net getName] has no wires to remove"
-    }
-    puts "eco: $pin has no access point; the wires of [$net getName] are removed and the route starts again"
-    odb::dbWire_destroy $wire
-  }
-}
-check_antennas -report_file $report_dir/eco_antennas_$eco_mode.txt
-
+# The changed nets are routed again by route_continue.sh in a process of
+# its own, from the database written here.
 write_db $::env(OUT_DB)
-
-# RESULT
-# Extracted again for the log only, after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(OUT_DB)]_after.spef
-write_spef $spef
-foreach eco_corner $corners {
-  read_spef -corner $eco_corner $spef
-}
-puts "eco: $eco_mode, after the repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns

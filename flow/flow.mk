@@ -2,12 +2,16 @@ FLOW_DIR     ?= build/flow
 FLOW_NETLIST ?= build/flow/1_synth.v
 FLOW_SDC     ?= constraints/func.sdc
 NUM_THREADS  ?= 8
-# Detailed routing runs in two parts: iterations 0 to DRT_END_ITER here,
-# saved as 5_2_route.odb, and on to the router's bound of 64 in the ECO
-# stage's own route (ECO=1), which runs in func and then in shift. ECO=0
-# finishes the first part as it is.
+# Detailed routing runs in two parts, each saving its database: iterations
+# 0 to DRT_END_ITER (5_2_route.odb), then the same route carried on from
+# that database up to DRT_FINISH_END_ITER more (5_2_route_done.odb). The
+# ECO stage (ECO=1) starts from the second; ECO=0 finishes it as it is.
 ROUTE_THREADS ?= 14
 DRT_END_ITER ?= 15
+DRT_FINISH_END_ITER ?= 64
+# The second part's iterations have few markers to clear and keep few
+# threads busy, so it runs on fewer.
+FINISH_THREADS ?= 8
 GPL_TIMING_DRIVEN ?= 0
 ECO          ?= 1
 SETUP_REPAIR_TNS ?= 0
@@ -58,6 +62,7 @@ STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flo
 STAMP_global_route = flow/platform.tcl flow/route_layers.tcl flow/global_route.tcl $(FLOW_SDC)
 STAMP_grt_repair   = flow/platform.tcl flow/route_layers.tcl flow/grt_repair.tcl $(FLOW_SDC)
 STAMP_detail_route = flow/platform.tcl flow/detail_route.tcl
+STAMP_route_continue = flow/platform.tcl flow/route_continue.tcl flow/route_continue.sh
 STAMP_extract      = flow/platform.tcl flow/extract.tcl
 STAMP_eco          = flow/platform.tcl flow/parasitics.tcl flow/eco.tcl $(FLOW_SDC) constraints/shift.sdc
 STAMP_fill         = flow/platform.tcl flow/fill.tcl
@@ -65,6 +70,7 @@ STAMP_gds          = flow/gds.py
 STAMP_final_reports = flow/platform.tcl flow/parasitics.tcl flow/final_report.tcl flow/layout_image.py flow/route_map.py flow/png.py $(FLOW_SDC)
 SETTINGS_cts_repair = SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 SETTINGS_detail_route = ROUTE_THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER)
+SETTINGS_route_continue = FINISH_THREADS=$(FINISH_THREADS) DRT_FINISH_END_ITER=$(DRT_FINISH_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_eco = ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_fill = ECO=$(ECO)
 SETTINGS_global_place = GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
@@ -190,28 +196,38 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_groute.odb $(FLOW_STAMPS)/grt_repair.md
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.md5
 	$(call logged,NUM_THREADS=$(ROUTE_THREADS) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/detail_route.tcl,5_2_route)
 
+$(FLOW_DIR)/5_2_route_done.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/route_continue.md5
+	$(call logged,NUM_THREADS=$(FINISH_THREADS) ROUTE_END_ITER=$(DRT_FINISH_END_ITER) REPORT_DIR=$(FLOW_REPORTS) OPENROAD=$(OPENROAD) flow/route_continue.sh route_finish $< $@,5_2_route_finish)
+
 # The ECO stage repairs setup and hold in func on the routed and extracted
 # database and routes the changed nets again, then repairs hold in shift on
-# that result and its own extraction. ECO=0 finishes the routed database as
-# it is.
-$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb $(FLOW_STAMPS)/extract.md5
+# that result and its own extraction and routes again. Each repair and
+# each route runs in a process of its own. ECO=0 finishes the routed
+# database as it is.
+$(FLOW_DIR)/5_2_route_done.spef: $(FLOW_DIR)/5_2_route_done.odb $(FLOW_STAMPS)/extract.md5
 	$(call logged,IN_DB=$< OUT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_2_extract)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(FLOW_STAMPS)/eco.md5
-	$(call logged,ECO_MODE=func NUM_THREADS=$(ROUTE_THREADS) SETUP_REPAIR_TNS=$(ECO_REPAIR_TNS) CORNERS="SS FF" IN_DB=$< IN_SPEF=$(FLOW_DIR)/5_2_route.spef OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/eco.tcl,5_3_eco)
+$(FLOW_DIR)/5_3_eco_repaired.odb: $(FLOW_DIR)/5_2_route_done.odb $(FLOW_DIR)/5_2_route_done.spef $(FLOW_STAMPS)/eco.md5
+	$(call logged,ECO_MODE=func NUM_THREADS=$(ROUTE_THREADS) SETUP_REPAIR_TNS=$(ECO_REPAIR_TNS) CORNERS="SS FF" IN_DB=$< IN_SPEF=$(FLOW_DIR)/5_2_route_done.spef OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/eco.tcl,5_3_eco)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_repaired.odb $(FLOW_STAMPS)/route_continue.md5
+	$(call logged,NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=64 REPORT_DIR=$(FLOW_REPORTS) OPENROAD=$(OPENROAD) flow/route_continue.sh eco_route_func $< $@,5_3_eco_route)
 
 $(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb $(FLOW_STAMPS)/extract.md5
 	$(call logged,IN_DB=$< OUT_SPEF=$@ $(OPENROAD_TCL) flow/extract.tcl,5_3_extract)
 
-$(FLOW_DIR)/5_4_eco_shift.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW_STAMPS)/eco.md5
+$(FLOW_DIR)/5_4_eco_shift_repaired.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco.spef $(FLOW_STAMPS)/eco.md5
 	$(call logged,ECO_MODE=shift NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" IN_DB=$< IN_SPEF=$(FLOW_DIR)/5_3_eco.spef OUT_DB=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_TCL) flow/eco.tcl,5_4_eco_shift)
 
+$(FLOW_DIR)/5_4_eco_shift.odb: $(FLOW_DIR)/5_4_eco_shift_repaired.odb $(FLOW_STAMPS)/route_continue.md5
+	$(call logged,NUM_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=64 REPORT_DIR=$(FLOW_REPORTS) OPENROAD=$(OPENROAD) flow/route_continue.sh eco_route_shift $< $@,5_4_eco_route)
+
 global_route: $(FLOW_DIR)/5_1_grt.odb
-detail_route: $(FLOW_DIR)/5_2_route.odb
+detail_route: $(FLOW_DIR)/5_2_route_done.odb
 eco: $(FLOW_DIR)/5_4_eco_shift.odb
 
 # FINISHING
-FINAL_ROUTE = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route.odb,$(FLOW_DIR)/5_4_eco_shift.odb)
+FINAL_ROUTE = $(if $(filter 0,$(ECO)),$(FLOW_DIR)/5_2_route_done.odb,$(FLOW_DIR)/5_4_eco_shift.odb)
 $(FLOW_DIR)/6_final.odb: $(FINAL_ROUTE) $(FLOW_STAMPS)/fill.md5
 	$(call logged,IN_DB=$< OUT_DB=$@ OUT_DEF=$(FLOW_DIR)/6_final.def $(OPENROAD_TCL) flow/fill.tcl,6_1_fill)
 

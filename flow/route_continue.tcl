@@ -1,0 +1,85 @@
+source flow/platform.tcl
+read_db $::env(IN_DB)
+set_thread_count $::env(NUM_THREADS)
+set report_dir $::env(REPORT_DIR)
+set name $::env(ROUTE_NAME)
+set block [ord::get_db_block]
+
+# CONTINUED DETAILED ROUTE
+# Routes a database that already carries wires: the second part of the
+# main route, and the ECO stage's route of the nets that its repair
+# changed. The router takes the saved wires as an initial routing. Its
+# first three iterations, which in a fresh route rip up and reroute every
+# net of a routing window, then route only nets without wires, and its
+# later iterations rip up and reroute around the markers. The bound is the
+# router's own count of iterations after the restart (ROUTE_END_ITER).
+set routed 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } else {
+    incr routed
+  }
+}
+puts "route_continue: $name, $routed nets carry wires, $unrouted have none"
+if {$routed == 0} {
+  error "route_continue: $name, the input database carries no routing"
+}
+
+# A PIN WITHOUT ACCESS POINT
+# On a routed database the router can stop on a pin that its saved wires
+# reach inside one routing window while all of the pin's access points lie
+# outside it (DRT-1231, seen on flops' SE pins). The wires of that pin's net
+# are then removed, the database is written to RETRY_DB, and the tool exits
+# with status 3, so that route_continue.sh starts the route again in a
+# fresh process: a second route in the same session keeps the first one's
+# markers and partial wires.
+proc pin_net {block pin} {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+    return NULL
+  }
+  foreach inst_name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $term_name]
+      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+  }
+  return NULL
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc $report_dir/${name}_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "route_continue: $name, the detailed route stopped: $message"
+  }
+  set net [pin_net $block $pin]
+  if {$net eq "NULL"} {
+    error "route_continue: $name, the route stopped on $pin (DRT-1231), whose net is not found"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "route_continue: $name, $pin has no access point, and its net [$net getName] has no wires to remove"
+  }
+  odb::dbWire_destroy $wire
+  write_db $::env(RETRY_DB)
+  puts "route_continue: $name, $pin has no access point; the wires of [$net getName] are removed for the next attempt"
+  exit 3
+}
+
+check_antennas -report_file $report_dir/${name}_antennas.txt
+
+write_db $::env(OUT_DB)
