@@ -78,6 +78,7 @@ set_false_path -hold -to [get_ports {pc0_wr_* pc1_wr_*}]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {$eco_mode eq "func"} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 {*}$moves
+  source flow/lane_match.tcl
 } else {
   # Setup in shift is timed at the shift clock's period, and func setup is
   # not seen in this session, so the hold repair may not trade setup away.
