@@ -364,7 +364,7 @@ Routing
 - The clock trees carry no non-default rule. On the flag array the tag sets' gated clock nets, with double spacing, were what global routing could not fit.
 - ``make -f flow/flow.mk congestion_probe PROBE_DB=...`` runs one pass of global routing without extra iterations (``congestion_probe.tcl``, adjustment ``PROBE_ADJUSTMENT``, 0.10 by default, as in the flow) and prints each layer's overflow and a map of the overflow summed over 24 um bins (``congestion_map.py``). ``PROBE_BOX="x0 y0 x1 y1"`` also lists the net groups most often named in that box. A pass takes about a minute, so floorplans and placements are judged with it before a full route.
 - The detailed-route stage first checks that every SRAM signal pin lies on an M4 track and stops at once if one does not, instead of after pin access and part of the first pass.
-- Detailed routing runs in two parts, each in a process of its own that saves its database. The routing stage (``detail_route.tcl``, on ``ROUTE_THREADS`` threads, 14 by default) runs iterations 0 to ``DRT_END_ITER`` (15 by default) and saves ``5_2_route.odb``. The next stage (``route_continue.sh`` with ``route_continue.tcl``, on ``FINISH_THREADS``, 8 by default, since its iterations have few markers and keep few threads busy) carries the same route on from that database for up to ``DRT_FINISH_END_ITER`` (64) more iterations and saves ``5_2_route_done.odb``. The router takes the saved wires as an initial routing: its first three iterations route only nets without wires, and the later ones rip up and reroute around the markers that the first part left. On the frozen RTL the route loses about a fifth to a third of its violations each iteration after the third, and iterations take about 10 minutes from the tenth on, so a route to zero takes about five hours; split, a stopped session loses at most the part that was running, and the stages after the first part can be made on its database for their figures. On a routed database the router can stop on a pin that its saved wires reach inside one routing window while all of the pin's access points lie outside it (DRT-1231, met on flops' SE pins of the scan-enable tree, on nets that no repair had touched). ``route_continue.tcl`` then removes the wires of that pin's net, writes the database and exits with status 3, and ``route_continue.sh`` starts the route again from that database in a fresh process, up to 20 times; a second route in the same session kept the first one's markers and partial wires (the ECO runs on the route of 874ec36 began their fourth attempt with 8,491 violations carried over). ``ECO=0`` finishes the second part's database as it is, and such a database fails the sign-off command's routing and DRC checks while violations remain. The router writes its violations to ``reports/route_drc.rpt`` and ``reports/route_finish_drc.rpt``, and those left after each iteration to ``-N.rpt`` files beside them, so a route that does not converge still shows where it fails. ``flow/drc_map.py REPORT [name=x0,y0,x1,y1 ...]`` counts a report's markers by kind and layer and over 12 um bins, and within any boxes given. It stops if it cannot read every marker. The kit's technology LEF has no antenna rules, so ``check_antennas`` only confirms that no rule applies. The sign-off command judges antennas on the GDS.
+- Detailed routing runs in two parts, each in a process of its own that saves its database. The routing stage (``detail_route.tcl``, on ``ROUTE_THREADS`` threads, 14 by default) runs iterations 0 to ``DRT_END_ITER`` (15 by default) and saves ``5_2_route.odb``. The next stage (``route_continue.sh`` with ``route_continue.tcl``, on ``FINISH_THREADS``, 8 by default, since its iterations have few markers and keep few threads busy) carries the same route on from that database for up to ``DRT_FINISH_END_ITER`` (64) more iterations and saves ``5_2_route_done.odb``. The router takes the saved wires as an initial routing: its first three iterations route only nets without wires, and the later ones rip up and reroute around the markers that the first part left. On the frozen RTL the route loses about a fifth to a third of its violations each iteration after the third, and iterations take about 10 minutes from the tenth on, so a route to zero takes about five hours; split, a stopped session loses at most the part that was running, and the stages after the first part can be made on its database for their figures. On a routed database the router can stop on a pin that its saved wires reach inside one routing window while all of the pin's access points lie outside it (DRT-1231, met on flops' SE pins of the scan-enable tree, on nets that no repair had touched). ``route_continue.tcl`` then removes the wires of that pin's net, writes the database and exits with status 3, and ``route_continue.sh`` starts the route again from that database in a fresh process, up to 20 times; a second route in the same session kept the first one's markers and partial wires (the ECO runs on the route of 874ec36 began their fourth attempt with 8,491 violations carried over). Before it routes, ``route_continue.tcl`` takes a non-default rule off any port net whose rule is wider than its pin on the pin's layer, and removes that net's wires: the tree's trunk rule also lay on ``core_clk``'s port net, whose M7 pin is 32 nm wide, and the second part of the route of 874ec36 left that pin open without a marker, so that extraction found no start for the net (RCX-0114). ``odb::orderWires``, which gives every wire a start at its pins, is no remedy on a routed database: on the route of 874ec36 it dropped all 262,957 of the router's patches. ``ECO=0`` finishes the second part's database as it is, and such a database fails the sign-off command's routing and DRC checks while violations remain. The router writes its violations to ``reports/route_drc.rpt`` and ``reports/route_finish_drc.rpt``, and those left after each iteration to ``-N.rpt`` files beside them, so a route that does not converge still shows where it fails. ``flow/drc_map.py REPORT [name=x0,y0,x1,y1 ...]`` counts a report's markers by kind and layer and over 12 um bins, and within any boxes given. It stops if it cannot read every marker. The kit's technology LEF has no antenna rules, so ``check_antennas`` only confirms that no rule applies. The sign-off command judges antennas on the GDS.
 - The ECO stage reads the routed database's parasitics for SS and FF. They are extracted with the kit's rules by ``extract.tcl`` in a session of its own that writes no database, because extraction drops the router's patches from the database in memory. The stage runs twice, and each round is a repair (``eco.tcl``) and then a route (``route_continue.sh``), each in a process of its own. In ``func`` (``5_3_eco_repaired.odb``, routed as ``5_3_eco.odb``) it repairs slew and capacitance on the extracted wires with a 5% slew margin and the test inputs lifted from case analysis, then setup on every failing endpoint (``ECO_REPAIR_TNS=100``) by threshold swaps, sizing and load splitting, and then hold with a 5 ps margin, with the HB delay cells freed as in the tree's repair. Last in that round, ``lane_match.tcl`` matches the read lanes' data paths (plan, "Read lanes"): every capture flop whose setup slack at SS lies more than 50 ps above its lane's worst gets a chain of HB delay cells in front of its D pin that brings it to about 25 ps above, and the lane is timed again, up to three rounds. The lane's worst bit is not touched, and the stage stops if that bit's slack falls. In a trial on the route of 874ec36 it placed 542 cells and took the spread of setup slack from 197.7 to 49.8 ps on lane 0 and from 178.4 to 49.7 ps on lane 1, with the worst slack unchanged (88.9 and 82.9 ps). In ``shift`` (``5_4_eco_shift_repaired.odb``, routed as ``5_4_eco_shift.odb``), on the ``func`` round's database and its own extraction, it repairs hold only, without trading setup, since the read lanes' capture flops take ``core_clk`` through their clock mux in ``shift`` and their hold there was last repaired with placement parasitics (``shift_repair.tcl``). Pin swapping, gate cloning and buffer removal are left out, so that every changed net is on a new, resized or moved cell. Only those cells are legalized, with the others locked. A cell that only took another threshold flavour of the same outline and pins in place keeps its wires; the wires of every other changed cell's nets are removed and routed again, globally and then in detail. ``ECO=1`` is the default, and ``ECO=0`` finishes the routed database without the stage. The ``shift`` round does not see ``func`` setup, so the final reports judge what it changed.
 
 Finishing

@@ -30,6 +30,41 @@ if {$routed == 0} {
   error "route_continue: $name, the input database carries no routing"
 }
 
+# PORT NETS WITH A WIDE RULE
+# The tree's trunk rule (clock_trunk, twice the width and spacing on M5 to
+# M7) is also on core_clk's port net, whose pin on M7 is only 32 nm wide.
+# The first part of the route of 874ec36 left Rect Only markers where the
+# wide wire met the pin, and its second part then left the pin open: the
+# M7 wire down to the pin was gone with no marker, and extraction found no
+# start for the net (RCX-0114). A port net whose rule is wider than one of
+# its pins on the pin's layer therefore loses the rule and its wires here,
+# and is routed again at the default width.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set wide 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer_rule [$rule getLayerRule [$box getTechLayer]]
+        if {$layer_rule ne "NULL" && [$layer_rule getWidth] > min([$box getDX], [$box getDY])} {
+          set wide 1
+        }
+      }
+    }
+  }
+  if {$wide} {
+    $net setNonDefaultRule NULL
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route_continue: $name, [$net getName] loses the rule [$rule getName], wider than its port's pin, and is routed again"
+  }
+}
+
 # A PIN WITHOUT ACCESS POINT
 # On a routed database the router can stop on a pin that its saved wires
 # reach inside one routing window while all of the pin's access points lie
