@@ -434,6 +434,15 @@ The capture flop is ``SDFHx1`` (setup 35 ps and hold 5 ps at SS, 17 ps and 3 ps 
 
 A bare path from pin to flop holds only while the read-clock insertion stays under about 310 ps at SS. We therefore match the data paths to the clock with one ``HB4xp67`` behind each input buffer (about 514 cells), which covers the whole 350 ps insertion limit.
 
+The range of data delay d that each bit must keep follows from four conditions together, here with the route of 874ec36 (insertion 205.7 ps and skew 7.8 ps at SS, so Lmin = 197.9 ps):
+
+- ``func`` setup at SS: d at most (270 + 0.95 Lmin - 35) / 1.05 = 402.9 ps. The worst bit met it by 88.9 ps (lane 0) and 82.9 ps (lane 1), so the slowest bit may not grow.
+- ``func`` hold at SS and FF: with Lmax = 205.7 ps the bound on d is below zero at SS, and the worst bit met it by 187.2 ps. It does not bind.
+- ``shift`` hold: the capture flops take ``core_clk`` through the lane's clock mux, and the lane's inputs arrive at ``core_clk``'s port-register clock with a minimum delay of 0. On that route the fastest bit of lane 0 (``pc0_rd_data[149]``, a ``BUFx2`` behind the input buffer) missed by 12.0 ps at SS and 24.6 ps at FF, so the fastest bits need at least about 45 ps more delay at SS (25 ps at FF, taking FF at 0.55 of SS).
+- pin skew: the spread of d over a lane's bits, read as the spread of setup slack, at most 80 ps.
+
+Each bit's d therefore lies within 80 ps below the slowest bit's, and the slowest bit's stays where it is. Hold repair alone does not give that: it sizes each bit's delay cell to that bit's own hold, and on the route of 874ec36 the spread was 197.7 and 178.4 ps at SS. The ECO stage's ``func`` round therefore matches the lanes after its hold repair (``flow/lane_match.tcl``): every capture flop whose setup slack at SS lies more than 50 ps above its lane's worst gets a chain of HB cells in front of its D pin that brings it to about 25 ps above. The fastest bits gain about 150 ps at SS, three times what ``shift`` hold needs, and the slowest bit is not touched.
+
 Write lanes
 ~~~~~~~~~~~
 
