@@ -3,7 +3,7 @@ Integration notes
 
 ``msc_slice`` is one slice of the memory-side HBM cache controller. A chip places 32 of them, one for each HBM3E channel across two stacks, each beside its own mesh stop and HBM controller-and-PHY macro and with its own link across the die to the fabric. The slice is a hard block built flat in ASAP7. It routes signals on M2 to M7 over its whole area and has the top of its power grid on M8 and M9, so the chip routes nothing across it and reaches it only at its pins on the south and north edges.
 
-The block is not signed off. No clean routed database of the frozen RTL (73dfc0f) exists yet. The flow routes in two parts, and the first part on 874ec36 (iterations 0 to 15) leaves 225 violations for the ECO stage's route, which did not converge and was stopped; the stages after it and the sign-off run were made on that first part (run record "Route of the tree with the write lanes' launch structure"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
+The block is not signed off. The frozen RTL (73dfc0f) has a route that the router finished with no violation: the route of 874ec36, carried on from its first part by the flow's second routing stage. The sign-off run on it, without the ECO stage, passes LVS and finds 31 routing and 6 DRC violations, all on M5 on the clock trunk's double-width wires; its timing is the route's own, before any repair on extracted parasitics, and the ECO stage's route on it has not finished (run record "Route of 874ec36 carried to zero violations"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
 
 Outline
 -------
@@ -435,7 +435,7 @@ At FF the read margins are +209.4 and +206.0 ps (setup) and +218.0 and +228.1 ps
 Not signed off
 --------------
 
-The figures below are those of ``signoff/pending`` and the run records. They were measured on the database that the flow finished from the first part of the route of 874ec36 (iterations 0 to 15, frozen RTL), before the ECO stage, and are recorded in the run record "Route of the tree with the write lanes' launch structure".
+The figures below are those of ``signoff/pending`` and the run records. They were measured on the clean route of 874ec36 (frozen RTL), finished without the ECO stage, and are recorded in the run record "Route of 874ec36 carried to zero violations".
 
 .. list-table::
    :header-rows: 1
@@ -443,29 +443,26 @@ The figures below are those of ``signoff/pending`` and the run records. They wer
    * - item
      - limit
      - figure
-   * - detailed routing (``routing``, ``msc_slice:routing``)
+   * - routing rules (``msc_slice:routing``)
      - no violation
-     - 225 violations after iteration 15 of the route; the sign-off check counts 221, among them 47 shorts and 63 M2 end-of-line keep-outs, in two packed spots of the read buffer's slot table and at the channel's mouth. The rest of the route belongs to the ECO stage, whose route did not converge and was stopped.
+     - the router left none; the sign-off check finds 31 on M5 on the clock trunk's double-width nets (16 spacings, 15 Rect Only)
    * - DRC (``msc_slice:drc``)
      - no class of error beyond a stock block's
-     - 11 violations in 4 of 7 items in the 116 windows drawn (M5.W.3, M4.S.2, M5.S.2, V4.S.1-2-3), all in the slot table's spots
-   * - LVS (``msc_slice:lvs``)
-     - clean
-     - 30 shorts, left by the route; no net open
+     - 6 M5.W.3 markers in the 116 windows drawn, beside the clock trunk, whose rule doubles the M5 width
    * - setup (``msc_slice:slack``)
      - 0 ps at sign-off
-     - -204.1 ps at SS in ``func`` (503 endpoints), from ``hbm_cmd``'s ``read_head_q[1]`` through nine buffers in series. Output setup -80.9 ps at SS on ``fab_req_data`` (12 ports). The ECO stage's setup repair reached -9.8 ps in a trial on the same database.
+     - -204.2 ps at SS in ``func`` (504 endpoints), from ``hbm_cmd``'s ``read_head_q[1]`` through nine buffers in series. Output setup -78.9 ps at SS on ``fab_req_data`` (12 ports). The ECO stage's repair reached -9.5 ps on estimates; its route has not finished.
    * - hold (``msc_slice:slack``)
      - no violation
-     - -10.2 ps at FF in ``func`` (7 endpoints, the worst a scan input); -12.0, -21.3 and -24.6 ps at SS, TT and FF in ``shift`` at read lane 0's capture flops (36 endpoints at FF)
+     - -10.2 ps at FF in ``func`` (7 endpoints, the worst a scan input); -10.3, -20.4 and -23.0 ps at SS, TT and FF in ``shift`` at read lane 0's capture flops (31 endpoints at FF)
    * - ``core_clk`` skew and insertion (``core_clk_skew``, ``core_clk_insertion``)
      - 80 ps, 350 ps
-     - 122.4 ps and 411.1 ps at SS, 95.3 ps and 287.7 ps at FF
+     - 122.4 ps and 410.2 ps at SS; 95.3 ps and 287.7 ps at FF on the first part of the route
    * - read pin skew (``read_pin_skew_0``, ``read_pin_skew_1``)
      - 80 ps
-     - 197.7 and 178.4 ps at SS, 87.5 and 84.6 ps at FF; the window margins and the read clocks' skew and insertion pass
+     - 197.7 and 178.4 ps at SS, 87.5 and 84.6 ps at FF; the window margins and the read clocks' skew and insertion pass. The ECO stage's lane matching reached 49.9 and 49.7 ps at SS on estimates, not yet routed.
    * - slew (``msc_slice:electrical``)
      - Liberty limits
-     - 1,452 pins over the slew limit at SS in both modes, worst 0.458 ns in the read buffer against 0.32 ns; capacitance, fanout and port buffers pass
+     - 1,460 pins over the slew limit at SS in both modes, worst 0.456 ns in the read buffer against 0.32 ns; capacitance, fanout and port buffers pass
 
-The sign-off run on that database passes gatesim, with the fabric port's registered reset kept off the chains (22bca64), and the clock check, port registers included. The timing models and every figure above are to be measured again once the route is clean and the ECO stage has run.
+The sign-off run on that database passes LVS (no short, no net open), gatesim, with the fabric port's registered reset kept off the chains (22bca64), and the clock check, port registers included. The timing models and lane-report excerpts above come from the first part of the route and are to be written again once the ECO stage has run.

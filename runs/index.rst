@@ -463,3 +463,12 @@ Runs
      - 127,590 after iteration 0, 8,356 after 3, 225 after 15; sign-off: 221 routing, 11 DRC in 116 windows, 30 LVS shorts
      - 20,422 (sign-off)
      - 25_route_of_the_launch_tree.rst
+   * - route of 874ec36 carried to zero (second routing stage, 19b29fc and 444f0b2)
+     - second part of the route from the first part's database, twice (the first left ``core_clk``'s port open), fill, GDS, final reports, targets, lane reports, sign-off run; ECO stage on the clean route, its route at 26,084 after two iterations
+     - -204.2 (``core_clk``, SS, extracted, before the ECO stage; -9.5 on estimates after its repair)
+     - -27,472 (final report, SS, extracted)
+     - -10.2 ps at FF in func, -23.0 ps at FF in shift (extracted)
+     - (global route of the previous row)
+     - 0 after 21 iterations of the second part; sign-off: 31 routing (M5, on the trunk's double-width nets), 6 DRC in 116 windows, LVS clean
+     - 20,422 (sign-off)
+     - 26_route_continued.rst

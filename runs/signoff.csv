@@ -12,11 +12,11 @@ msc_slice,core_area_um2,53190.2
 msc_slice,die_area_um2,56045.5
 msc_slice,excepted_endpoints,1056
 msc_slice,exceptions,13
-msc_slice,hold_slack_ns,-0.024579
+msc_slice,hold_slack_ns,-0.023024
 msc_slice,max_delays_ns,1
 msc_slice,period_ns,1
-msc_slice,power_mw,109.137
-msc_slice,setup_slack_ns,-0.204143
+msc_slice,power_mw,109.14
+msc_slice,setup_slack_ns,-0.204155
 msc_slice,synth_cells,110260
 msc_slice,timed_endpoints,110882
-msc_slice,wire_length_um,1.79447e+06
+msc_slice,wire_length_um,1.79459e+06
