@@ -3,7 +3,7 @@ Integration notes
 
 ``msc_slice`` is one slice of the memory-side HBM cache controller. A chip places 32 of them, one for each HBM3E channel across two stacks, each beside its own mesh stop and HBM controller-and-PHY macro and with its own link across the die to the fabric. The slice is a hard block built flat in ASAP7. It routes signals on M2 to M7 over its whole area and has the top of its power grid on M8 and M9, so the chip routes nothing across it and reaches it only at its pins on the south and north edges.
 
-The block is not signed off. The frozen RTL (73dfc0f) has a route that the router finished with no violation: the route of 874ec36, carried on from its first part by the flow's second routing stage. The sign-off run on it, without the ECO stage, passes LVS and finds 31 routing and 6 DRC violations, all on M5 on the clock trunk's double-width wires; its timing is the route's own, before any repair on extracted parasitics, and the ECO stage's route on it has not finished (run record "Route of 874ec36 carried to zero violations"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
+The block is not signed off. The frozen RTL (73dfc0f) has a route that the router finished with no violation: the route of 874ec36, carried on from its first part by the flow's second routing stage. The sign-off run on it, without the ECO stage, passes LVS and finds 31 routing and 6 DRC violations, all on M5 on the clock trunk's double-width wires; its timing is the route's own, before any repair on extracted parasitics, and the ECO stage's route on it was stopped as not converging (run record "Route of 874ec36 carried to zero violations"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
 
 Outline
 -------
@@ -451,7 +451,7 @@ The figures below are those of ``signoff/pending`` and the run records. They wer
      - 6 M5.W.3 markers in the 116 windows drawn, beside the clock trunk, whose rule doubles the M5 width
    * - setup (``msc_slice:slack``)
      - 0 ps at sign-off
-     - -204.2 ps at SS in ``func`` (504 endpoints), from ``hbm_cmd``'s ``read_head_q[1]`` through nine buffers in series. Output setup -78.9 ps at SS on ``fab_req_data`` (12 ports). The ECO stage's repair reached -9.5 ps on estimates; its route has not finished.
+     - -204.2 ps at SS in ``func`` (504 endpoints), from ``hbm_cmd``'s ``read_head_q[1]`` through nine buffers in series. Output setup -78.9 ps at SS on ``fab_req_data`` (12 ports). The ECO stage's repair reached -9.5 ps on estimates; its route was stopped as not converging.
    * - hold (``msc_slice:slack``)
      - no violation
      - -10.2 ps at FF in ``func`` (7 endpoints, the worst a scan input); -10.3, -20.4 and -23.0 ps at SS, TT and FF in ``shift`` at read lane 0's capture flops (31 endpoints at FF)

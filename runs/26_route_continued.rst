@@ -157,7 +157,7 @@ Run: ``make eco`` on the database of the second run, beside the sign-off run. Th
     lane_match: 540 delay cells in all
     eco: 2508 cells new, resized or moved, 954 of them swapped in place, 2947 nets to route again
 
-Setup at SS after the repair, on estimates for the changed nets, was -9.5 ps in the trial of the same script on the first part's database (313 endpoints, the worst at ``pc0_wr_cmd[37]``); the lanes' spread of setup slack fell to 49.9 and 49.7 ps. Its route then began with 5,182 nets without wires (the changed nets and those that the new cells created) and gave 87,594 violations after its iteration 0 (16 min) and 26,084 after its iteration 1 (10 min), against the 360 of the main route's own continuation: the new nets were laid into a finished route without room for them. The route was still running when this record was written, and it is not judged here.
+Setup at SS after the repair, on estimates for the changed nets, was -9.5 ps in the trial of the same script on the first part's database (313 endpoints, the worst at ``pc0_wr_cmd[37]``); the lanes' spread of setup slack fell to 49.9 and 49.7 ps. Its route then began with 5,182 nets without wires (the changed nets and those that the new cells created) and gave 87,594 violations after its iteration 0 (16 min) and 26,084 after its iteration 1 (10 min), against the 360 of the main route's own continuation: the new nets were laid into a finished route without room for them. It was stopped in its iteration 2, after 47 minutes of routing, as not converging at a rate that could end in the session.
 
 The ECO stage therefore changes too much for a routed database of this density. The slew repair's 772 buffers and the lane matching's 540 cells belong before the detailed route, where the main route places their wires with the rest: the slew repair at global routing with the extracted wires' margin, and the lane matching after the tree's hold repair. The ECO stage would then keep its threshold swaps in place (954 of its changes, which keep their wires) and a few sizings. That is the next run; it starts the flow again from the tree stage, together with the trunk rule's removal from ``core_clk``'s port net.
 

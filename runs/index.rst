@@ -464,7 +464,7 @@ Runs
      - 20,422 (sign-off)
      - 25_route_of_the_launch_tree.rst
    * - route of 874ec36 carried to zero (second routing stage, 19b29fc and 444f0b2)
-     - second part of the route from the first part's database, twice (the first left ``core_clk``'s port open), fill, GDS, final reports, targets, lane reports, sign-off run; ECO stage on the clean route, its route at 26,084 after two iterations
+     - second part of the route from the first part's database, twice (the first left ``core_clk``'s port open), fill, GDS, final reports, targets, lane reports, sign-off run; ECO stage on the clean route, its route at 26,084 after two iterations, stopped
      - -204.2 (``core_clk``, SS, extracted, before the ECO stage; -9.5 on estimates after its repair)
      - -27,472 (final report, SS, extracted)
      - -10.2 ps at FF in func, -23.0 ps at FF in shift (extracted)

@@ -8,7 +8,7 @@
 
 ![Routed track use of 874ec36: the highest share of M2 to M4 in each 5 um bin, white to red at 90%; macros show white](runs/route_map.png)
 
-**Not signed off.** The frozen RTL has a detailed route that the router ended with no violation: the route of 874ec36, carried on from its first part's database by the flow's second routing stage. The full sign-off run on that route without the ECO stage ended `SIGNOFF FAIL`: 23 checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, clocks, corners, parasitics, power (109.1 mW), IR, macros, grid, placement and the constraint checks, and LVS, whose only failing item was its pending row, now removed. Routing stays open on 31 rule violations, all on M5 on the clock trunk's double-width nets (16 spacings beside `clock_trunk_00_net`, 15 Rect Only on one delayed tap net), and DRC on 6 M5.W.3 markers (a vertical M5 wire whose width is an even multiple of the minimum) in the windows drawn, beside the same trunk. Its figures are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes (runs/26_route_continued.rst). Slack stays open on setup at SS (-204.2 ps, before any repair on extracted parasitics) and on small hold misses at FF and in `shift`, and electrical on slew (1,460 pins at SS). The ECO stage that repairs them changed 2,947 nets, and its route on the clean database began with 87,594 violations; it has not finished. Every miss stands in `signoff/pending` with its figure.
+**Not signed off.** The frozen RTL has a detailed route that the router ended with no violation: the route of 874ec36, carried on from its first part's database by the flow's second routing stage. The full sign-off run on that route without the ECO stage ended `SIGNOFF FAIL`: 23 checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, clocks, corners, parasitics, power (109.1 mW), IR, macros, grid, placement and the constraint checks, and LVS, whose only failing item was its pending row, now removed. Routing stays open on 31 rule violations, all on M5 on the clock trunk's double-width nets (16 spacings beside `clock_trunk_00_net`, 15 Rect Only on one delayed tap net), and DRC on 6 M5.W.3 markers (a vertical M5 wire whose width is an even multiple of the minimum) in the windows drawn, beside the same trunk. Its figures are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes (runs/26_route_continued.rst). Slack stays open on setup at SS (-204.2 ps, before any repair on extracted parasitics) and on small hold misses at FF and in `shift`, and electrical on slew (1,460 pins at SS). The ECO stage that repairs them changed 2,947 nets, and its route on the clean database began with 87,594 violations and was stopped as not converging. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at 73dfc0f, after the seventh timing pass (runs/16_timing_pass_seven.rst). The worst setup paths that remain are set by distance rather than logic depth: on the routed database of 2d08cc1 the worst runs through nine wire buffers, and on the placement of 7268ca0 the worst crosses the core from `miss_ctl` to `csr` through six. From here on, an RTL change names in its commit the report, review finding or failing test that calls for it.
 
@@ -34,7 +34,7 @@
 | write-lane spread | at most 60 ps at each corner | 17.1 and 12.6 ps (lane 0, late and early), 19.6 and 14.8 ps (lane 1) at SS; 13.2, 11.2, 16.0 and 12.8 ps at FF; window margins at least +145.8 ps | `make lane_reports` on 874ec36 |
 | global routing | no overflow | 0 after 13 extra iterations, the flow's stage on the tree of 874ec36 (floorplan of 270e05c); 0 after 4 on the tree of 6d0ee02 with the older reductions; 93 remained after 30 on 6c11556 | runs/25_route_of_the_launch_tree.rst, runs/24_route_of_the_data_path_floorplan.rst |
 | detailed routing | no violation | 0, on 874ec36, in two parts: 225 after the first (iterations 0 to 15, 2 h 7 min on 14 threads), 0 after 21 more iterations of the second (1 h 9 min on 8 threads, after three restarts on pins without access point); the sign-off command's routing check finds 31 rule violations on M5, all on the clock trunk's double-width nets (open) | runs/26_route_continued.rst |
-| setup at SS, routed | WNS no worse than 0 at sign-off | -204.2 ps on `core_clk` (504 endpoints), +85.8 and +82.9 ps on `rd_fclk0` and `rd_fclk1`, on the clean route of 874ec36 before any repair on extracted parasitics; the ECO stage's repair reached -9.5 ps on estimates, but its route has not finished (missed) | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
+| setup at SS, routed | WNS no worse than 0 at sign-off | -204.2 ps on `core_clk` (504 endpoints), +85.8 and +82.9 ps on `rd_fclk0` and `rd_fclk1`, on the clean route of 874ec36 before any repair on extracted parasitics; the ECO stage's repair reached -9.5 ps on estimates, but its route was stopped as not converging (missed) | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
