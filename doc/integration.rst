@@ -449,10 +449,10 @@ The figures below are those of ``signoff/pending`` and the run records. They wer
    * - DRC (``msc_slice:drc``)
      - no class of error beyond a stock block's
      - 6 M5.W.3 markers in the 116 windows drawn, beside the clock trunk, whose rule doubles the M5 width
-   * - setup (``msc_slice:slack``)
+   * - setup (``msc_slice:slack:setup/func/SS``, ``msc_slice:slack:output_setup/func/SS``)
      - 0 ps at sign-off
      - -204.2 ps at SS in ``func`` (504 endpoints), from ``hbm_cmd``'s ``read_head_q[1]`` through nine buffers in series. Output setup -78.9 ps at SS on ``fab_req_data`` (12 ports). The ECO stage's repair reached -9.5 ps on estimates; its route was stopped as not converging.
-   * - hold (``msc_slice:slack``)
+   * - hold (``msc_slice:slack:hold/func/FF``, ``msc_slice:slack:hold/shift/*``)
      - no violation
      - -10.2 ps at FF in ``func`` (7 endpoints, the worst a scan input); -10.3, -20.4 and -23.0 ps at SS, TT and FF in ``shift`` at read lane 0's capture flops (31 endpoints at FF)
    * - ``core_clk`` skew and insertion (``core_clk_skew``, ``core_clk_insertion``)
@@ -461,7 +461,7 @@ The figures below are those of ``signoff/pending`` and the run records. They wer
    * - read pin skew (``read_pin_skew_0``, ``read_pin_skew_1``)
      - 80 ps
      - 197.7 and 178.4 ps at SS, 87.5 and 84.6 ps at FF; the window margins and the read clocks' skew and insertion pass. The ECO stage's lane matching reached 49.9 and 49.7 ps at SS on estimates, not yet routed.
-   * - slew (``msc_slice:electrical``)
+   * - slew (``msc_slice:electrical:slew/*``)
      - Liberty limits
      - 1,460 pins over the slew limit at SS in both modes, worst 0.456 ns in the read buffer against 0.32 ns; capacitance, fanout and port buffers pass
 
