@@ -557,9 +557,8 @@ module msc_slice_tb;
     int            window;
     int            stream;
     int            latency;
-    int            worst;
-    int            channel;
-    logic [HADDR_BITS-1:0] location;
+    int            read_worst;
+    int            write_worst;
 
     bring_up(5, 0, 16);
     for (int frame = 8; frame < 12; frame++) begin
@@ -594,37 +593,23 @@ module msc_slice_tb;
     reg_expect(REG_HITS, hits_start + stream);
 
     // One request at a time, from the mesh pins to the lane pins.
-    worst = 0;
-    u_hbm0.log_commands = 1'b1;
-    u_hbm1.log_commands = 1'b1;
+    read_worst = 0;
     for (int trial = 0; trial < 4; trial++) begin
-      u_hbm0.command_log.delete();
-      u_hbm1.command_log.delete();
-      core_cycles(20);
-      rd(lines[5 * trial + 1]);
-      wait_quiet();
-      channel  = lines[5 * trial + 1][0];
-      location = data_haddr(lines[5 * trial + 1]);
-      latency  = -1;
-      if (channel == 0) begin
-        foreach (u_hbm0.command_log[k]) begin
-          if (latency < 0 && u_hbm0.command_log[k].op == HOP_READ && u_hbm0.command_log[k].address == location) begin
-            latency = int'(u_hbm0.command_log[k].cycle - u_mesh.last_sent_cycle);
-          end
-        end
-      end else begin
-        foreach (u_hbm1.command_log[k]) begin
-          if (latency < 0 && u_hbm1.command_log[k].op == HOP_READ && u_hbm1.command_log[k].address == location) begin
-            latency = int'(u_hbm1.command_log[k].cycle - u_mesh.last_sent_cycle);
-          end
-        end
-      end
-      if (latency < 0) fail($sformatf("no HBM read command seen for hit on line %h", lines[5 * trial + 1]));
-      if (latency > worst) worst = latency;
+      measure_hit(OP_READ, lines[5 * trial + 1], latency);
+      if (latency > read_worst) read_worst = latency;
     end
-    u_hbm0.log_commands = 1'b0;
-    u_hbm1.log_commands = 1'b0;
-    report($sformatf("FIGURE hit_latency_cycles %0d", worst));
+
+    // The first write to a line sets its dirty bit and the second finds it set.
+    write_worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      measure_hit(OP_WRITE, lines[5 * trial + 2], latency);
+      if (latency > write_worst) write_worst = latency;
+      measure_hit(OP_WRITE, lines[5 * trial + 2], latency);
+      if (latency > write_worst) write_worst = latency;
+    end
+    report($sformatf("FIGURE read_hit_latency_cycles %0d", read_worst));
+    report($sformatf("FIGURE write_hit_latency_cycles %0d", write_worst));
+    report($sformatf("FIGURE hit_latency_cycles %0d", (read_worst > write_worst) ? read_worst : write_worst));
   endtask
 
   task automatic phase(input string name);
@@ -641,6 +626,140 @@ module msc_slice_tb;
   task automatic expect_written_back(input line_address_t address, input string what);
     if (!latest.exists(address)) fail($sformatf("%s: bench has no data for line %h", what, address));
     else if (main_line(address) != latest[address]) fail($sformatf("%s: main memory is stale for line %h", what, address));
+  endtask
+
+  // HIT LATENCY AND DAMAGED TAG ENTRIES
+  localparam int HIT_LATENCY_LIMIT = 6;
+
+  // The request goes alone onto an idle slice, and its latency runs from the cycle in which
+  // its header is on the mesh pins to the cycle in which its command is on the lane pins.
+  task automatic measure_hit(input logic [1:0] op, input line_address_t address, output int latency);
+    logic [1:0]            command;
+    logic [HADDR_BITS-1:0] location;
+    command  = (op == OP_WRITE) ? HOP_WRITE : HOP_READ;
+    location = data_haddr(address);
+    u_hbm0.command_log.delete();
+    u_hbm1.command_log.delete();
+    u_hbm0.log_commands = 1'b1;
+    u_hbm1.log_commands = 1'b1;
+    core_cycles(20);
+    if (op == OP_WRITE) wr(address, random_line());
+    else rd(address);
+    wait_quiet();
+
+    latency = -1;
+    if (address[0] == 1'b0) begin
+      foreach (u_hbm0.command_log[k]) begin
+        if (latency < 0 && u_hbm0.command_log[k].op == command && u_hbm0.command_log[k].address == location) begin
+          latency = int'(u_hbm0.command_log[k].cycle - u_mesh.last_sent_cycle);
+        end
+      end
+    end else begin
+      foreach (u_hbm1.command_log[k]) begin
+        if (latency < 0 && u_hbm1.command_log[k].op == command && u_hbm1.command_log[k].address == location) begin
+          latency = int'(u_hbm1.command_log[k].cycle - u_mesh.last_sent_cycle);
+        end
+      end
+    end
+    u_hbm0.log_commands = 1'b0;
+    u_hbm1.log_commands = 1'b0;
+    if (latency < 0) fail($sformatf("no HBM %s command seen for the hit on line %h", (op == OP_WRITE) ? "write" : "read", address));
+  endtask
+
+  task automatic write_hit_latency();
+    line_address_t lines [$];
+    int            latency;
+    phase("write_hit_latency");
+    for (int frame = 224; frame < 228; frame++) begin
+      for (int line = 0; line < 4; line++) lines.push_back(at(2, frame, line));
+    end
+    foreach (lines[k]) rd(lines[k]);
+    wait_idle();
+
+    // Every line is first written clean, then written dirty, then read.
+    foreach (lines[k]) begin
+      for (int pass = 0; pass < 3; pass++) begin
+        measure_hit((pass < 2) ? OP_WRITE : OP_READ, lines[k], latency);
+        if (latency > HIT_LATENCY_LIMIT) begin
+          fail($sformatf("%s hit on line %h took %0d cycles from the mesh pins to the lane pins, limit %0d",
+                         (pass < 2) ? "write" : "read", lines[k], latency, HIT_LATENCY_LIMIT));
+        end
+      end
+    end
+  endtask
+
+  // Frame first's entry is damaged by a double error in frame-tag bits 0 and 1, which makes
+  // it read as frame first + 768 of the same set. The later request goes to frame second,
+  // which has line 0 dirty, either in HBM after an eviction (other_frame) or in a good way
+  // of the set (frame second is first + 768). Either way it must see its own frame's data.
+  task automatic damaged_entry_case(input int unsigned set, input bit other_frame, input logic [1:0] op);
+    int unsigned first;
+    int unsigned second;
+    int unsigned as_read;
+    int          previous;
+    string       form;
+    string       request;
+    first   = set;
+    as_read = set + 3 * 256;
+    second  = other_frame ? set + 256 : as_read;
+    form    = other_frame ? "another frame" : "its own cached frame";
+    request = (op == OP_WRITE) ? "write" : "read";
+    phase($sformatf("damaged tag entry in set %0d read as %s, %s", set, form, request));
+
+    wr(at(1, second, 0), random_line());
+    wait_idle();
+    if (other_frame) begin
+      previous = meta_writes_of(second);
+      evict_set(set, 0);
+      wait_meta_writeback(second, previous);
+      wait_idle();
+      expect_meta(second, 1, 16'h0001, 16'h0001);
+    end
+
+    // The writes to other sets take the damaged word out of the bypass and the tag write queue.
+    wr(at(1, first, 0), random_line());
+    wait_idle();
+    reg_write(REG_ECC_INJECT, 2);
+    wr(at(1, first, 1), random_line());
+    wait_idle();
+    reg_expect(REG_ECC_INJECT, 0);
+    for (int k = 1; k <= 12; k++) wr(at(1, set + k, 0), random_line());
+    wait_idle();
+    forget_line(at(1, first, 0));
+    forget_line(at(1, first, 1));
+    reg_write(REG_UNCORRECTED_COUNT, 0);
+    reg_write(REG_STATUS, 32'h1 << META_ERROR);
+
+    if (op == OP_WRITE) wr(at(1, second, 0), random_line());
+    else rd(at(1, second, 0));
+    rd(at(1, second, 0));
+    wait_idle();
+    reg_expect(REG_UNCORRECTED_COUNT, 1);
+    reg_expect(REG_ERROR_FRAME, 32'h8000_0000 | as_read);
+    reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
+
+    // The frame's entry is unchanged after a read or a write to a dirty line, so only the
+    // next fetch shows that it has left the tag cache.
+    evict_set(set, 1);
+    wait_idle();
+    previous = meta_reads_of(second);
+    rd(at(1, second, 0));
+    wait_idle();
+    if (meta_reads_of(second) == previous) fail($sformatf("frame %0d was not fetched again after its set was evicted", second));
+    reg_expect(REG_UNCORRECTED_COUNT, 1);
+  endtask
+
+  // Frames with tags 2 and 4 to 9 are never the damaged, the requested or the misread frame.
+  function automatic void evict_set(input int unsigned set, input int unsigned line);
+    rd(at(1, set + 512, line));
+    for (int k = 4; k < 10; k++) rd(at(1, set + 256 * k, line));
+  endfunction
+
+  task automatic damaged_tag_entry();
+    damaged_entry_case(10, 1'b1, OP_WRITE);
+    damaged_entry_case(30, 1'b1, OP_READ);
+    damaged_entry_case(50, 1'b0, OP_WRITE);
+    damaged_entry_case(200, 1'b0, OP_READ);
   endtask
 
   // HAZARDS
@@ -1080,8 +1199,10 @@ module msc_slice_tb;
     wr(at(4, 64, 5), random_line());
     wait_idle();
     reg_expect(REG_ECC_INJECT, 0);
+    // The damaged entry reads as frame 832, so the read of frame 64 misses and fetches
+    // the word in HBM, which never had line 5 valid.
     forget_line(at(4, 64, 5));
-    u_mesh.push(OP_READ, at(4, 64, 5), '0, ST_META);
+    rd(at(4, 64, 5));
     wait_idle();
     reg_expect(REG_UNCORRECTED_COUNT, 1);
     // Bits 0 and 1 of the stored word are frame-tag bits, so only the set part of the
@@ -1531,7 +1652,7 @@ module msc_slice_tb;
   bit cases_ready;
 
   task automatic case_setup();
-    if (!cases_ready) bring_up(23, 0, 160);
+    if (!cases_ready) bring_up(23, 0, 320);
     cases_ready = 1'b1;
   endtask
 
@@ -1867,6 +1988,8 @@ module msc_slice_tb;
       "cex_stale_fabric_return": return 109;
       "cex_same_line_order": return 110;
       "cex_replace_reused_entry": return 111;
+      "write_hit_latency": return 112;
+      "damaged_tag_entry": return 113;
       default: return 0;
     endcase
   endfunction
@@ -2000,6 +2123,8 @@ module msc_slice_tb;
   initial begin wait (running == 109); case_setup(); cex_stale_fabric_return(); finished = 1'b1; end
   initial begin wait (running == 110); case_setup(); cex_same_line_order(); finished = 1'b1; end
   initial begin wait (running == 111); case_setup(); cex_replace_reused_entry(); finished = 1'b1; end
+  initial begin wait (running == 112); case_setup(); write_hit_latency(); finished = 1'b1; end
+  initial begin wait (running == 113); case_setup(); damaged_tag_entry(); finished = 1'b1; end
 
   task automatic start(input int number);
     finished = 1'b0;
