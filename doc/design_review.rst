@@ -96,7 +96,7 @@ First review
      - The tag-hit latency counted pin to pin was 6 cycles, not 5, with no margin left to the limit.
      - minor
      - The lane's launch register at E4 is the command register. The latency is defined as the testbench counts it, and the pipeline gives 5.
-     - ``workload`` (``FIGURE hit_latency_cycles``)
+     - ``workload`` (``FIGURE hit_latency_cycles``), ``write_hit_latency``
    * - DR-17
      - A bit error in a way that did not match causes a false miss and a second copy of the frame.
      - minor

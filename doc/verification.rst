@@ -46,7 +46,7 @@ Every run except ``workload`` ends with a disabled slice, a flush and the flush 
 Runs
 ----
 
-Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. The counterexample runs name a list of cases, each a directed sequence for a trace of the Murphi models. The bench cannot steer the pipeline, so a case repeats its trace over several request spacings and fabric latencies. The last column gives the findings of "Design review" that the run covers.
+Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. The counterexample runs name a list of cases, each a directed sequence for a trace of the Murphi models. The last two lists each end with a case of their own that does not come from the models. The bench cannot steer the pipeline, so a case repeats its trace over several request spacings and fabric latencies. The last column gives the findings of "Design review" that the run covers.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
      - contents
      - findings
    * - ``workload``
-     - Initialization, 64 lines warmed by misses, then 1,600 read hits that alternate pseudo-channels. Line and lookup rates are counted over a fixed window of 1,000 cycles, and no hit may reach the fabric. ``LOOKUPS`` and ``HITS`` must grow by the stream's length. Four single reads on an idle slice give the hit latency, from the cycle in which the request is on the mesh pins to the cycle in which its read command is on the lane pins.
+     - Initialization, 64 lines warmed by misses, then 1,600 read hits that alternate pseudo-channels. Line and lookup rates are counted over a fixed window of 1,000 cycles, and no hit may reach the fabric. ``LOOKUPS`` and ``HITS`` must grow by the stream's length. Single requests on an idle slice give the hit latency, counted from the cycle in which the request is on the mesh pins to the cycle in which its command is on the lane pins. Four reads give ``read_hit_latency_cycles``, and four lines written twice each (clean, then dirty) give ``write_hit_latency_cycles``. The worse of the two is ``hit_latency_cycles``.
      - DR-16, DR-22
    * - ``hazards``
      - Same-line chains of reads and writes on a hit, a line miss and a tag-cache miss. Sixteen requests to one frame fetch its metadata once. Three frames of one set miss together. Fifteen write hits to one entry, interleaved with lookups to the set, leave every dirty bit in the written-back word. Two frames of one metadata line are evicted together and both words stand. Before the flush, dirty frames fill set 255, the last set of the flush's tag walk, and frame 2047 in the last metadata line of the range.
@@ -85,17 +85,17 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
    * - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_writeback_after_check``, ``cex_replace_waits_older``, ``cex_replace_reused_entry``
      - Replacements against younger fills and hits, a writeback-table entry created after a same-line check, two sectors missing in one frame together, and a replacement in a frame-table entry last used by another frame while a fill of its own frame waits. The last case comes from a trace of the lookup unit test (see "Unit tests"), not from the models.
      - DR-01, DR-04, DR-25, DR-31
-   * - ``cex_victim_replaced``, ``cex_bypass_written``, ``cex_sector_pingpong``
-     - A tag-cache victim changed by a mismatching read or a write hit 0 to 7 cycles after the miss that chose it, a write that must see a replacement in the loop, and requests to two sectors of one frame that must all complete.
-     - DR-26, DR-30
-   * - ``cex_ecc_stale_correction``, ``cex_stale_fabric_return``, ``cex_same_line_order``
-     - A stored word with a single-bit error corrected while a newer update waits, with the dirty lines checked in main memory after a replacement. Eight reads open at a core reset whose old returns arrive on tags open again in the new epoch. The HBM commands of one line in request order.
-     - DR-09, DR-27
+   * - ``cex_victim_replaced``, ``cex_bypass_written``, ``cex_sector_pingpong``, ``write_hit_latency``
+     - A tag-cache victim changed by a mismatching read or a write hit 0 to 7 cycles after the miss that chose it, a write that must see a replacement in the loop, and requests to two sectors of one frame that must all complete. Sixteen valid lines on both channels are each written twice and read on an idle slice, and every one of these hits must put its command on the lane pins within 6 cycles of its request.
+     - DR-16, DR-26, DR-30
+   * - ``cex_ecc_stale_correction``, ``cex_stale_fabric_return``, ``cex_same_line_order``, ``damaged_tag_entry``
+     - A stored word with a single-bit error corrected while a newer update waits, with the dirty lines checked in main memory after a replacement. Eight reads open at a core reset whose old returns arrive on tags open again in the new epoch. The HBM commands of one line in request order. A tag entry whose frame-tag bits 0 and 1 are flipped by ``ECC_INJECT``, met by a write or a read of another frame of its set. That frame has line 0 dirty, either in HBM after an eviction or in a good way of the set, where it is also the frame that the damaged entry reads as. The request must get status 0 and its frame's data, before and after the frame is fetched again, and the error is counted once and logged as read.
+     - DR-07, DR-09, DR-17, DR-27
 
 Results
 -------
 
-All twelve runs pass on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``. Run alone (``signoff run --only lock,design,bench``), they report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw.
+All twelve runs passed on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``, before the write-hit measurement and the last two cases were added. Run alone (``signoff run --only lock,design,bench``), they report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw. With the bench as it stands, three runs fail on the RTL of 4474e15, and they stand in signoff/pending. In ``errors`` and in the list that ends with ``damaged_tag_entry`` a request that meets another frame's uncorrectable tag entry gets status 2, and its frame's data is lost. In the list that ends with ``write_hit_latency`` every write hit takes 7 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,17 @@ All twelve runs pass on c0d2143, the RTL of the fourth timing pass with the bank
      - ``workload``
      - 100.0
      - at least 100
-   * - ``hit_latency_cycles``
+   * - ``read_hit_latency_cycles``
      - ``workload``
      - 5
+     - 
+   * - ``write_hit_latency_cycles``
+     - ``workload``
+     - 7 (4474e15)
+     - 
+   * - ``hit_latency_cycles``
+     - ``workload``
+     - 7 (4474e15)
      - at most 6
    * - ``mixed_lookup_rate_pct``
      - ``mixed``

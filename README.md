@@ -18,7 +18,7 @@
 |---|---|---|---|
 | line rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
 | lookup rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
-| tag-hit latency, pin to pin | at most 6 cycles | 5 | bench `workload` on 3a7122e (CI) |
+| tag-hit latency, pin to pin | at most 6 cycles | read hit 5, write hit 7 (missed) | bench `workload` on 4474e15 |
 | setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | +1.4 ps on the frozen RTL with the read buffer's data path region (7645a39); -15.4 ps before it, -423 ps before setup repair at placement was added, -1770 ps at first; -77.3 ps after the tree and its repair, -52.4 ps with the trunk of e3796bc | runs/21_bus_plan_floorplans.rst, runs/22_clock_tree.rst |
 | setup at SS, read clocks, after placement | WNS no worse than -50 ps | +147.8 ps and +185.4 ps | runs/18_placement_setup_repair.rst |
 | hold at SS and FF | no violation | -10.2 ps at FF in `func` (7 endpoints), -10.3 and -23.0 ps at SS and FF in `shift` at read lane 0's capture flops (31 endpoints at FF), on the clean route of 874ec36 before any repair on extracted parasitics (missed); -625 ps in `shift` on 2d08cc1 | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
@@ -36,13 +36,14 @@
 | detailed routing | no violation | 0, on 874ec36, in two parts: 225 after the first (iterations 0 to 15, 2 h 7 min on 14 threads), 0 after 21 more iterations of the second (1 h 9 min on 8 threads, after three restarts on pins without access point); the sign-off command's routing check finds 31 rule violations on M5, all on the clock trunk's double-width nets (open) | runs/26_route_continued.rst |
 | setup at SS, routed | WNS no worse than 0 at sign-off | -204.2 ps on `core_clk` (504 endpoints), +85.8 and +82.9 ps on `rd_fclk0` and `rd_fclk1`, on the clean route of 874ec36 before any repair on extracted parasitics; the ECO stage's repair reached -9.5 ps on estimates, but its route was stopped as not converging (missed) | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
 
-The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
+The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, and those on 4474e15 from `tb/run.sh all`, in which nine of the twelve runs pass. The runs `errors` and the two case lists that end with `write_hit_latency` and `damaged_tag_entry` fail ("Verification", "Results"). The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
 ## Status
 
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, route map, target scripts, lane reports, netlist simulations) and the full sign-off run in both modes have been run on the first part of the route of 874ec36, where the read lanes meet their clock skew, insertion and window targets and the write lanes their spread, and the scan shift and four-state reset simulations pass (runs/25_route_of_the_launch_tree.rst). The route now converges: its second part carries the first part's database on to zero violations, and fill, GDS, final reports, target scripts, lane reports and the full sign-off run have been run on the clean route (runs/26_route_continued.rst).
 
 Open:
+- A write hit takes 7 cycles from the mesh pins to the lane pins against the limit of 6, because only reads bypass the channel's dispatch queue in `hbm_channel`. A request that meets another frame's uncorrectable tag entry gets status 2 and is served from main memory while its own frame's metadata still names the line valid in HBM, so a write is lost. The bench runs that show both fail and stand in signoff/pending.
 - The ECO stage changes too much for a routed database of this density: its slew repair (772 buffers), lane matching (540 delay cells) and hold buffers left 5,182 nets to route into the clean route, and its route gave 87,594 violations after its first iteration. The slew repair and the lane matching move before the detailed route (after the tree's repair and at global routing), so that the ECO stage keeps to threshold swaps in place and a few sizings; that starts the flow again from the tree stage (runs/26_route_continued.rst).
 - `core_clk`'s port net carries the trunk's double-width rule onto a 32 nm pin; the second routing stage now takes the rule off and reroutes the net, after a first run left the pin open without a marker. The tree stage should not give the port net the rule.
 - Routing and DRC: the sign-off command finds 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's wires, whose non-default rule doubles the M5 width: the deck forbids a vertical M5 width that is an even multiple of the minimum, and the command holds such nets to the LEF's spacing. The trunk rule needs an odd width multiple or the default width with wider spacing, in the tree stage.
