@@ -238,7 +238,7 @@ Beats from ``mesh_ingress`` are written in their cycle. Two read ports, one for 
 Lanes
 -----
 
-``hbm_cmd`` drives ``lane_valid``, ``lane_cmd`` and ``lane_data`` of each ``pc_wr``, which registers them into the launch register (E4). In the cycle after a write command ``lane_data`` carries beat 1. A read dispatched to an idle channel goes to the lane in its dispatch cycle, ahead of a miss command or fill that reaches ``hbm_cmd`` in the same cycle. It needs no order against them, because the only writes among miss commands go to the metadata region and a fill of the read's line is issued before that read can be dispatched. Other arrivals in one cycle are queued miss, fill, dispatch. A write waits one cycle in the channel's dispatch queue, so that its beat 0 read of the write buffer starts from flops. The queue's head entry is kept in a register loaded from the next values, so the write-buffer line, the slot ID and the lane address take no 8-way read, and the issue is formed for the queued head and for the bypass apart, the bypass picking last. The kind of each channel's next head, the lane data selects and the miss entry that gives a metadata pattern are registered a cycle ahead, with one copy of each select for every 32 lane bits, and the write buffer's read data select has a copy for every 32 bits of each port. ``pc_rd`` gives ``beat_valid`` and ``beat_data`` to ``hbm_cmd``, which looks up the oldest read of the channel's read-slot queue and passes the beat to the read buffer, or collects a metadata line for ``miss_ctl``.
+``hbm_cmd`` drives ``lane_valid``, ``lane_cmd`` and ``lane_data`` of each ``pc_wr``, which registers them into the launch register (E4). In the cycle after a write command ``lane_data`` carries beat 1. A dispatch to an idle channel skips the channel's dispatch queue and goes ahead of a miss command or fill that reaches ``hbm_cmd`` in the same cycle. A read goes to the lane in its dispatch cycle. A write asks in its dispatch cycle for its beat 0 read of the write buffer, addressed by ``dispatch_entry`` of the lookup result register, and goes to the lane with the data in the next cycle. A write whose read is refused enters the queue and asks again from its head. Neither needs order against the other arrivals, because the only writes among miss commands go to the metadata region, a fill of the request's line is issued before the request can be looked up, and a writeback read of its frame reaches the queue before the frame's entry is rewritten. Other arrivals in one cycle are queued miss, fill, dispatch. The queue's head entry is kept in a register loaded from the next values, so the write-buffer line, the slot ID and the lane address take no 8-way read, and the issue is formed for the queued head and for the bypass apart, the bypass picking last. The kind of each channel's next head, the lane data selects and the miss entry that gives a metadata pattern are registered a cycle ahead, with one copy of each select for every 32 lane bits, and the write buffer's read data select has a copy for every 32 bits of each port. ``pc_rd`` gives ``beat_valid`` and ``beat_data`` to ``hbm_cmd``, which looks up the oldest read of the channel's read-slot queue and passes the beat to the read buffer, or collects a metadata line for ``miss_ctl``.
 
 Registers
 ---------

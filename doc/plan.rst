@@ -193,7 +193,9 @@ Edges are ``core_clk`` rising edges, and E0 samples a request at the mesh pins.
      - write-lane launch register
      - command on the lane pins
 
-The hit latency is counted as the testbench sees it, from the cycle in which a request is driven on the mesh pins to the cycle in which its command is on the lane pins. A request driven in cycle 0 is sampled at E0, the end of that cycle, and its command is on the lane pins in cycle 5, after E4. The hit latency is therefore 5 cycles against the limit of 6.
+The hit latency is counted as the testbench sees it, from the cycle in which a request is driven on the mesh pins to the cycle in which its command is on the lane pins. A request driven in cycle 0 is sampled at E0, the end of that cycle, and a read hit's command is on the lane pins in cycle 5, after E4. The read hit latency is therefore 5 cycles against the limit of 6.
+
+A write hit takes one cycle more, because its command carries beat 0, which must first be read from the write-buffer SRAM. The channel addresses the SRAM in the cycle after E3 with the queue entry from the lookup result register. The data arrives in the next cycle and enters the launch register with the command one edge after E4, so the command is on the lane pins in cycle 6. Starting the read a cycle earlier would put the loop's outcome on the SRAM address, or read the buffer for writes that miss. The write hit latency is therefore 6 cycles, which meets the limit with no margin. Both figures are for an uncontended hit, with nothing queued in its channel and, for a write, the write buffer's port free.
 
 The loop from the tag register back to itself closes in one cycle, so back-to-back lookups to one set see every update. The bypass mux takes, newest first, the updated entry of the previous lookup when both address one set, an entry of the tag write queue when that set has a write pending, and any entry written to the SRAM in the last two cycles, which a lookup already in flight has read too early. Its selects are decoded a cycle ahead from the registered set indexes. Every source but the pass one ahead is chosen at E1, and its frame-tag match, sector match and line bits are formed there and registered, so the loop compares only the word of the pass one ahead, beside its select. The steering credit tests (at least 1, at least 2) are precomputed as well.
 

@@ -171,6 +171,8 @@ module hbm_channel
 
   // ISSUE
   logic                           bypass;
+  logic                           write_candidate;         // a write may ask for its beat 0
+  logic                           write_taken;             // a bypassed write's beat 0 read is granted
   dispatch_t                      dispatch_head;
   miss_t                          miss_head;
   fill_t                          fill_head;
@@ -243,14 +245,14 @@ module hbm_channel
   logic                           meta_head_q;             // head read is a metadata read
 
   // CANDIDATE
-  // A read dispatch goes straight to issue when nothing older waits, so a
-  // hit reaches the lane launch register in the cycle after the lookup
-  // result. A write always waits a cycle in the dispatch queue, so that its
-  // beat 0 read of the write buffer starts from flops.
+  // A dispatch goes straight to issue when nothing older waits. A read hit
+  // reaches the lane launch register in the cycle after the lookup result.
+  // A write asks for its beat 0 in that cycle, with the line from the
+  // lookup result register, and its command follows in the next cycle.
   assign bypass          = order_empty_q & dispatch_read;
 
   always_comb begin
-    if (bypass) begin
+    if (order_empty_q) begin
       dispatch_head.write   = dispatch_write;
       dispatch_head.address = dispatch_address;
       dispatch_head.entry   = dispatch_entry;
@@ -306,9 +308,11 @@ module hbm_channel
   assign issue_bypass = lane_free & read_room & slot_grant;
   assign issue_read   = bypass ? issue_bypass : issue_queued;
   assign issue_direct = head_direct_q & lane_free & !second_stage_q;
-  assign wbuf_request = is_write_q & lane_free;
+  assign write_candidate = order_empty_q ? dispatch_write : is_write_q;
+  assign wbuf_request = write_candidate & lane_free;
   assign prefetch     = wbuf_request & wbuf_go;
-  assign pop_queued   = issue_queued | issue_direct | prefetch | fill_granted;
+  assign write_taken  = order_empty_q & prefetch;
+  assign pop_queued   = issue_queued | issue_direct | (is_write_q & lane_free & wbuf_go) | fill_granted;
   assign pop          = bypass ? (issue_bypass | issue_direct | prefetch | fill_granted) : pop_queued;
 
   assign slot_respond         = is_response_read;
@@ -327,9 +331,7 @@ module hbm_channel
   assign half_read_slot  = fill_head_slot_q;
 
   assign wbuf_second = write_stage_q;
-  // A beat 0 read is asked only by a queued write, so the line comes from
-  // the queue head and not through the read bypass.
-  assign wbuf_line   = write_stage_q ? stage_entry_q : queued_head_q.entry;
+  assign wbuf_line   = write_stage_q ? stage_entry_q : dispatch_head.entry;
 
   // WRITE STAGES
   always_ff @(posedge clk) begin
@@ -346,7 +348,7 @@ module hbm_channel
 
   always_ff @(posedge clk) begin
     if (prefetch) begin
-      stage_address_q <= queued_address;
+      stage_address_q <= order_empty_q ? dispatch_address : queued_address;
       stage_entry_q   <= dispatch_head.entry;
       stage_id_q      <= dispatch_head.id;
       stage_status_q  <= dispatch_head.status;
@@ -478,7 +480,7 @@ module hbm_channel
   assign done_status = stage_status_q;
 
   // DISPATCH QUEUE
-  assign dispatch_push       = dispatch_write | (dispatch_read & !(order_empty_q & pop));
+  assign dispatch_push       = (dispatch_write & !write_taken) | (dispatch_read & !(order_empty_q & pop));
   assign dispatch_pop        = !bypass & pop_queued & (order_count_q != 5'd0) & (order_head_code_q == FROM_DISPATCH);
   assign dispatch_count_next = dispatch_count_q + 4'(dispatch_push) - 4'(dispatch_pop);
   assign space_next          = dispatch_count_next <= 4'(DISPATCH_DEPTH - DISPATCH_SPACE);
@@ -643,11 +645,12 @@ module hbm_channel
 
   // ORDER QUEUE
   // Commands leave in the order they arrived. Arrivals in one cycle are
-  // ordered miss, fill, dispatch, except that a read which goes straight to
-  // issue leaves ahead of them, so the bypass does not wait for the miss
-  // and fill ports. A read needs no order against them: the only writes
-  // among misses go to the metadata region, and a fill of the read's line
-  // is issued before that read can be dispatched.
+  // ordered miss, fill, dispatch, except that a dispatch which goes straight
+  // to issue leaves ahead of them, so the bypass does not wait for the miss
+  // and fill ports. It needs no order against them. The only writes among
+  // misses go to the metadata region, a fill of the dispatch's line is
+  // issued before the dispatch can be looked up, and a writeback read of
+  // its frame reaches the queue before the frame's entry is rewritten.
 
   assign order_pop        = !bypass & pop_queued;
   assign order_count_next = order_count_q + 5'(order_pushes) - 5'(order_pop);

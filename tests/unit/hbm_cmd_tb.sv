@@ -168,6 +168,7 @@ module hbm_cmd_tb;
     logic [LA_BITS-1:0]    line;
     int                    channel;
     longint                arrival;
+    bit                    idle;       // a write that found its channel and the write buffer free
   } command_t;
 
   typedef struct {
@@ -211,6 +212,8 @@ module hbm_cmd_tb;
   int     commands;
   int     fast_reads;
   int     idle_reads;
+  int     fast_writes;
+  int     idle_writes;
   int     lines_counted;
   int     lines_issued;
   int     issue_pct;
@@ -375,14 +378,29 @@ module hbm_cmd_tb;
   endtask
 
   // Commands that arrive in one cycle are queued miss, fill, dispatch. A
-  // read to a channel with nothing waiting that is on the lane at once goes
-  // ahead of the others.
+  // dispatch to a channel with nothing waiting goes ahead of the others when
+  // it starts at once: a read on the lane, a write with its beat 0 read of
+  // the write buffer granted.
   task automatic take_arrivals();
     bit read_first;
-    read_first = dispatch_hbm && dispatch_command.kind == KIND_READ
-                 && expected_size(dispatch_command.channel) == 0 && lane_valid[dispatch_command.channel];
-    if (read_first) begin
-      idle_reads++;
+    bit write_first;
+    read_first  = dispatch_hbm && dispatch_command.kind == KIND_READ
+                  && expected_size(dispatch_command.channel) == 0 && lane_valid[dispatch_command.channel];
+    write_first = dispatch_hbm && dispatch_command.kind == KIND_WRITE
+                  && expected_size(dispatch_command.channel) == 0 && pending_wbuf && pending_wbuf_upper == 0
+                  && pending_wbuf_line == dispatch_command.entry;
+    // The write buffer is free for a beat 0 read when no mesh beat 0 is
+    // written, no beat 1 is due and the other channel has nothing waiting.
+    dispatch_command.idle = dispatch_hbm && dispatch_command.kind == KIND_WRITE
+                            && expected_size(0) == 0 && expected_size(1) == 0
+                            && !(wbuf_write_valid && !wbuf_write_beat) && !beat1_due[0] && !beat1_due[1];
+    if (dispatch_command.idle) begin
+      idle_writes++;
+    end
+    if (read_first || write_first) begin
+      if (read_first) begin
+        idle_reads++;
+      end
       push_expected(dispatch_command.channel, dispatch_command);
     end
     if (miss_valid && miss_ready) begin
@@ -393,7 +411,7 @@ module hbm_cmd_tb;
       push_expected(fill_command.channel, fill_command);
       fill_pending = 1'b0;
     end
-    if (dispatch_hbm && !read_first) begin
+    if (dispatch_hbm && !read_first && !write_first) begin
       if (expected_size(dispatch_command.channel) == 0 && dispatch_command.kind == KIND_READ) begin
 
         idle_reads++;
@@ -623,6 +641,9 @@ module hbm_cmd_tb;
             if (op != HOP_WRITE || lane_data[channel] !== pattern(1, command.entry, 0)) begin
               fail($sformatf("channel %0d write beat 0 differs", channel));
             end
+            if (command.idle && command.arrival + 1 == cycle) begin
+              fast_writes++;
+            end
             beat1_expected[channel] = pattern(1, command.entry, 1);
             freed = 1'b1;
             done  = 1'b1;
@@ -711,6 +732,8 @@ module hbm_cmd_tb;
     commands       = 0;
     fast_reads     = 0;
     idle_reads     = 0;
+    fast_writes    = 0;
+    idle_writes    = 0;
     lines_counted  = 0;
     lines_issued   = 0;
     dispatch_hbm   = 1'b0;
@@ -743,6 +766,15 @@ module hbm_cmd_tb;
     $display("hbm_cmd_tb: %0d of %0d reads to an idle channel issued in their dispatch cycle", fast_reads, idle_reads);
     if (fast_reads != idle_reads || idle_reads == 0) begin
       fail("a read to an idle channel took an extra cycle");
+    end
+
+    // Sparse writes: every write to an idle channel, with the write buffer
+    // free, must reach the lane in the cycle after its dispatch.
+    write_pct = 50;
+    run_phase("writes", 2000);
+    $display("hbm_cmd_tb: %0d of %0d writes to an idle channel issued in the cycle after dispatch", fast_writes, idle_writes);
+    if (fast_writes != idle_writes || idle_writes == 0) begin
+      fail("a write to an idle channel took an extra cycle");
     end
 
     // Full dispatch rate with every command kind and refusals.
