@@ -376,6 +376,34 @@ Steering
 
 With ``STEER_ENABLE`` set, the slice counts the lines moved by HBM (reads, writes, fills, metadata) and by the fabric in each interval of 2^(8 + ``INTERVAL_LOG2``) cycles. At the end of an interval the credit for the next is set to RATIO x HBM_LINES / 64 - FABRIC_LINES, limited to 0 and 1023. Each clean read hit and each read line miss that finds a credit uses one. A clean read hit is then served by a fabric read, and a read line miss is served by the fabric without a fill. The method follows "Near-Optimal Access Partitioning for Memory Hierarchies with Multiple Heterogeneous Bandwidth Sources" (Gaur et al.), section IV. Steering never changes the data that a request sees.
 
+Metadata errors
+---------------
+
+Tag-cache entries and HBM metadata words carry SECDED check bits. A single error is corrected and counted in ``CORRECTED_COUNT``, and the request goes on as usual. An uncorrectable word or entry is counted in ``UNCORRECTED_COUNT``, its frame is logged in ``ERROR_FRAME`` and ``STATUS.META_ERROR`` is set. The request that meets it completes as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - uncorrectable word or entry
+     - request
+     - metadata afterwards
+   * - the HBM word fetched for the request's frame
+     - status 2
+     - the frame's invalid entry in the tag cache, written to HBM when evicted
+   * - a tag entry whose frame tag as read is the request's frame, with no other way of the set holding that frame
+     - status 2
+     - the frame's invalid entry in the tag cache, written to HBM when evicted
+   * - a tag entry whose frame tag as read is the request's frame, with another way holding that frame
+     - status 0, served from that way
+     - the damaged entry is dropped
+   * - a tag entry of another frame
+     - status 0, served from its frame's entry, which is fetched if it is not cached
+     - the damaged entry is dropped
+
+So no request gets status 2 because its lookup met another frame's uncorrectable entry. A request with status 2 is served by main memory: a read returns main memory's line and a write is written there. Later requests to the frame find its invalid entry and read main memory until the line is written again. A request whose sector replacement has already started when its frame's entry turns out uncorrectable completes with status 0, because the new sector starts with every line invalid.
+
+A double error cannot be located, so the slice takes the frame tag as read, and this leaves a limit. A double error that changes the frame-tag bits of an entry makes it read as another frame's entry. The frame that owned the entry gets no invalid entry, so its changes held only in the tag cache are lost. Its set is logged, but its later requests get status 0 from its older HBM word. The same happens to an entry with intact frame-tag bits when the first lookup to meet it is of another frame. If the changed frame tag names a frame that no way holds, a lookup of that frame takes the frame's metadata as lost, and the frame's HBM word is replaced by the invalid word when the entry is evicted.
+
 Resets
 ------
 

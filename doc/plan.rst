@@ -71,7 +71,8 @@ Lookup outcomes
 Errors are handled as follows.
 
 - SECDED is checked on all four ways of every lookup. A lookup that read any way with an error is cancelled and replays after that way has been corrected through the tag write queue, and the corrected word is counted. An error in a way that has a newer copy in the bypass is ignored (see "Ordering rules").
-- An uncorrectable tag entry or metadata word is replaced by an invalid entry. Its frame is logged in ``ERROR_FRAME``, ``UNCORRECTED_COUNT`` and ``STATUS.META_ERROR`` are set, and the request completes from main memory with the metadata-error status.
+- An uncorrectable metadata word fetched from HBM is installed as the invalid entry of its frame. The frame is logged in ``ERROR_FRAME``, ``UNCORRECTED_COUNT`` and ``STATUS.META_ERROR`` are set, and the request completes from main memory with the metadata-error status.
+- A lookup that meets an uncorrectable tag entry logs and counts it in the same way. If the entry's frame tag as read is the request's frame and no other way of the set holds that frame, the frame's metadata is lost. The way then becomes the frame's invalid entry, marked changed so that it is written to HBM when evicted, and the request completes from main memory with the metadata-error status. In every other case the way is dropped and the request replays, so it goes on with its frame's way or as a tag-cache miss and completes normally. A lookup that meets another frame's uncorrectable entry therefore never gets the metadata-error status.
 - A slice mismatch or a reserved opcode gets an error response at once and makes no HBM or fabric access.
 - A fabric return with the old epoch or with a tag that has nothing outstanding is dropped and counted.
 
@@ -246,7 +247,7 @@ The stage delays below are read from the kit's RVT Liberty at SS (0.63 V, 100 C)
      -
      - 269
 
-SECDED runs beside the loop. The syndromes of the four SRAM words are formed at E1 and registered, so the loop only tests them, about 135 ps from the tag register to the cancel that gates the update. The SRAM paths rest on the macros' typical-only timing (clock to output 218 ps, setup 50 ps), which sign-off derates by 10% at every corner, so we count 240 ps and 55 ps. The tag read into the tag register needs 240 ps, 60 ps of wire and buffer, 35 ps of setup, 30 ps of uncertainty and 80 ps of skew, 445 ps in all. The syndrome tree (five levels) and the frame-tag compare with its source select (six levels) behind the SRAM add up to 270 ps, so the longest SRAM path at E1 is about 715 ps. The drain from a read-buffer SRAM to the response register under the mesh pins needs 240 ps, 90 ps of bypass mux, about 200 ps of repeated wire over up to 200 um and the same 145 ps of setup, uncertainty and skew, 675 ps in all. These SRAM figures are estimates.
+SECDED runs beside the loop. The syndromes of the four SRAM words are formed at E1 and registered, so the loop only tests them, about 135 ps from the tag register to the cancel that gates the update. Whether another way holds the frame of a double error is taken from the frame matches registered at E1, not from the loop's compare. That answer holds only if the pass one ahead has changed neither a word nor a valid flag of the set, and otherwise the pass replays without acting on the error. The SRAM paths rest on the macros' typical-only timing (clock to output 218 ps, setup 50 ps), which sign-off derates by 10% at every corner, so we count 240 ps and 55 ps. The tag read into the tag register needs 240 ps, 60 ps of wire and buffer, 35 ps of setup, 30 ps of uncertainty and 80 ps of skew, 445 ps in all. The syndrome tree (five levels) and the frame-tag compare with its source select (six levels) behind the SRAM add up to 270 ps, so the longest SRAM path at E1 is about 715 ps. The drain from a read-buffer SRAM to the response register under the mesh pins needs 240 ps, 90 ps of bypass mux, about 200 ps of repeated wire over up to 200 um and the same 145 ps of setup, uncertainty and skew, 675 ps in all. These SRAM figures are estimates.
 
 Ordering rules
 --------------

@@ -611,6 +611,29 @@ module tag_pipe
   assign error_double = double_way[error_index];
   assign error_tag    = e2_raw_q[error_index][FTAG_BITS-1:0];
 
+  // A double error whose stored tag names the pass's frame loses that frame
+  // only if no other way holds it. The test takes the matches registered at
+  // E1 and not the loop's compare, so it is exact only while the pass one
+  // ahead has left the set's words and flags as E1 saw them. Otherwise the
+  // pass replays and the test is made again.
+  logic [WAYS-1:0] holds_frame;
+  logic [WAYS-1:0] lost_way;
+  logic            set_settled;
+  logic            error_own;
+  logic            error_lost;
+
+  assign holds_frame = e2_valid_bits_q & e2_older_match_q;
+  assign set_settled = !(e2_same_set_1_q && (e3_update_q || e3_valid_bits_q != e2_valid_bits_q));
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      lost_way[w] = e2_older_match_q[w] && (holds_frame & ~(WAYS'(1) << w)) == '0;
+    end
+  end
+
+  assign error_own  = e2_older_match_q[error_index];
+  assign error_lost = lost_way[error_index];
+
   // LOOP: COMPARE AND LINE BITS
   // The line bits and the sector match are formed on all four ways while
   // the frame-tag compare resolves. The 56-bit hit word is selected by a
@@ -627,7 +650,6 @@ module tag_pipe
   logic            sector_match;
   logic            line_valid;
   logic            line_dirty;
-  logic            good_hit;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -657,7 +679,6 @@ module tag_pipe
   assign sector_match = (sector_hit & tag_hit) != '0;
   assign line_valid   = (line_valid_way & tag_hit) != '0;
   assign line_dirty   = (line_dirty_way & tag_hit) != '0;
-  assign good_hit     = (tag_hit & ~error_way) != '0;
 
   // LOOP: CONDITIONS FROM NEIGHBOURS
   logic in_flight_frame;
@@ -871,9 +892,12 @@ module tag_pipe
 
     end else if (any_error) begin
       // SECDED error in a present way: the pass is cancelled. A single error
-      // is corrected through the write queue. A double error makes the way
-      // the invalid entry of the request's frame when its stored tag is that
-      // frame's, and otherwise drops it from the tag cache.
+      // is corrected through the write queue. A double error drops the way,
+      // unless its stored tag names the pass's frame and no other way holds
+      // that frame. The frame's metadata is then lost, and the way becomes
+      // its invalid entry, marked changed so that eviction writes it to HBM.
+      // An install's frame is in flight and a flush pass has none, so a
+      // damaged way never names theirs.
       next_result_valid = e2_kind_q == K_LOOKUP;
       next_result_state = S_WAITING;
       next_event        = (e2_kind_q == K_LOOKUP) ? EV_NONE : EV_BLOCKED;
@@ -882,17 +906,16 @@ module tag_pipe
         next_update      = 1'b1;
         next_update_data = corrected;
         next_corrected   = 1'b1;
-      end else if (error_tag == e2_frame_q[19:8]) begin
+      end else if (!error_own || e2_kind_q == K_INSTALL || e2_kind_q == K_FLUSH || (set_settled && !error_lost)) begin
+        next_valid_bits[error_index]   = 1'b0;
+        next_changed_bits[error_index] = 1'b0;
+        next_uncorrected               = 1'b1;
+      end else if (set_settled) begin
         next_update                    = 1'b1;
         next_update_data               = invalid_entry;
         next_changed_bits[error_index] = 1'b1;
         next_uncorrected               = 1'b1;
         next_result_meta_error         = e2_kind_q == K_LOOKUP;
-      end else begin
-        next_valid_bits[error_index]   = 1'b0;
-        next_changed_bits[error_index] = 1'b0;
-        next_uncorrected               = 1'b1;
-        next_result_meta_error         = e2_kind_q == K_LOOKUP && !good_hit;
       end
 
     end else if (e2_kind_q == K_LOOKUP) begin

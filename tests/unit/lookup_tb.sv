@@ -1125,24 +1125,63 @@ module lookup_tb;
 
   task automatic test_errors();
     int id;
+    int unsigned counted;
     $display("lookup_tb: decode errors and double-bit tag error");
     id = seq_counter % 4096;
     request(OP_READ, make_line(1, 200, 0), ST_SLICE);
     request(2'd2, make_line(1, 200, 1), ST_UNSUPPORTED);
     wait_idle();
-    // A double error in the frame's own word makes it the invalid entry and
-    // the request is served by main memory with status 2.
+    // The injected double error flips frame-tag bits 0 and 1, so frame 201's
+    // entry reads as frame 969's. A lookup of 969, which no other way holds,
+    // finds its metadata lost and is served by main memory with status 2.
+    // Frame 201 then meets no entry of its own and fetches its older word.
     request(OP_READ, make_line(1, 201, 0));
     wait_idle();
     ecc_inject_mode <= 2'd2;
+    counted = uncorrected_seen;
     request(OP_WRITE, make_line(1, 201, 4));
     wait_idle();
+    last_write.delete(longint'(make_line(1, 201, 4)));
+    id = seq_counter % 4096;
+    request(OP_READ, make_line(1, 969, 4));
+    wait_idle();
+    if (!request_meta[id]) fail("lookup of the frame a damaged entry names was not given status 2");
+    if (uncorrected_seen != counted + 1) fail("double error not counted once");
     id = seq_counter % 4096;
     request(OP_READ, make_line(1, 201, 4));
     wait_idle();
-    if (!request_meta[id]) fail("read after a double tag error was not given status 2");
-    if (uncorrected_seen == 0) fail("double error not counted");
-    last_write.delete(longint'(make_line(1, 201, 4)));
+    if (request_meta[id]) fail("lookup of the frame that owned a damaged entry was given status 2");
+
+    // Frame 202's damaged entry reads as frame 970, which another way holds.
+    // A write to 970 goes on with that way.
+    request(OP_READ, make_line(1, 970, 0));
+    request(OP_READ, make_line(1, 202, 0));
+    wait_idle();
+    ecc_inject_mode <= 2'd2;
+    request(OP_WRITE, make_line(1, 202, 4));
+    wait_idle();
+    last_write.delete(longint'(make_line(1, 202, 4)));
+    id = seq_counter % 4096;
+    request(OP_WRITE, make_line(1, 970, 0));
+    request(OP_READ, make_line(1, 970, 0));
+    wait_idle();
+    if (request_meta[id]) fail("write to a frame held by a good way was given status 2");
+    if (uncorrected_seen != counted + 2) fail("second double error not counted once");
+
+    // Frame 203's damaged entry reads as frame 971. A write to frame 459 of
+    // the same set meets it as another frame's entry and completes normally.
+    request(OP_READ, make_line(1, 203, 0));
+    wait_idle();
+    ecc_inject_mode <= 2'd2;
+    request(OP_WRITE, make_line(1, 203, 4));
+    wait_idle();
+    last_write.delete(longint'(make_line(1, 203, 4)));
+    id = seq_counter % 4096;
+    request(OP_WRITE, make_line(1, 459, 0));
+    request(OP_READ, make_line(1, 459, 0));
+    wait_idle();
+    if (request_meta[id]) fail("write that met another frame's damaged entry was given status 2");
+    if (uncorrected_seen != counted + 3) fail("third double error not counted once");
   endtask
 
   task automatic test_random(input int count, input int seed);
