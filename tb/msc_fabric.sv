@@ -21,10 +21,26 @@ module msc_fabric
   input  logic           fab_rsp_credit
 );
 
+  // EPOCH FIELD
+  // The epoch is echoed as a whole: bit 0 and bits 55:50 of the request header
+  // return in bit 8 and bits 15:10 of the response header.
+  localparam int EPOCH_BITS = 7;
+
+  typedef logic [EPOCH_BITS-1:0] epoch_t;
+
+  function automatic epoch_t request_epoch(input logic [63:0] header);
+    return {header[55:50], header[9]};
+  endfunction
+
+  function automatic logic [15:0] response_header(input logic kind, input logic [6:0] tag, input epoch_t value,
+                                                  input logic beat);
+    return {value[6:1], beat, value[0], tag, kind};
+  endfunction
+
   typedef struct {
     logic          op;             // 0 read, 1 write
     logic [6:0]    tag;
-    logic          epoch;
+    epoch_t        epoch;
     line_address_t address;
     longint        ready;
     bit            counted;        // open in the scoreboard
@@ -36,6 +52,7 @@ module msc_fabric
   bit hold_acks;
   bit hold_reads;
   bit deliver_stale;
+  bit hold_stale;                  // keep old returns back, and out of the idle test
   int stale_after;                 // new requests to wait for before old returns come
   int request_credit_limit;
   int first_grant;
@@ -57,7 +74,10 @@ module msc_fabric
   int            reset_cycles;
   int            first_credit_cycle;
   bit            epoch_known;
-  logic          epoch;
+  epoch_t        epoch;
+  bit            earlier_known;
+  epoch_t        earlier_epoch;    // epoch of the last requests before a reset
+  int            releases_since;   // reset releases since those requests
   bit            write_in_progress;
   pending_t      write_entry;
   logic [255:0]  write_beat;
@@ -83,6 +103,7 @@ module msc_fabric
     hold_acks            = 1'b0;
     hold_reads           = 1'b0;
     deliver_stale        = 1'b0;
+    hold_stale           = 1'b0;
     stale_after          = 1;
     request_credit_limit = 63;
     first_grant          = 20;
@@ -100,7 +121,10 @@ module msc_fabric
     reset_cycles         = 0;
     first_credit_cycle   = -1;
     epoch_known          = 1'b0;
-    epoch                = 1'b0;
+    epoch                = '0;
+    earlier_known        = 1'b0;
+    earlier_epoch        = '0;
+    releases_since       = 0;
     write_in_progress    = 1'b0;
     write_beat           = '0;
     second_beat          = 1'b0;
@@ -124,7 +148,7 @@ module msc_fabric
 
   // TEST INTERFACE
   function automatic bit idle();
-    return pending.size() == 0 && stale.size() == 0 && injected.size() == 0 && !second_beat
+    return pending.size() == 0 && (stale.size() == 0 || hold_stale) && injected.size() == 0 && !second_beat
            && !write_in_progress;
   endfunction
 
@@ -152,7 +176,7 @@ module msc_fabric
     return count;
   endfunction
 
-  function automatic void inject(input logic kind, input logic [6:0] tag, input logic stray_epoch);
+  function automatic void inject(input logic kind, input logic [6:0] tag, input epoch_t stray_epoch);
     pending_t entry;
     entry.op      = kind;
     entry.tag     = tag;
@@ -189,19 +213,25 @@ module msc_fabric
     else request_credits--;
     entry.op      = fab_req_hdr[0];
     entry.tag     = fab_req_hdr[8:2];
-    entry.epoch   = fab_req_hdr[9];
+    entry.epoch   = request_epoch(fab_req_hdr);
     entry.address = fab_req_hdr[49:10];
     entry.counted = 1'b0;
-    if (fab_req_hdr[63:50] != 0 || fab_req_hdr[1] != 1'b0) begin
+    if (fab_req_hdr[63:56] != 0 || fab_req_hdr[1] != 1'b0) begin
       fail($sformatf("fabric request header %h has reserved bits or op set", fab_req_hdr));
     end
     if (entry.address[8:4] != slice_number[4:0]) begin
       fail($sformatf("fabric request for line %h carries slice %0d, configured %0d",
                      entry.address, entry.address[8:4], slice_number));
     end
+    // An epoch that comes back within three resets would let old returns through.
     if (!epoch_known) begin
-      epoch_known = 1'b1;
-      epoch       = entry.epoch;
+      if (earlier_known && releases_since <= 3 && entry.epoch == earlier_epoch) begin
+        fail($sformatf("fabric request with epoch %0d after %0d core resets, the epoch of the requests before them",
+                       entry.epoch, releases_since));
+      end
+      epoch_known    = 1'b1;
+      epoch          = entry.epoch;
+      releases_since = 0;
     end else if (entry.epoch != epoch) begin
       fail($sformatf("fabric request with epoch %0d, current epoch %0d", entry.epoch, epoch));
     end
@@ -249,7 +279,7 @@ module msc_fabric
     logic [15:0] header;
     line_t       data;
     response_credits--;
-    header = {6'h0, 1'b0, entry.epoch, entry.tag, entry.op};
+    header = response_header(entry.op, entry.tag, entry.epoch, 1'b0);
     fab_rsp_valid <= 1'b1;
     fab_rsp_hdr   <= header;
     responses_sent++;
@@ -283,7 +313,7 @@ module msc_fabric
       strays_sent++;
       return;
     end
-    if (stale.size() > 0 && deliver_stale && (requests_since_reset >= stale_after || cycles_since_release > 400)) begin
+    if (stale.size() > 0 && deliver_stale && !hold_stale && (requests_since_reset >= stale_after || cycles_since_release > 400)) begin
       if (stale[0].op ? write_tags[stale[0].tag] : read_tags[stale[0].tag]) stale_on_open_tag++;
       send(stale.pop_front(), 1'b0);
       stale_sent++;
@@ -328,7 +358,15 @@ module msc_fabric
         fail("fabric request or response credit while the core is in reset");
       end
     end else begin
-      if (reset_cycles > 0 && epoch_known) epoch = ~epoch;
+      if (reset_cycles > 0) begin
+        if (epoch_known) begin
+          earlier_known  = 1'b1;
+          earlier_epoch  = epoch;
+          releases_since = 0;
+        end
+        epoch_known = 1'b0;
+        releases_since++;
+      end
       reset_cycles = 0;
       cycles_since_release++;
 

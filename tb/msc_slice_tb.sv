@@ -1525,6 +1525,70 @@ module msc_slice_tb;
     flush_and_check();
   endtask
 
+  // WRITES DURING A FLUSH
+  // The writes go out on credits granted before CTRL.ENABLE was cleared, one every 250
+  // cycles, so that they meet the flush's tag walk and line walk alike.
+  task automatic test_flush_traffic();
+    line_address_t lines [$];
+    longint        start;
+    int            frames;
+    int            held;
+    int            stale_lines;
+
+    bring_up(25, 0, 64);
+    held  = -1;
+    start = cycle;
+    while (held != u_mesh.held_credits() && cycle - start < 400) begin
+      held = u_mesh.held_credits();
+      core_cycles(40);
+    end
+    frames = u_mesh.held_credits();
+    report($sformatf("mesh request credits held: %0d", frames));
+
+    phase("a dirty line in each frame");
+    for (int k = 0; k < frames; k++) wr(at(1, 40 + 3 * k, 0), random_line());
+    wait_idle();
+
+    phase("writes on held credits while the flush runs");
+    u_mesh.pause = 1'b1;
+    start = cycle;
+    while (u_mesh.held_credits() < frames && cycle - start < 400) core_cycles(1);
+    if (u_mesh.held_credits() < frames) fail($sformatf("only %0d mesh request credits came back", u_mesh.held_credits()));
+    set_ctrl(32'h0);
+    wait_status(IDLE, 1'b1, 2000, "STATUS.IDLE before the flush");
+    reg_write(REG_COMMAND, FLUSH_START);
+    for (int k = 0; k < frames; k++) begin
+      lines.push_back(at(1, 40 + 3 * k, 1));
+      wr(lines[k], random_line(), 250);
+    end
+    core_cycles(2);
+    u_mesh.pause = 1'b0;
+    wait_status(FLUSH_DONE, 1'b1, 20000, "first flush");
+    wait_idle(10000);
+
+    phase("second flush on the idle slice");
+    reg_write(REG_COMMAND, FLUSH_START);
+    wait_status(FLUSH_DONE, 1'b1, 20000, "second flush");
+    wait_status(FLUSH_BUSY, 1'b0, 1000, "second flush busy");
+    wait_quiet();
+    stale_lines = 0;
+    foreach (lines[k]) if (main_line(lines[k]) != latest[lines[k]]) stale_lines++;
+    if (stale_lines > 0) begin
+      fail($sformatf("after the second flush main memory is stale for %0d of the %0d lines written during the first",
+                     stale_lines, frames));
+    end
+
+    phase("read back with steering");
+    reg_write(REG_STEER_CFG, 32'h2FF);
+    set_ctrl(CTRL_ENABLE | CTRL_STEER);
+    foreach (lines[k]) begin
+      rd(lines[k]);
+      rd(at(1, 40 + 3 * k, 0));
+    end
+    wait_idle();
+    flush_and_check();
+  endtask
+
   // COUNTEREXAMPLES
   // Each case reproduces a trace of the protocol or pipeline model at the ports. The bench
   // cannot steer the pipeline, so a case repeats its trace over a few spacings and latencies.
@@ -1989,6 +2053,7 @@ module msc_slice_tb;
   initial begin wait (running == 7); test_registers(); finished = 1'b1; end
   initial begin wait (running == 8); test_reset_core(); finished = 1'b1; end
   initial begin wait (running == 9); test_mixed(); finished = 1'b1; end
+  initial begin wait (running == 10); test_flush_traffic(); finished = 1'b1; end
   initial begin wait (running == 101); case_setup(); cex_replace_younger_fill(); finished = 1'b1; end
   initial begin wait (running == 102); case_setup(); cex_replace_younger_hit(); finished = 1'b1; end
   initial begin wait (running == 103); case_setup(); cex_writeback_after_check(); finished = 1'b1; end
@@ -2022,6 +2087,7 @@ module msc_slice_tb;
       "registers": start(7);
       "reset_core": start(8);
       "mixed": start(9);
+      "flush_traffic": start(10);
       default: begin
         first = 0;
         for (int k = 0; k <= test.len(); k++) begin
