@@ -1589,6 +1589,102 @@ module msc_slice_tb;
     flush_and_check();
   endtask
 
+  // ERRORS MET BY THE FLUSH
+  task automatic expect_invalid_after_flush(input int unsigned frame);
+    if (meta_of(frame) != invalid_word_of(frame)) begin
+      fail($sformatf("after the flush the uncorrectable word of frame %0d is still %h in HBM", frame, meta_of(frame)));
+    end
+  endtask
+
+  task automatic clear_error_registers();
+    reg_write(REG_CORRECTED_COUNT, 0);
+    reg_write(REG_UNCORRECTED_COUNT, 0);
+    reg_write(REG_STATUS, 32'h1 << META_ERROR);
+  endtask
+
+  task automatic test_flush_errors();
+    logic [63:0] word;
+    logic [31:0] logged;
+    int          set_bits [$];
+    int          unused [4];
+    int          pairs [4][2];
+    line_address_t lost;
+
+    // The frames that the evictions pass through lie beyond the flushed range, which
+    // keeps each of the four flushes short.
+    bring_up(27, 0, 200);
+    init_count = 32;
+    reg_write(REG_INIT_COUNT, 32);
+
+    // Each stored word loses one of its set bits among 12 to 55.
+    phase("single errors in stored words");
+    for (int k = 0; k < 8; k++) wr(at(1 + 2 * (k % 2), 40 + k, k), random_line());
+    wait_idle();
+    for (int k = 0; k < 8; k++) evict(40 + k, 1);
+    for (int k = 0; k < 8; k++) begin
+      expect_meta(40 + k, 1 + 2 * (k % 2), 16'h1 << k, 16'h1 << k);
+      word = meta_of(40 + k);
+      set_bits.delete();
+      for (int b = 12; b <= 55; b++) if (word[b]) set_bits.push_back(b);
+      flip_meta(40 + k, 64'h1 << set_bits[(3 * k) % set_bits.size()]);
+    end
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_CORRECTED_COUNT, 8);
+    reg_expect(REG_UNCORRECTED_COUNT, 0);
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << META_ERROR);
+
+    // Invalid words keep their valid and dirty bits at zero through these errors.
+    phase("double errors in words of unused frames");
+    unused = '{200, 209, 218, 227};
+    pairs  = '{'{11, 57}, '{22, 58}, '{23, 60}, '{1, 59}};
+    foreach (unused[k]) begin
+      if (touched_frames.exists(unused[k])) fail($sformatf("bench: frame %0d was used", unused[k]));
+      flip_meta(unused[k], (64'h1 << pairs[k][0]) | (64'h1 << pairs[k][1]));
+      damaged_words[unused[k]] = meta_of(unused[k]);
+    end
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_CORRECTED_COUNT, 0);
+    reg_expect(REG_UNCORRECTED_COUNT, 4);
+    reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
+    reg_read(REG_ERROR_FRAME, logged);
+    if (!logged[31] || !(logged[19:0] inside {200, 209, 218, 227})) begin
+      fail($sformatf("after the flush ERROR_FRAME reads %h, expected one of the four damaged frames", logged));
+    end
+    foreach (unused[k]) expect_invalid_after_flush(unused[k]);
+
+    // Bits 27 and 43 are the valid and dirty bits of line 3, the frame's only dirty line.
+    phase("double error that clears the only dirty line");
+    lost = at(1, 52, 3);
+    wr(lost, random_line());
+    wait_idle();
+    evict(52, 1);
+    expect_meta(52, 1, 16'h0008, 16'h0008);
+    flip_meta(52, (64'h1 << 27) | (64'h1 << 43));
+    damaged_words[52] = meta_of(52);
+    forget_line(lost);
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_UNCORRECTED_COUNT, 1);
+    reg_expect(REG_ERROR_FRAME, 32'h8000_0000 | 52);
+    reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
+    expect_invalid_after_flush(52);
+    rd(lost);
+    rd(at(1, 52, 4));
+    wait_idle();
+
+    phase("no word counted again");
+    clear_error_registers();
+    flush_and_check();
+    reg_expect(REG_CORRECTED_COUNT, 0);
+    reg_expect(REG_UNCORRECTED_COUNT, 0);
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << META_ERROR);
+  endtask
+
   // COUNTEREXAMPLES
   // Each case reproduces a trace of the protocol or pipeline model at the ports. The bench
   // cannot steer the pipeline, so a case repeats its trace over a few spacings and latencies.
@@ -2054,6 +2150,7 @@ module msc_slice_tb;
   initial begin wait (running == 8); test_reset_core(); finished = 1'b1; end
   initial begin wait (running == 9); test_mixed(); finished = 1'b1; end
   initial begin wait (running == 10); test_flush_traffic(); finished = 1'b1; end
+  initial begin wait (running == 11); test_flush_errors(); finished = 1'b1; end
   initial begin wait (running == 101); case_setup(); cex_replace_younger_fill(); finished = 1'b1; end
   initial begin wait (running == 102); case_setup(); cex_replace_younger_hit(); finished = 1'b1; end
   initial begin wait (running == 103); case_setup(); cex_writeback_after_check(); finished = 1'b1; end
@@ -2088,6 +2185,7 @@ module msc_slice_tb;
       "reset_core": start(8);
       "mixed": start(9);
       "flush_traffic": start(10);
+      "flush_errors": start(11);
       default: begin
         first = 0;
         for (int k = 0; k <= test.len(); k++) begin
