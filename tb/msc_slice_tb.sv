@@ -1685,6 +1685,69 @@ module msc_slice_tb;
     reg_expect(REG_STATUS, 32'h0, 32'h1 << META_ERROR);
   endtask
 
+  // SLICE NUMBER
+  task automatic test_slice_register();
+    line_address_t old_line;
+    line_address_t new_line;
+    logic [31:0]   status;
+
+    phase("slice number written before initialization");
+    reg_write(REG_SLICE, 4);
+    reg_expect(REG_SLICE, 4);
+    bring_up(5, 0, 32);
+    reg_expect(REG_SLICE, 5);
+
+    // The read has the written line's address with the next slice number.
+    phase("slice number written over a dirty line");
+    old_line = at(1, 30, 2);
+    wr(old_line, random_line());
+    wait_idle();
+    reg_write(REG_SLICE, 6, SLVERR);
+    reg_expect(REG_SLICE, 5);
+    u_hbm0.forbidden_frames[31] = 1'b1;
+    u_hbm1.forbidden_frames[31] = 1'b1;
+    u_mesh.push(OP_READ, other_slice(old_line), '0, ST_SLICE);
+    u_mesh.push(OP_READ, other_slice(at(1, 31, 0)), '0, ST_SLICE);
+    rd(old_line);
+    wait_idle();
+
+    phase("slice number written on a disabled slice");
+    set_ctrl(32'h0);
+    wait_idle();
+    reg_write(REG_SLICE, 6, SLVERR);
+    flush_and_check();
+    reg_write(REG_SLICE, 6, SLVERR);
+    reg_expect(REG_SLICE, 5);
+    expect_written_back(old_line, "flush before the slice number changes");
+
+    // Software changes the number by a flush, a core reset and a new initialization.
+    phase("slice number changed through a core reset");
+    core_reset(16, 1'b0);
+    reg_write(REG_SLICE, 6);
+    reg_expect(REG_SLICE, 6);
+    slice_number = 6;
+    reg_write(REG_INIT_BASE, 0);
+    reg_write(REG_INIT_COUNT, 4096);
+    reg_write(REG_COMMAND, INIT_START);
+    reg_read(REG_STATUS, status);
+    if (!status[INIT_BUSY]) fail("bench: initialization already over");
+    reg_write(REG_SLICE, 7, SLVERR);
+    reg_expect(REG_SLICE, 6);
+    wait_status(INIT_DONE, 1'b1, 8000, "metadata initialization");
+    wait_status(INIT_BUSY, 1'b0, 100, "metadata initialization busy");
+    reg_write(REG_SLICE, 7, SLVERR);
+    reg_expect(REG_SLICE, 6);
+    init_base  = 0;
+    init_count = 32;
+    reg_write(REG_INIT_COUNT, 32);
+    set_ctrl(CTRL_ENABLE);
+    new_line = at(1, 30, 2);
+    rd(new_line);
+    u_mesh.push(OP_READ, old_line, '0, ST_SLICE);
+    wait_idle();
+    flush_and_check();
+  endtask
+
   // COUNTEREXAMPLES
   // Each case reproduces a trace of the protocol or pipeline model at the ports. The bench
   // cannot steer the pipeline, so a case repeats its trace over a few spacings and latencies.
@@ -2151,6 +2214,7 @@ module msc_slice_tb;
   initial begin wait (running == 9); test_mixed(); finished = 1'b1; end
   initial begin wait (running == 10); test_flush_traffic(); finished = 1'b1; end
   initial begin wait (running == 11); test_flush_errors(); finished = 1'b1; end
+  initial begin wait (running == 12); test_slice_register(); finished = 1'b1; end
   initial begin wait (running == 101); case_setup(); cex_replace_younger_fill(); finished = 1'b1; end
   initial begin wait (running == 102); case_setup(); cex_replace_younger_hit(); finished = 1'b1; end
   initial begin wait (running == 103); case_setup(); cex_writeback_after_check(); finished = 1'b1; end
@@ -2186,6 +2250,7 @@ module msc_slice_tb;
       "mixed": start(9);
       "flush_traffic": start(10);
       "flush_errors": start(11);
+      "slice_register": start(12);
       default: begin
         first = 0;
         for (int k = 0; k <= test.len(); k++) begin
