@@ -91,6 +91,7 @@
       "+test=flush_traffic",
       "+test=flush_errors",
       "+test=slice_register",
+      "+test=fabric_epoch",
       "+test=cex_replace_younger_fill,cex_replace_younger_hit,cex_writeback_after_check,cex_replace_waits_older,cex_replace_reused_entry",
       "+test=cex_victim_replaced,cex_bypass_written,cex_sector_pingpong",
       "+test=cex_ecc_stale_correction,cex_stale_fabric_return,cex_same_line_order"

@@ -1748,6 +1748,86 @@ module msc_slice_tb;
     flush_and_check();
   endtask
 
+  // FABRIC EPOCH
+  task automatic reset_pulse(input int hold);
+    @(negedge core_clk) core_rst_n = 1'b0;
+    forget_all();
+    u_mesh.drop_all();
+    u_mesh.enable_state = 0;
+    core_cycles(hold);
+    @(negedge core_clk) core_rst_n = 1'b1;
+  endtask
+
+  task automatic open_fabric_reads(input int count, input int unsigned first_frame);
+    longint start;
+    longint target;
+    target = u_fabric.open_reads() + count;
+    for (int k = 0; k < count; k++) rd(at(1, first_frame + k, k % 16));
+    start = cycle;
+    while (u_fabric.open_reads() < target && cycle - start < 1500 && !stop_requested) core_cycles(1);
+    if (u_fabric.open_reads() < target) fail($sformatf("bench: %0d of %0d fabric reads open", u_fabric.open_reads(), target));
+  endtask
+
+  // The old returns come back only once the new reads are open, and take their tags.
+  task automatic return_old_reads(input longint stale_start);
+    longint start;
+    u_fabric.stale_after = 0;
+    u_fabric.hold_stale  = 1'b0;
+    start = cycle;
+    while (u_fabric.stale.size() > 0 && cycle - start < 1000 && !stop_requested) core_cycles(1);
+    wait_idle(8000);
+    report($sformatf("old fabric returns: %0d, on a tag open again: %0d", u_fabric.stale_sent - stale_start,
+                     u_fabric.stale_on_open_tag));
+    reg_expect(REG_STRAY_COUNT, 32'(u_fabric.stale_sent - stale_start));
+    reg_write(REG_STRAY_COUNT, 0);
+  endtask
+
+  task automatic test_fabric_epoch();
+    longint stale_start;
+    longint released;
+
+    bring_up(29, 0, 64);
+    u_fabric.deliver_stale = 1'b1;
+    u_fabric.hold_stale    = 1'b1;
+    u_mesh.first_grant     = 16;
+    u_fabric.first_grant   = 16;
+
+    phase("old reads across two resets 5 cycles apart");
+    fabric_latency(2000);
+    u_fabric.read_latency_max = 3000;
+    open_fabric_reads(12, 100);
+    stale_start = u_fabric.stale_sent;
+    reset_pulse(16);
+    core_cycles(5);
+    reset_pulse(16);
+    if (u_fabric.stale.size() != 12) fail($sformatf("bench: %0d fabric reads open at the resets", u_fabric.stale.size()));
+    bring_up(29, 0, 64);
+    open_fabric_reads(16, 120);
+    return_old_reads(stale_start);
+
+    phase("old reads across two resets with traffic between");
+    u_fabric.hold_stale = 1'b1;
+    open_fabric_reads(12, 140);
+    stale_start = u_fabric.stale_sent;
+    reset_pulse(16);
+    released = cycle;
+    bring_up(29, 0, 64);
+    fabric_latency(0);
+    mixed_traffic(120, 160);
+    wait_idle();
+    while (cycle - released < 1700) core_cycles(1);
+    reset_pulse(16);
+    if (u_fabric.stale.size() != 12) fail($sformatf("bench: %0d fabric reads open at the resets", u_fabric.stale.size()));
+    bring_up(29, 0, 64);
+    fabric_latency(2000);
+    u_fabric.read_latency_max = 3000;
+    open_fabric_reads(16, 180);
+    return_old_reads(stale_start);
+
+    fabric_latency(0);
+    flush_and_check();
+  endtask
+
   // COUNTEREXAMPLES
   // Each case reproduces a trace of the protocol or pipeline model at the ports. The bench
   // cannot steer the pipeline, so a case repeats its trace over a few spacings and latencies.
@@ -2215,6 +2295,7 @@ module msc_slice_tb;
   initial begin wait (running == 10); test_flush_traffic(); finished = 1'b1; end
   initial begin wait (running == 11); test_flush_errors(); finished = 1'b1; end
   initial begin wait (running == 12); test_slice_register(); finished = 1'b1; end
+  initial begin wait (running == 13); test_fabric_epoch(); finished = 1'b1; end
   initial begin wait (running == 101); case_setup(); cex_replace_younger_fill(); finished = 1'b1; end
   initial begin wait (running == 102); case_setup(); cex_replace_younger_hit(); finished = 1'b1; end
   initial begin wait (running == 103); case_setup(); cex_writeback_after_check(); finished = 1'b1; end
@@ -2251,6 +2332,7 @@ module msc_slice_tb;
       "flush_traffic": start(10);
       "flush_errors": start(11);
       "slice_register": start(12);
+      "fabric_epoch": start(13);
       default: begin
         first = 0;
         for (int k = 0; k <= test.len(); k++) begin
