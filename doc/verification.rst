@@ -10,7 +10,7 @@ Testbench
 
 - ``msc_mesh_stop`` sends requests only on credits it holds, grants response credits, and matches every response to its request by ID.
 - ``msc_hbm_channel`` (two instances) is one pseudo-channel of the HBM macro. It samples the write lane at the rising edge of ``wr_fclkN``, decodes the command word, keeps lines by address with word-masked writes, and returns two beats per read in command order on ``rd_fclkN`` after a settable latency (16 cycles by default). Beats change at the falling edge of ``rd_fclkN``, so they are centred on its rising edge. The metadata region holds garbage until something is written to it.
-- ``msc_fabric`` is main memory and the fabric link end. Every line starts from a value computed from its address, requests are served in any order after a random latency, and stray or old-epoch responses can be injected.
+- ``msc_fabric`` is main memory and the fabric link end. Every line starts from a value computed from its address, requests are served in any order after a random latency, and stray or old-epoch responses can be injected. Requests open at a core reset stay in the fabric and can be returned late, after later resets, on the test's signal.
 - ``msc_axi_master`` runs one AXI4-Lite transaction at a time on ``ctl_clk``.
 
 ``tb/msc_tb_pkg.sv`` holds the scoreboard, the error count and the bench's own random generator, so a run repeats exactly from its ``+seed``.
@@ -33,7 +33,7 @@ Checks
    * - HBM lanes
      - No address lies outside the data and metadata regions. Op 3, a word mask on another op, and set bits 47:34 are errors, as is a write command in the cycle that carries the previous write's second beat. The lane may not change within 250 ps of a ``wr_fclkN`` rising edge. No command may appear while ``scan_mode`` is 1 or after the core reset has been low for 8 cycles. A metadata line may not be read before it has been written, and frames named only by refused requests are never touched.
    * - fabric
-     - Reserved header bits are zero, and every address carries the configured slice number. The epoch stays constant between resets and toggles at each release. No tag is reused while open. A line is never read while a write to it waits for its acknowledge, and never has two writes open. Every write carries a version of its line that was accepted on the mesh, no older than the last one written back. Every read has a mesh read of its line open.
+     - Bits 63:56 are zero, and every address carries the configured slice number. The epoch stays constant between resets, and after one to three reset releases it differs from the epoch of the requests before them. The bench takes the epoch from request bit 9 and bits 55:50 and returns it whole, in response bit 8 and bits 15:10, so a response carries exactly its request's epoch. No tag is reused while open. A line is never read while a write to it waits for its acknowledge, and never has two writes open. Every write carries a version of its line that was accepted on the mesh, no older than the last one written back. Every read has a mesh read of its line open.
    * - AXI4-Lite
      - Responses and read data as the run expects, no response without a transaction, and ready signals low while ``ctl_rst_n`` holds the slave in reset.
    * - flush
@@ -82,6 +82,18 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
    * - ``mixed``
      - Initialization of 40 metadata lines from line 2, checked word by word, with its rate and the moment of ``INIT_DONE``. Then 900 hits with one write in three, measured over 600 cycles, and traffic with sector conflicts. A second initialization must make a filled line miss.
      - DR-07, DR-10, DR-15
+   * - ``flush_traffic``
+     - The mesh stop keeps all its request credits while ``CTRL.ENABLE`` is cleared. Each held credit then carries one write, sent every 250 cycles from two cycles after ``FLUSH_START``, to line 1 of a frame whose line 0 is dirty in the tag cache. After a second flush on the idle slice main memory must hold every one of these writes, and reads with steering at ratio 255 must return them.
+     - DR-29
+   * - ``flush_errors``
+     - Flushes over 32 metadata lines of a disabled, idle slice. A single error in a set bit among bits 12 to 55 of the stored words of eight evicted dirty frames must add 8 to ``CORRECTED_COUNT``. Double errors in the invalid words of four unused frames (bits 11 and 57, 22 and 58, 23 and 60, 1 and 59) must add 4 to ``UNCORRECTED_COUNT``, set ``ERROR_FRAME`` and ``META_ERROR`` and leave each word invalid in HBM. A double error in the valid and dirty bits of a frame's only dirty line (bits 27 and 43) is counted and logged the same way, and the line then reads main memory. A last flush counts nothing.
+     - DR-07
+   * - ``slice_register``
+     - ``SLICE`` written before initialization is taken. With a dirty line cached, during an initialization, and on a disabled, flushed slice, a write of another slice number completes with SLVERR and leaves ``SLICE`` as it was, so the line's address with the next slice bits still gets status 1. The number then changes through a core reset and a new initialization.
+     -
+   * - ``fabric_epoch``
+     - Twelve fabric reads with 2,000 to 3,000 cycles of latency are open at a core reset, and a second reset of 16 cycles follows 5 cycles after the first release, or about 1,700 cycles later with a bring-up and traffic between. After the next bring-up 16 new reads are opened, and the old returns then arrive on their tags. They must be dropped and counted in ``STRAY_COUNT``, and every read gets its own line.
+     - DR-09
    * - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_writeback_after_check``, ``cex_replace_waits_older``, ``cex_replace_reused_entry``
      - Replacements against younger fills and hits, a writeback-table entry created after a same-line check, two sectors missing in one frame together, and a replacement in a frame-table entry last used by another frame while a fill of its own frame waits. The last case comes from a trace of the lookup unit test (see "Unit tests"), not from the models.
      - DR-01, DR-04, DR-25, DR-31
@@ -95,7 +107,24 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
 Results
 -------
 
-All twelve runs pass on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``. Run alone (``signoff run --only lock,design,bench``), they report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw.
+Twelve runs of the table pass on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``, and again on 4474e15 with the bench as it now stands. The four runs ``flush_traffic``, ``flush_errors``, ``slice_register`` and ``fabric_epoch`` fail on the RTL of 4474e15, each on the fault it was written for. They stay in the bench as misses until the RTL is mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - first error on 4474e15
+   * - ``flush_traffic``
+     - ``after the second flush main memory is stale for 15 of the 16 lines written during the first``
+   * - ``flush_errors``
+     - ``register 024 reads 00000000, expected 00000008``, and in the next case ``UNCORRECTED_COUNT`` 0 instead of 4 with the four damaged words left in HBM
+   * - ``slice_register``
+     - ``AXI write of 00000006 to 00c answered 0, expected 2``, after which the read of the other slice's address returns the cached line with status 0
+   * - ``fabric_epoch``
+     - ``fabric request with epoch 1 after 2 core resets, the epoch of the requests before them``, and the old returns are then delivered as data of the new reads
+
+Run alone on c0d2143 (``signoff run --only lock,design,bench``), the twelve runs report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +328,7 @@ The bench takes these readings where "Interface of the slice" leaves room:
 - After an uncorrectable tag entry, only bits 7:0 of ``ERROR_FRAME`` (the set) are checked, because the damaged bits may be the frame tag. After an uncorrectable HBM word the whole frame is checked.
 - A line that was dirty in a frame whose word becomes uncorrectable reads main memory afterwards.
 - A write with status 2 is written to main memory, and later reads of its line return its data.
-- A flush that meets an uncorrectable metadata word counts and logs it, and may leave the word as it was or make it invalid.
+- A flush that meets an uncorrectable metadata word counts and logs it and writes the invalid word of its frame in its place. ``flush_errors`` checks the word, while the closing flush check of every run still accepts the damaged word as it was.
 - Unused register bits read as zero, and ``LOOKUPS`` and ``HITS`` count one for each request of a stream of hits.
 - A write-lane command is sampled at the rising edge of ``wr_fclkN`` and nowhere else.
 
