@@ -15,7 +15,7 @@ Testbench
 
 ``tb/msc_tb_pkg.sv`` holds the scoreboard, the error count and the bench's own random generator, so a run repeats exactly from its ``+seed``.
 
-``+period_ns`` gives the ``core_clk`` period. ``ctl_clk`` has twice that period and rises with every other ``core_clk`` rising edge. ``rd_fclk0`` and ``rd_fclk1`` have the ``core_clk`` period and start at a fraction of it given by ``+rd_phase0`` and ``+rd_phase1`` (0.3 and 0.7 by default). Both resets are asserted at time zero and released at a falling edge of ``core_clk``, and cycles after a reset are counted from the cycle in which ``core_rst_n`` rises. No output is judged until ``core_rst_n`` has been low for 12 cycles, so that gate-level runs from random or all-ones states pass. A watchdog ends a run at 60,000 cycles, and a request without a response for 4,000 cycles fails the run.
+``+period_ns`` gives the ``core_clk`` period. ``ctl_clk`` has twice that period and rises with every other ``core_clk`` rising edge. ``rd_fclk0`` and ``rd_fclk1`` have the ``core_clk`` period and start at a fraction of it given by ``+rd_phase0`` and ``+rd_phase1`` (0.3 and 0.7 by default). Both resets are asserted at time zero and released at a falling edge of ``core_clk``, and cycles after a reset are counted from the cycle in which ``core_rst_n`` rises. No output is judged until ``core_rst_n`` has been low for 12 cycles, so that gate-level runs from random or all-ones states pass. A watchdog ends a run at 60,000 cycles, and a request without a response for 4,000 cycles fails the run (20,000 cycles for the writes that ``flush_traffic`` sends during a flush, which may wait for the flush to end).
 
 Checks
 ------

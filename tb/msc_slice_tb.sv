@@ -1556,6 +1556,8 @@ module msc_slice_tb;
     if (u_mesh.held_credits() < frames) fail($sformatf("only %0d mesh request credits came back", u_mesh.held_credits()));
     set_ctrl(32'h0);
     wait_status(IDLE, 1'b1, 2000, "STATUS.IDLE before the flush");
+    // A write may wait in the queue until the flush has ended, longer than the usual timeout.
+    u_mesh.response_timeout = 20000;
     reg_write(REG_COMMAND, FLUSH_START);
     for (int k = 0; k < frames; k++) begin
       lines.push_back(at(1, 40 + 3 * k, 1));
@@ -1565,6 +1567,7 @@ module msc_slice_tb;
     u_mesh.pause = 1'b0;
     wait_status(FLUSH_DONE, 1'b1, 20000, "first flush");
     wait_idle(10000);
+    u_mesh.response_timeout = 4000;
 
     phase("second flush on the idle slice");
     reg_write(REG_COMMAND, FLUSH_START);
