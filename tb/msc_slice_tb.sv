@@ -1646,6 +1646,312 @@ module msc_slice_tb;
     flush_and_check();
   endtask
 
+  // WRITES DURING A FLUSH
+  // The writes go out on credits granted before CTRL.ENABLE was cleared, one every 250
+  // cycles, so that they meet the flush's tag walk and line walk alike.
+  task automatic test_flush_traffic();
+    line_address_t lines [$];
+    longint        start;
+    int            frames;
+    int            held;
+    int            stale_lines;
+
+    bring_up(25, 0, 64);
+    held  = -1;
+    start = cycle;
+    while (held != u_mesh.held_credits() && cycle - start < 400) begin
+      held = u_mesh.held_credits();
+      core_cycles(40);
+    end
+    frames = u_mesh.held_credits();
+    report($sformatf("mesh request credits held: %0d", frames));
+
+    phase("a dirty line in each frame");
+    for (int k = 0; k < frames; k++) wr(at(1, 40 + 3 * k, 0), random_line());
+    wait_idle();
+
+    phase("writes on held credits while the flush runs");
+    u_mesh.pause = 1'b1;
+    start = cycle;
+    while (u_mesh.held_credits() < frames && cycle - start < 400) core_cycles(1);
+    if (u_mesh.held_credits() < frames) fail($sformatf("only %0d mesh request credits came back", u_mesh.held_credits()));
+    set_ctrl(32'h0);
+    wait_status(IDLE, 1'b1, 2000, "STATUS.IDLE before the flush");
+    // A write may wait in the queue until the flush has ended, longer than the usual timeout.
+    u_mesh.response_timeout = 20000;
+    reg_write(REG_COMMAND, FLUSH_START);
+    for (int k = 0; k < frames; k++) begin
+      lines.push_back(at(1, 40 + 3 * k, 1));
+      wr(lines[k], random_line(), 250);
+    end
+    core_cycles(2);
+    u_mesh.pause = 1'b0;
+    wait_status(FLUSH_DONE, 1'b1, 20000, "first flush");
+    wait_idle(10000);
+    u_mesh.response_timeout = 4000;
+
+    phase("second flush on the idle slice");
+    reg_write(REG_COMMAND, FLUSH_START);
+    wait_status(FLUSH_DONE, 1'b1, 20000, "second flush");
+    wait_status(FLUSH_BUSY, 1'b0, 1000, "second flush busy");
+    wait_quiet();
+    stale_lines = 0;
+    foreach (lines[k]) if (main_line(lines[k]) != latest[lines[k]]) stale_lines++;
+    if (stale_lines > 0) begin
+      fail($sformatf("after the second flush main memory is stale for %0d of the %0d lines written during the first",
+                     stale_lines, frames));
+    end
+
+    phase("read back with steering");
+    reg_write(REG_STEER_CFG, 32'h2FF);
+    set_ctrl(CTRL_ENABLE | CTRL_STEER);
+    foreach (lines[k]) begin
+      rd(lines[k]);
+      rd(at(1, 40 + 3 * k, 0));
+    end
+    wait_idle();
+    flush_and_check();
+  endtask
+
+  // ERRORS MET BY THE FLUSH
+  task automatic expect_invalid_after_flush(input int unsigned frame);
+    if (meta_of(frame) != invalid_word_of(frame)) begin
+      fail($sformatf("after the flush the uncorrectable word of frame %0d is still %h in HBM", frame, meta_of(frame)));
+    end
+  endtask
+
+  task automatic clear_error_registers();
+    reg_write(REG_CORRECTED_COUNT, 0);
+    reg_write(REG_UNCORRECTED_COUNT, 0);
+    reg_write(REG_STATUS, 32'h1 << META_ERROR);
+  endtask
+
+  task automatic test_flush_errors();
+    logic [63:0] word;
+    logic [31:0] logged;
+    int          set_bits [$];
+    int          unused [4];
+    int          pairs [4][2];
+    line_address_t lost;
+
+    // The frames that the evictions pass through lie beyond the flushed range, which
+    // keeps each of the four flushes short.
+    bring_up(27, 0, 200);
+    init_count = 32;
+    reg_write(REG_INIT_COUNT, 32);
+
+    // Each stored word loses one of its set bits among 12 to 55.
+    phase("single errors in stored words");
+    for (int k = 0; k < 8; k++) wr(at(1 + 2 * (k % 2), 40 + k, k), random_line());
+    wait_idle();
+    for (int k = 0; k < 8; k++) evict(40 + k, 1);
+    for (int k = 0; k < 8; k++) begin
+      expect_meta(40 + k, 1 + 2 * (k % 2), 16'h1 << k, 16'h1 << k);
+      word = meta_of(40 + k);
+      set_bits.delete();
+      for (int b = 12; b <= 55; b++) if (word[b]) set_bits.push_back(b);
+      flip_meta(40 + k, 64'h1 << set_bits[(3 * k) % set_bits.size()]);
+    end
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_CORRECTED_COUNT, 8);
+    reg_expect(REG_UNCORRECTED_COUNT, 0);
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << META_ERROR);
+
+    // Invalid words keep their valid and dirty bits at zero through these errors.
+    phase("double errors in words of unused frames");
+    unused = '{200, 209, 218, 227};
+    pairs  = '{'{11, 57}, '{22, 58}, '{23, 60}, '{1, 59}};
+    foreach (unused[k]) begin
+      if (touched_frames.exists(unused[k])) fail($sformatf("bench: frame %0d was used", unused[k]));
+      flip_meta(unused[k], (64'h1 << pairs[k][0]) | (64'h1 << pairs[k][1]));
+      damaged_words[unused[k]] = meta_of(unused[k]);
+    end
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_CORRECTED_COUNT, 0);
+    reg_expect(REG_UNCORRECTED_COUNT, 4);
+    reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
+    reg_read(REG_ERROR_FRAME, logged);
+    if (!logged[31] || !(logged[19:0] inside {200, 209, 218, 227})) begin
+      fail($sformatf("after the flush ERROR_FRAME reads %h, expected one of the four damaged frames", logged));
+    end
+    foreach (unused[k]) expect_invalid_after_flush(unused[k]);
+
+    // Bits 27 and 43 are the valid and dirty bits of line 3, the frame's only dirty line.
+    phase("double error that clears the only dirty line");
+    lost = at(1, 52, 3);
+    wr(lost, random_line());
+    wait_idle();
+    evict(52, 1);
+    expect_meta(52, 1, 16'h0008, 16'h0008);
+    flip_meta(52, (64'h1 << 27) | (64'h1 << 43));
+    damaged_words[52] = meta_of(52);
+    forget_line(lost);
+    set_ctrl(32'h0);
+    clear_error_registers();
+    flush_and_check(1'b1);
+    reg_expect(REG_UNCORRECTED_COUNT, 1);
+    reg_expect(REG_ERROR_FRAME, 32'h8000_0000 | 52);
+    reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
+    expect_invalid_after_flush(52);
+    rd(lost);
+    rd(at(1, 52, 4));
+    wait_idle();
+
+    phase("no word counted again");
+    clear_error_registers();
+    flush_and_check();
+    reg_expect(REG_CORRECTED_COUNT, 0);
+    reg_expect(REG_UNCORRECTED_COUNT, 0);
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << META_ERROR);
+  endtask
+
+  // SLICE NUMBER
+  task automatic test_slice_register();
+    line_address_t old_line;
+    line_address_t new_line;
+    logic [31:0]   status;
+
+    phase("slice number written before initialization");
+    reg_write(REG_SLICE, 4);
+    reg_expect(REG_SLICE, 4);
+    bring_up(5, 0, 32);
+    reg_expect(REG_SLICE, 5);
+
+    // The read has the written line's address with the next slice number.
+    phase("slice number written over a dirty line");
+    old_line = at(1, 30, 2);
+    wr(old_line, random_line());
+    wait_idle();
+    reg_write(REG_SLICE, 6, SLVERR);
+    reg_expect(REG_SLICE, 5);
+    u_hbm0.forbidden_frames[31] = 1'b1;
+    u_hbm1.forbidden_frames[31] = 1'b1;
+    u_mesh.push(OP_READ, other_slice(old_line), '0, ST_SLICE);
+    u_mesh.push(OP_READ, other_slice(at(1, 31, 0)), '0, ST_SLICE);
+    rd(old_line);
+    wait_idle();
+
+    phase("slice number written on a disabled slice");
+    set_ctrl(32'h0);
+    wait_idle();
+    reg_write(REG_SLICE, 6, SLVERR);
+    flush_and_check();
+    reg_write(REG_SLICE, 6, SLVERR);
+    reg_expect(REG_SLICE, 5);
+    expect_written_back(old_line, "flush before the slice number changes");
+
+    // Software changes the number by a flush, a core reset and a new initialization.
+    phase("slice number changed through a core reset");
+    core_reset(16, 1'b0);
+    reg_write(REG_SLICE, 6);
+    reg_expect(REG_SLICE, 6);
+    slice_number = 6;
+    reg_write(REG_INIT_BASE, 0);
+    reg_write(REG_INIT_COUNT, 4096);
+    reg_write(REG_COMMAND, INIT_START);
+    reg_read(REG_STATUS, status);
+    if (!status[INIT_BUSY]) fail("bench: initialization already over");
+    reg_write(REG_SLICE, 7, SLVERR);
+    reg_expect(REG_SLICE, 6);
+    wait_status(INIT_DONE, 1'b1, 8000, "metadata initialization");
+    wait_status(INIT_BUSY, 1'b0, 100, "metadata initialization busy");
+    reg_write(REG_SLICE, 7, SLVERR);
+    reg_expect(REG_SLICE, 6);
+    init_base  = 0;
+    init_count = 32;
+    reg_write(REG_INIT_COUNT, 32);
+    set_ctrl(CTRL_ENABLE);
+    new_line = at(1, 30, 2);
+    rd(new_line);
+    u_mesh.push(OP_READ, old_line, '0, ST_SLICE);
+    wait_idle();
+    flush_and_check();
+  endtask
+
+  // FABRIC EPOCH
+  task automatic reset_pulse(input int hold);
+    @(negedge core_clk) core_rst_n = 1'b0;
+    forget_all();
+    u_mesh.drop_all();
+    u_mesh.enable_state = 0;
+    core_cycles(hold);
+    @(negedge core_clk) core_rst_n = 1'b1;
+  endtask
+
+  task automatic open_fabric_reads(input int count, input int unsigned first_frame);
+    longint start;
+    longint target;
+    target = u_fabric.open_reads() + count;
+    for (int k = 0; k < count; k++) rd(at(1, first_frame + k, k % 16));
+    start = cycle;
+    while (u_fabric.open_reads() < target && cycle - start < 1500 && !stop_requested) core_cycles(1);
+    if (u_fabric.open_reads() < target) fail($sformatf("bench: %0d of %0d fabric reads open", u_fabric.open_reads(), target));
+  endtask
+
+  // The old returns come back only once the new reads are open, and take their tags.
+  task automatic return_old_reads(input longint stale_start);
+    longint start;
+    u_fabric.stale_after = 0;
+    u_fabric.hold_stale  = 1'b0;
+    start = cycle;
+    while (u_fabric.stale.size() > 0 && cycle - start < 1000 && !stop_requested) core_cycles(1);
+    wait_idle(8000);
+    report($sformatf("old fabric returns: %0d, on a tag open again: %0d", u_fabric.stale_sent - stale_start,
+                     u_fabric.stale_on_open_tag));
+    reg_expect(REG_STRAY_COUNT, 32'(u_fabric.stale_sent - stale_start));
+    reg_write(REG_STRAY_COUNT, 0);
+  endtask
+
+  task automatic test_fabric_epoch();
+    longint stale_start;
+    longint released;
+
+    bring_up(29, 0, 64);
+    u_fabric.deliver_stale = 1'b1;
+    u_fabric.hold_stale    = 1'b1;
+    u_mesh.first_grant     = 16;
+    u_fabric.first_grant   = 16;
+
+    phase("old reads across two resets 5 cycles apart");
+    fabric_latency(2000);
+    u_fabric.read_latency_max = 3000;
+    open_fabric_reads(12, 100);
+    stale_start = u_fabric.stale_sent;
+    reset_pulse(16);
+    core_cycles(5);
+    reset_pulse(16);
+    if (u_fabric.stale.size() != 12) fail($sformatf("bench: %0d fabric reads open at the resets", u_fabric.stale.size()));
+    bring_up(29, 0, 64);
+    open_fabric_reads(16, 120);
+    return_old_reads(stale_start);
+
+    phase("old reads across two resets with traffic between");
+    u_fabric.hold_stale = 1'b1;
+    open_fabric_reads(12, 140);
+    stale_start = u_fabric.stale_sent;
+    reset_pulse(16);
+    released = cycle;
+    bring_up(29, 0, 64);
+    fabric_latency(0);
+    mixed_traffic(120, 160);
+    wait_idle();
+    while (cycle - released < 1700) core_cycles(1);
+    reset_pulse(16);
+    if (u_fabric.stale.size() != 12) fail($sformatf("bench: %0d fabric reads open at the resets", u_fabric.stale.size()));
+    bring_up(29, 0, 64);
+    fabric_latency(2000);
+    u_fabric.read_latency_max = 3000;
+    open_fabric_reads(16, 180);
+    return_old_reads(stale_start);
+
+    fabric_latency(0);
+    flush_and_check();
+  endtask
+
   // COUNTEREXAMPLES
   // Each case reproduces a trace of the protocol or pipeline model at the ports. The bench
   // cannot steer the pipeline, so a case repeats its trace over a few spacings and latencies.
@@ -2112,6 +2418,10 @@ module msc_slice_tb;
   initial begin wait (running == 7); test_registers(); finished = 1'b1; end
   initial begin wait (running == 8); test_reset_core(); finished = 1'b1; end
   initial begin wait (running == 9); test_mixed(); finished = 1'b1; end
+  initial begin wait (running == 10); test_flush_traffic(); finished = 1'b1; end
+  initial begin wait (running == 11); test_flush_errors(); finished = 1'b1; end
+  initial begin wait (running == 12); test_slice_register(); finished = 1'b1; end
+  initial begin wait (running == 13); test_fabric_epoch(); finished = 1'b1; end
   initial begin wait (running == 101); case_setup(); cex_replace_younger_fill(); finished = 1'b1; end
   initial begin wait (running == 102); case_setup(); cex_replace_younger_hit(); finished = 1'b1; end
   initial begin wait (running == 103); case_setup(); cex_writeback_after_check(); finished = 1'b1; end
@@ -2147,6 +2457,10 @@ module msc_slice_tb;
       "registers": start(7);
       "reset_core": start(8);
       "mixed": start(9);
+      "flush_traffic": start(10);
+      "flush_errors": start(11);
+      "slice_register": start(12);
+      "fabric_epoch": start(13);
       default: begin
         first = 0;
         for (int k = 0; k <= test.len(); k++) begin
