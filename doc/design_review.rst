@@ -60,7 +60,7 @@ First review
    * - DR-09
      - A fabric read is outstanding at a core reset. Its response arrives after the reset into an idle or reused tag, and a stale write acknowledge releases a new writeback early.
      - serious
-     - Each fabric tag carries an epoch bit held in a flop that no reset clears and toggled at each reset release. Returns with the old epoch or an idle tag are dropped and counted.
+     - Each fabric tag carries a four-bit epoch held in flops that no reset clears and advanced at each reset release. Returns with another epoch or an idle tag are dropped and counted.
      - ``errors``, ``reset_core``, ``msc_protocol``
    * - DR-10
      - The tag write queue is full at edge t, and the lookups already at E1 and E2 still enqueue at t+1 and t+2. A fifth entry is needed and a dirty bit is lost.
@@ -199,5 +199,5 @@ The revised plan was read again for the cases below, and each was fixed in it.
      - A scan shift in mid-traffic sets the fabric epoch flop to an arbitrary value. After the core reset that follows, the epoch can equal the one before the shift, and a fabric return from before the reset is taken as live.
      - serious
      - gate-level simulation of the tree's netlist (``reset_core``)
-     - The epoch flop stays off the scan chains, and both resets follow test mode.
+     - The epoch flops stay off the scan chains, and both resets follow test mode.
      - ``reset_core`` in gate-level simulation, on the tree's netlist of 00dd767

@@ -231,6 +231,8 @@ Resets and start-up
 
 Both resets are asynchronous and active low. Each clock domain has its own ``msc_reset_sync`` (asynchronous assertion, two-stage synchronous release). Apart from the read FIFOs' write pointers and capture-valid flops, every flop with a reset resets synchronously, so ``core_clk`` and ``ctl_clk`` must run while their resets are low. The minimum length of a reset pulse is not specified, so it is open. The four-state simulation (``make xsim`` on the databases of aba9a5e and 1e97d0c) holds both resets for 16 ``core_clk`` cycles with every clock running, and every control output was known from the first cycle of reset ("Verification", section "Netlist simulations"). The HBM macro and the mesh and fabric link ends share ``core_rst_n`` with the slice.
 
+Requests already inside the fabric live through a core reset, and their responses may come back later. Each fabric request carries a four-bit epoch that the slice advances at every release of ``core_rst_n``, and a response with another epoch is dropped and counted. The fabric must therefore return every response within 15 releases of ``core_rst_n`` after its request. A response held longer meets its own epoch again and can be delivered as the data of a new request with the same tag. The header fields are given in "Interface of the slice", sections "Fabric request" and "Fabric response".
+
 .. list-table::
    :header-rows: 1
 
@@ -289,7 +291,7 @@ Before a planned core reset, software clears ``CTRL.ENABLE``, waits for ``STATUS
 Scan chains
 -----------
 
-Scan uses 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each in one clock domain and at most 800 flops long. Synchronizer, reset-synchronizer and asynchronously reset flops stay off the chains, and so do the fabric epoch flop and the registered reset that toggles it. Every stage of the ``SDFH`` flop inverts, so a chain of odd length returns its input inverted. Both ends of every chain lie near the scan pins on the north edge. In ``shift`` each read lane's clock mux takes ``core_clk`` from the trunk's centre, so that the lane chains shift within about 25 ps of the mean ``core_clk`` register at SS (estimate after the tree of 6d0ee02). The stitch report of the final database (``reports/scan_chains.txt``, or ``scan_chains_restitched.txt`` after the chains are ordered by clock net) gives each chain's length, inversion and end flops.
+Scan uses 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, each in one clock domain and at most 800 flops long. Synchronizer, reset-synchronizer and asynchronously reset flops stay off the chains, and so do the fabric epoch flops and the registered reset that advances them. Every stage of the ``SDFH`` flop inverts, so a chain of odd length returns its input inverted. Both ends of every chain lie near the scan pins on the north edge. In ``shift`` each read lane's clock mux takes ``core_clk`` from the trunk's centre, so that the lane chains shift within about 25 ps of the mean ``core_clk`` register at SS (estimate after the tree of 6d0ee02). The stitch report of the final database (``reports/scan_chains.txt``, or ``scan_chains_restitched.txt`` after the chains are ordered by clock net) gives each chain's length, inversion and end flops.
 
 .. list-table::
    :header-rows: 1

@@ -242,14 +242,14 @@ A request is a cycle with ``fab_req_valid`` set, sent only while the slice holds
      - op: 0 read line, 1 write line
    * - [8:2]
      - tag
-   * - [9]
+   * - [12:9]
      - epoch
-   * - [49:10]
+   * - [52:13]
      - line address PA[45:6]
-   * - [63:50]
+   * - [63:53]
      - zero
 
-No two outstanding requests of one op share a tag. The epoch bit is held in a flop that no reset clears, and it toggles at each release of the core reset. The flop is kept off the scan chains, so a scan shift leaves it unchanged.
+No two outstanding requests of one op share a tag. The epoch is a four-bit count held in flops that no reset clears. It advances by one at each release of the core reset and wraps from 15 to 0. The flops are kept off the scan chains, so a scan shift leaves the epoch unchanged.
 
 Fabric response
 ---------------
@@ -265,14 +265,16 @@ A read returns two beats in consecutive cycles, beat 0 (the lower half) first, e
      - kind: 0 read data, 1 write acknowledge
    * - [7:1]
      - tag
-   * - [8]
+   * - [11:8]
      - epoch
-   * - [9]
+   * - [12]
      - beat
-   * - [15:10]
+   * - [15:13]
      - zero
 
-A response whose epoch differs from the current one, or whose tag has no outstanding request of its kind, is dropped and counted in ``STRAY_COUNT``. Its credit is still returned.
+Every response carries the tag and epoch of its request. A response whose epoch differs from the current one, or whose tag has no outstanding request of its kind, is dropped and counted in ``STRAY_COUNT``. Its credit is still returned.
+
+The fabric must return each response before ``core_rst_n`` has been released 16 times after its request was sent, that is within 15 releases. At the 16th release the epoch is back at the request's value, and a late response would be taken for a new request with the same tag.
 
 Registers
 ---------
@@ -389,7 +391,7 @@ Resets
    * - ``ctl_rst_n``
      - Resets the AXI4-Lite slave alone, which holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low and drops a transaction in progress. Configuration and traffic go on unchanged.
 
-A scan shift overwrites every flop on the chains, the AXI4-Lite slave's among them, so both resets must be asserted after test mode and before function resumes. The first access after either reset is served normally. The HBM macro and the mesh and fabric link ends share ``core_rst_n``, so a response from before the reset can only arrive from the fabric, where the epoch drops it.
+A scan shift overwrites every flop on the chains, the AXI4-Lite slave's among them, so both resets must be asserted after test mode and before function resumes. The first access after either reset is served normally. The HBM macro and the mesh and fabric link ends share ``core_rst_n``, so a response from before the reset can only arrive from the fabric, where the epoch drops it within the bound of "Fabric response".
 
 Where requests meet
 -------------------

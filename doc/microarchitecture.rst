@@ -1,7 +1,7 @@
 Microarchitecture
 =================
 
-This note gives the units of ``msc_slice`` and the signals between them. Every signal is on ``core_clk`` unless it says otherwise. Each unit registers the synchronized core reset once more and resets its flops from that copy, so the reset tree of a unit starts beside it and every unit leaves reset in the same cycle, one cycle after ``u_reset`` releases. ``fab_port`` uses the flop that times its epoch toggle for this, and ``rbuf`` has three more copies, one for the slot flags of each bank and one for its fill and writeback tables. A pulse is valid for one cycle and is taken without a ready. Where a ready exists, a transfer happens in a cycle with valid and ready both set, and ready never depends on valid in the same cycle. Queue entry ``e`` also names write-buffer line ``e``, so a request's write data sits at the index of its entry.
+This note gives the units of ``msc_slice`` and the signals between them. Every signal is on ``core_clk`` unless it says otherwise. Each unit registers the synchronized core reset once more and resets its flops from that copy, so the reset tree of a unit starts beside it and every unit leaves reset in the same cycle, one cycle after ``u_reset`` releases. ``fab_port`` uses the flop that times its epoch advance for this, and ``rbuf`` has three more copies, one for the slot flags of each bank and one for its fill and writeback tables. A pulse is valid for one cycle and is taken without a ready. Where a ready exists, a transfer happens in a cycle with valid and ready both set, and ready never depends on valid in the same cycle. Queue entry ``e`` also names write-buffer line ``e``, so a request's write data sits at the index of its entry.
 
 Hierarchy
 ---------

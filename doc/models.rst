@@ -223,8 +223,9 @@ The models had to fix these points, which the plan did not settle:
   back only a changed word, which needs a changed flag per way in the RTL.
 * A core reset drops the HBM commands in flight and the metadata is
   initialized again. Messages already on the fabric are delivered later with
-  the old epoch. The epoch bit is enough only if every stale return arrives
-  before the next reset ends.
+  the old epoch. The model's one-bit epoch is enough for its single reset,
+  and the slice's wider epoch bounds the fabric as "Interface of the slice"
+  states.
 
 Counterexamples
 ---------------

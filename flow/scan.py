@@ -29,11 +29,11 @@ SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
 REMOVABLE = re.compile(r"^(BUF|TIEHI|TIELO)")
 SCAN_OUT_BUFFER = "BUFx4f_ASAP7_75t_R"
 
-# The fabric epoch flop stays off the chains. A shift would overwrite it, and
-# a fabric response from before the shift could then match the new epoch.
-# The registered reset that toggles it stays off too: on a chain it took the
-# shifted bits while the reset was high, and the epoch toggled once for each
-# 0 among them (gate-level run reset_core on the routed netlist of 2d08cc1).
+# The fabric epoch flops stay off the chains. A shift would overwrite them,
+# and a fabric response from before the shift could then match the new epoch.
+# The registered reset that advances them stays off too: on a chain it took
+# the shifted bits while the reset was high, and the epoch advanced once for
+# each 0 among them (gate-level run reset_core on the routed netlist of 2d08cc1).
 OFF_CHAIN = re.compile(r"^u_fab_port/(epoch_q|reset_q)")
 
 

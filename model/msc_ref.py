@@ -59,6 +59,8 @@ COMMAND_FLUSH_START = 1 << 1
 OKAY = 0
 SLVERR = 2
 
+EPOCH_MASK = (1 << 4) - 1
+
 # CREDIT LINKS
 MESH_RSP_CREDITS = 63
 FABRIC_REQ_CREDITS = 63
@@ -187,11 +189,11 @@ def hbm_command(op, address, mask=0):
 
 
 def fabric_request_header(op, tag, epoch, address):
-    return (op & 3) | (tag & 0x7F) << 2 | (epoch & 1) << 9 | (address & ((1 << 40) - 1)) << 10
+    return (op & 3) | (tag & 0x7F) << 2 | (epoch & EPOCH_MASK) << 9 | (address & ((1 << 40) - 1)) << 13
 
 
 def fabric_response_header(kind, tag, epoch, beat):
-    return (kind & 1) | (tag & 0x7F) << 1 | (epoch & 1) << 8 | (beat & 1) << 9
+    return (kind & 1) | (tag & 0x7F) << 1 | (epoch & EPOCH_MASK) << 8 | (beat & 1) << 12
 
 
 def fabric_read_beats(tag, epoch, line):
@@ -367,7 +369,7 @@ class Slice:
         self.fabric_response = CreditLink("fabric response", FABRIC_RSP_CREDITS)
         # The cache contents in HBM are discarded at a core reset.
         self.hbm = {key: value for key, value in self.hbm.items() if key[1] >> 23 == 0}
-        self.epoch ^= 1
+        self.epoch = (self.epoch + 1) & EPOCH_MASK
 
     def begin_core_reset(self):
         self.in_core_reset = True

@@ -78,12 +78,13 @@ class AddressTest(unittest.TestCase):
         self.assertEqual(header >> 54, 0)
         self.assertEqual(ref.mesh_response_header(0xFFF, 1, 3), 0x7FFF)
         self.assertEqual(ref.hbm_command(ref.HOP_MWRITE, 0xFFFFFF, 0x80) >> 34, 0)
-        self.assertEqual(ref.fabric_response_header(1, 0x7F, 1, 1), 0x3FF)
+        self.assertEqual(ref.fabric_request_header(ref.OP_WRITE, 0x7F, 0xF, (1 << 40) - 1) >> 53, 0)
+        self.assertEqual(ref.fabric_response_header(1, 0x7F, 0xF, 1), 0x1FFF)
 
     def test_fabric_read_beats(self):
         line = pattern(7)
         beats = ref.fabric_read_beats(0x15, 1, line)
-        self.assertEqual([header >> 9 & 1 for header, _ in beats], [0, 1])
+        self.assertEqual([header >> 12 & 1 for header, _ in beats], [0, 1])
         self.assertEqual(beats[0][1] | beats[1][1] << 256, line)
 
 
@@ -224,12 +225,16 @@ class TrafficTest(unittest.TestCase):
         model.enable(SLICE_NUMBER, 0, 64)
         self.assertEqual(model.read(2, line).data, ref.initial_line(line))
 
-    def test_epoch_toggles_at_reset(self):
+    def test_epoch_advances_at_reset(self):
         model = ref.Slice()
         first = model.epoch
-        model.begin_core_reset()
-        model.end_core_reset()
-        self.assertEqual(model.epoch, first ^ 1)
+        seen = set()
+        for _ in range(16):
+            seen.add(model.epoch)
+            model.begin_core_reset()
+            model.end_core_reset()
+        self.assertEqual(len(seen), 16)
+        self.assertEqual(model.epoch, first)
 
 
 class ErrorTest(unittest.TestCase):

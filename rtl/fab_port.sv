@@ -16,7 +16,7 @@ module fab_port
   // FABRIC RESPONSE PINS
   input  logic                  fab_rsp_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]           fab_rsp_hdr,        // [15:10] is zero and ignored
+  input  logic [15:0]           fab_rsp_hdr,        // [15:13] is zero and ignored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [BEAT_BITS-1:0]  fab_rsp_data,
   output logic                  fab_rsp_credit,
@@ -104,16 +104,17 @@ module fab_port
   } dispatch_t;
 
   // TAG EPOCH
-  // The epoch flop has no reset, so that it keeps its value through a core
-  // reset. It toggles in the first cycle after the reset is released.
+  // The epoch counter has no reset, so that it keeps its value through a core
+  // reset. It advances in the first cycle after the reset is released and
+  // wraps after 2^EPOCH_BITS releases.
   // reset_q is also the unit's registered copy of the core reset, which
   // keeps the reset tree beside the unit.
-  logic reset_q;
-  logic epoch_q;
+  logic                  reset_q;
+  logic [EPOCH_BITS-1:0] epoch_q;
 
   always_ff @(posedge clk) begin
     reset_q <= rst_n;
-    epoch_q <= epoch_q ^ (rst_n && !reset_q);
+    epoch_q <= epoch_q + EPOCH_BITS'(rst_n && !reset_q);
   end
 
   // DISPATCH QUEUE
@@ -449,9 +450,9 @@ module fab_port
   always_ff @(posedge header_clk) begin
     if (write_try) begin
 
-      request_header_q <= {14'b0, write_line, epoch_q, write_tag, FOP_WRITE};
+      request_header_q <= {11'b0, write_line, epoch_q, write_tag, FOP_WRITE};
     end else begin
-      request_header_q <= {14'b0, head.line, epoch_q, slot_index, FOP_READ};
+      request_header_q <= {11'b0, head.line, epoch_q, slot_index, FOP_READ};
     end
   end
 
@@ -485,7 +486,7 @@ module fab_port
 
   // RESPONSE REGISTER
   logic                  response_valid_q;
-  logic [9:0]            response_header_q;
+  logic [12:0]           response_header_q;
   logic [BEAT_BITS-1:0]  response_data_q;
 
   always_ff @(posedge clk) begin
@@ -497,18 +498,19 @@ module fab_port
   end
 
   always_ff @(posedge clk) begin
-    response_header_q <= fab_rsp_hdr[9:0];
+    response_header_q <= fab_rsp_hdr[12:0];
     response_data_q   <= fab_rsp_data;
   end
 
   // RESPONSE DECODE
-  // A read beat 1 or an acknowledge ends a response. A response with the
-  // old epoch or a tag with nothing outstanding is dropped at its end.
+  // A read beat 1 or an acknowledge ends a response. A response with an
+  // epoch other than the current one, or with a tag that has nothing
+  // outstanding, is dropped at its end.
   logic [SLOTS-1:0]      read_mask_q;
   logic [WB_ENTRIES-1:0] writeback_mask_q;
   logic                  response_ack;
   logic [6:0]            response_tag;
-  logic                  response_epoch;
+  logic [EPOCH_BITS-1:0] response_epoch;
   logic                  response_beat;
   logic                  response_last;
   logic                  tag_live;
@@ -516,8 +518,8 @@ module fab_port
 
   assign response_ack   = response_header_q[0];
   assign response_tag   = response_header_q[7:1];
-  assign response_epoch = response_header_q[8];
-  assign response_beat  = response_header_q[9];
+  assign response_epoch = response_header_q[11:8];
+  assign response_beat  = response_header_q[12];
   assign response_last  = response_ack || response_beat;
 
   always_comb begin
