@@ -281,7 +281,7 @@ Software sequence
 
 The metadata region in HBM holds garbage at power-up, and a core reset discards the cache. After every release of ``core_rst_n`` software takes these steps.
 
-#. Write ``SLICE`` with the slice's number (PA[14:10]) while ``STATUS.IDLE`` is set.
+#. Write ``SLICE`` with the slice's number (PA[14:10]). The write is refused with SLVERR once ``INIT_START`` has been written, so a new number takes a flush, a core reset and a new initialization.
 #. Write ``INIT_BASE`` and ``INIT_COUNT`` with the slice's metadata lines, and ``STEER_CFG`` and ``CTRL.STEER_ENABLE`` if steering is wanted (``STEER_CFG`` resets to 0x210).
 #. Write ``COMMAND.INIT_START`` and wait for ``STATUS.INIT_DONE``.
 #. Set ``CTRL.ENABLE``, after which the slice grants mesh request credits. The write is refused with SLVERR while ``INIT_DONE`` is 0.

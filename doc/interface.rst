@@ -303,7 +303,7 @@ The registers sit behind the AXI4-Lite slave on ``ctl_clk``. They live on ``core
    * - 0x00C
      - ``SLICE``
      - RW
-     - [4:0] slice number. Software writes it only while ``STATUS.IDLE`` is set, because queued requests take their PA[14:10] from it.
+     - [4:0] slice number. A write is accepted only while ``INIT_DONE`` and ``INIT_BUSY`` are clear, which is after a core reset and before ``INIT_START``. Any other write completes with SLVERR and has no effect, because cached frames and queued requests hold no slice bits. Software changes the number by flushing, resetting the core and initializing again.
    * - 0x010
      - ``INIT_BASE``
      - RW

@@ -437,6 +437,8 @@ class Slice:
                 return SLVERR
             self.ctrl = value
         elif offset == REG_SLICE:
+            if self.init_done or self.init_busy:
+                return SLVERR
             self.slice_number = self._merge(self.slice_number, data, strb, 0x1F)
         elif offset == REG_INIT_BASE:
             self.init_base = self._merge(self.init_base, data, strb, 0x1FFFF)

@@ -122,6 +122,17 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.axi_write(ref.REG_COMMAND, ref.COMMAND_INIT_START), ref.OKAY)
         self.assertEqual(model.axi_write(ref.REG_COMMAND, ref.COMMAND_INIT_START), ref.SLVERR)
 
+    def test_slice_fixed_after_init(self):
+        model = enabled_slice()
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.SLVERR)
+        model.axi_write(ref.REG_CTRL, 0)
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.SLVERR)
+        self.assertEqual(model.axi_read(ref.REG_SLICE)[0], SLICE_NUMBER)
+        model.begin_core_reset()
+        model.end_core_reset()
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.OKAY)
+        self.assertEqual(model.axi_read(ref.REG_SLICE)[0], SLICE_NUMBER + 1)
+
     def test_core_reset_access(self):
         model = enabled_slice()
         model.begin_core_reset()

@@ -330,6 +330,7 @@ module csr
   // ACCESS RULES
   logic unmapped;
   logic enable_refused;
+  logic slice_refused;
   logic command_refused;
   logic bit0_set;
   logic bit1_set;
@@ -338,6 +339,11 @@ module csr
   assign bit0_set       = strobe_seen_q[0] && data_seen_q[0];
   assign bit1_set       = strobe_seen_q[0] && data_seen_q[1];
   assign enable_refused = (word_seen_q == REG_CTRL) && bit0_set && !init_done;
+
+  // Frames, tag entries and queue entries hold no slice bits, so SLICE may
+  // change only before the first initialization after a core reset, while
+  // nothing is cached.
+  assign slice_refused = (word_seen_q == REG_SLICE) && (init_done || init_busy);
 
   always_comb begin
     command_refused = 1'b0;
@@ -355,9 +361,9 @@ module csr
   // Only COMMAND can be refused on the idle test, which comes late from
   // the queue and miss control, so the other registers take a write enable
   // without that term.
-  assign rule_error   = unmapped || (write_seen_q && (enable_refused || command_refused));
+  assign rule_error   = unmapped || (write_seen_q && (enable_refused || slice_refused || command_refused));
   assign write_ok     = access && write_seen_q && !rule_error;
-  assign write_config = access && write_seen_q && !unmapped && !enable_refused;
+  assign write_config = access && write_seen_q && !unmapped && !enable_refused && !slice_refused;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin

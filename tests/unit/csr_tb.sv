@@ -302,6 +302,7 @@ module csr_tb;
     // Commands and their refusals
     init_busy = 1'b1;
     write_check("INIT_START while busy", 12'h018, 32'h1, 4'hF, SLVERR);
+    write_check("SLICE while INIT_BUSY", 12'h00C, 32'h3, 4'hF, SLVERR);
     init_busy = 1'b0;
     write_check("INIT_START", 12'h018, 32'h1, 4'hF, OKAY);
     core_cycles(4);
@@ -385,9 +386,9 @@ module csr_tb;
     @(negedge ctl_clk);
     wvalid  = 1'b0;
     awvalid = 1'b1;
-    awaddr  = 12'h00C;
+    awaddr  = 12'h010;
     arvalid = 1'b1;
-    araddr  = 12'h00C;
+    araddr  = 12'h010;
     @(negedge ctl_clk);
     awvalid = 1'b0;
     arvalid = 1'b0;
@@ -448,7 +449,8 @@ module csr_tb;
 
     // CORE RESET ALONE
     // Accesses during the reset complete with SLVERR and have no effect.
-    write_check("SLICE before core reset", 12'h00C, 32'h0000_000A, 4'hF, OKAY);
+    write_check("SLICE while INIT_DONE", 12'h00C, 32'h0000_000A, 4'hF, SLVERR);
+    read_check("SLICE kept", 12'h00C, 32'h15, OKAY);
     @(negedge core_clk);
     core_rst_pin = 1'b0;
     init_done    = 1'b0;
