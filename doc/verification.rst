@@ -365,7 +365,7 @@ The four-state simulation (``make xsim``) runs Icarus with every flop and SRAM w
 - ``pc0_wr_valid``, ``pc1_wr_valid``, ``wr_fclk0`` and ``wr_fclk1``;
 - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``.
 
-Header and data outputs are not judged, because their registers and the fabric epoch flop have no reset. The run also requires eight fabric response credits, the first between cycles 16 and 24, which shows that the netlist has left reset.
+Header and data outputs are not judged, because their registers and the fabric epoch flops have no reset. The run also requires eight fabric response credits, the first between cycles 16 and 24, which shows that the netlist has left reset.
 
 Both targets take ``NETLIST_DB`` (by default ``build/flow/6_final.odb``) and write under ``build/netlist``. ``BREAK_CHAIN=N`` makes the middle flop of chain N take the scan input of the flop two places before it, which shortens the chain by two and keeps its polarity. ``CUT_DRIVER=PORT`` disconnects the data input of the register behind an output. Each makes a damaged copy of the netlist in a folder of its own.
 

@@ -130,7 +130,7 @@ module xsim_tb;
 
   // CONTROL OUTPUTS
   // The header and data outputs are not judged, because the fabric epoch
-  // flop has no reset and may leave header bits unknown.
+  // flops have no reset and may leave header bits unknown.
   logic [CONTROLS-1:0] controls;
   string               names [CONTROLS] = '{
     "mesh_req_credit", "mesh_rsp_valid", "pc0_wr_valid", "pc1_wr_valid",
