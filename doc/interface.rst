@@ -242,10 +242,12 @@ A request is a cycle with ``fab_req_valid`` set, sent only while the slice holds
      - op: 0 read line, 1 write line
    * - [8:2]
      - tag
-   * - [12:9]
-     - epoch
-   * - [52:13]
+   * - [9]
+     - epoch bit 0
+   * - [49:10]
      - line address PA[45:6]
+   * - [52:50]
+     - epoch bits 3:1
    * - [63:53]
      - zero
 
@@ -265,10 +267,12 @@ A read returns two beats in consecutive cycles, beat 0 (the lower half) first, e
      - kind: 0 read data, 1 write acknowledge
    * - [7:1]
      - tag
-   * - [11:8]
-     - epoch
-   * - [12]
+   * - [8]
+     - epoch bit 0
+   * - [9]
      - beat
+   * - [12:10]
+     - epoch bits 3:1
    * - [15:13]
      - zero
 

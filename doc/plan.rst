@@ -542,7 +542,7 @@ Resets
 - The FIFO write pointer and capture-valid flops of each read-clock domain reset asynchronously, because the read clock can stop during reset. Every other flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
 - Each ``core_clk`` unit registers the synchronized reset once more and resets its flops from that copy, so no reset tree spans the die. The core logic leaves reset one cycle after the synchronizer, and the first fabric response credit comes one cycle later than it would without the copy, still within the 16 to 24 cycles of "Interface of the slice".
 - The configuration registers live on ``core_clk`` and are reset by ``core_rst_n`` alone. A ``ctl_rst_n`` pulse therefore leaves the configuration and the traffic unchanged.
-- The epoch of ``fab_port`` is a four-bit counter without reset. It advances at each release of the core reset, so fabric returns from before a reset are dropped. A stale return matches again only if the fabric holds it across 16 releases, which "Interface of the slice" forbids. The fabric request header had 14 spare bits and the response header 6, so the four bits cost no pins.
+- The epoch of ``fab_port`` is a four-bit counter without reset. It advances at each release of the core reset, so fabric returns from before a reset are dropped. A stale return matches again only if the fabric holds it across 16 releases, which "Interface of the slice" forbids. The fabric request header had 14 spare bits and the response header 6, so the four bits cost no pins. The field is split, bit 0 beside the tag and bits 3:1 above the line address and the beat bit, so that the other fields keep their places.
 - The epoch counter stays off the scan chains, because a shift would set it to an arbitrary value, which may equal the epoch before the reset. The registered reset that advances it (``reset_q``) stays off them too. On a chain it takes the shifted bits, and the epoch then advances once for each 0 among them while the reset pin is high.
 - The visible effect of each reset is given in "Interface of the slice".
 

@@ -189,11 +189,12 @@ def hbm_command(op, address, mask=0):
 
 
 def fabric_request_header(op, tag, epoch, address):
-    return (op & 3) | (tag & 0x7F) << 2 | (epoch & EPOCH_MASK) << 9 | (address & ((1 << 40) - 1)) << 13
+    return ((op & 3) | (tag & 0x7F) << 2 | (epoch & 1) << 9 | (address & ((1 << 40) - 1)) << 10
+            | (epoch & EPOCH_MASK) >> 1 << 50)
 
 
 def fabric_response_header(kind, tag, epoch, beat):
-    return (kind & 1) | (tag & 0x7F) << 1 | (epoch & EPOCH_MASK) << 8 | (beat & 1) << 12
+    return (kind & 1) | (tag & 0x7F) << 1 | (epoch & 1) << 8 | (beat & 1) << 9 | (epoch & EPOCH_MASK) >> 1 << 10
 
 
 def fabric_read_beats(tag, epoch, line):

@@ -84,7 +84,7 @@ class AddressTest(unittest.TestCase):
     def test_fabric_read_beats(self):
         line = pattern(7)
         beats = ref.fabric_read_beats(0x15, 1, line)
-        self.assertEqual([header >> 12 & 1 for header, _ in beats], [0, 1])
+        self.assertEqual([header >> 9 & 1 for header, _ in beats], [0, 1])
         self.assertEqual(beats[0][1] | beats[1][1] << 256, line)
 
 

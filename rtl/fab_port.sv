@@ -450,9 +450,9 @@ module fab_port
   always_ff @(posedge header_clk) begin
     if (write_try) begin
 
-      request_header_q <= {11'b0, write_line, epoch_q, write_tag, FOP_WRITE};
+      request_header_q <= {11'b0, epoch_q[3:1], write_line, epoch_q[0], write_tag, FOP_WRITE};
     end else begin
-      request_header_q <= {11'b0, head.line, epoch_q, slot_index, FOP_READ};
+      request_header_q <= {11'b0, epoch_q[3:1], head.line, epoch_q[0], slot_index, FOP_READ};
     end
   end
 
@@ -518,8 +518,8 @@ module fab_port
 
   assign response_ack   = response_header_q[0];
   assign response_tag   = response_header_q[7:1];
-  assign response_epoch = response_header_q[11:8];
-  assign response_beat  = response_header_q[12];
+  assign response_epoch = {response_header_q[12:10], response_header_q[8]};
+  assign response_beat  = response_header_q[9];
   assign response_last  = response_ack || response_beat;
 
   always_comb begin

@@ -42,9 +42,11 @@ package msc_pkg;
   localparam logic [1:0] HOP_MWRITE = 2'd2;       // masked write, beat data with word mask
 
   // FABRIC REQUEST HEADER
-  // [1:0] op (0 read, 1 write), [8:2] tag index, [12:9] epoch, [52:13] PA[45:6], [63:53] zero
+  // [1:0] op (0 read, 1 write), [8:2] tag index, [9] epoch bit 0, [49:10] PA[45:6],
+  // [52:50] epoch bits 3:1, [63:53] zero
   // FABRIC RESPONSE HEADER
-  // [0] kind (0 read data, 1 write ack), [7:1] tag index, [11:8] epoch, [12] beat, [15:13] zero
+  // [0] kind (0 read data, 1 write ack), [7:1] tag index, [8] epoch bit 0, [9] beat,
+  // [12:10] epoch bits 3:1, [15:13] zero
   localparam int EPOCH_BITS = 4;
   localparam logic [1:0] FOP_READ  = 2'd0;
   localparam logic [1:0] FOP_WRITE = 2'd1;
