@@ -78,7 +78,8 @@ class AddressTest(unittest.TestCase):
         self.assertEqual(header >> 54, 0)
         self.assertEqual(ref.mesh_response_header(0xFFF, 1, 3), 0x7FFF)
         self.assertEqual(ref.hbm_command(ref.HOP_MWRITE, 0xFFFFFF, 0x80) >> 34, 0)
-        self.assertEqual(ref.fabric_response_header(1, 0x7F, 1, 1), 0x3FF)
+        self.assertEqual(ref.fabric_request_header(ref.OP_WRITE, 0x7F, 0xF, (1 << 40) - 1) >> 53, 0)
+        self.assertEqual(ref.fabric_response_header(1, 0x7F, 0xF, 1), 0x1FFF)
 
     def test_fabric_read_beats(self):
         line = pattern(7)
@@ -120,6 +121,17 @@ class RegisterTest(unittest.TestCase):
         model.axi_write(ref.REG_CTRL, 0)
         self.assertEqual(model.axi_write(ref.REG_COMMAND, ref.COMMAND_INIT_START), ref.OKAY)
         self.assertEqual(model.axi_write(ref.REG_COMMAND, ref.COMMAND_INIT_START), ref.SLVERR)
+
+    def test_slice_fixed_after_init(self):
+        model = enabled_slice()
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.SLVERR)
+        model.axi_write(ref.REG_CTRL, 0)
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.SLVERR)
+        self.assertEqual(model.axi_read(ref.REG_SLICE)[0], SLICE_NUMBER)
+        model.begin_core_reset()
+        model.end_core_reset()
+        self.assertEqual(model.axi_write(ref.REG_SLICE, SLICE_NUMBER + 1), ref.OKAY)
+        self.assertEqual(model.axi_read(ref.REG_SLICE)[0], SLICE_NUMBER + 1)
 
     def test_core_reset_access(self):
         model = enabled_slice()
@@ -224,12 +236,16 @@ class TrafficTest(unittest.TestCase):
         model.enable(SLICE_NUMBER, 0, 64)
         self.assertEqual(model.read(2, line).data, ref.initial_line(line))
 
-    def test_epoch_toggles_at_reset(self):
+    def test_epoch_advances_at_reset(self):
         model = ref.Slice()
         first = model.epoch
-        model.begin_core_reset()
-        model.end_core_reset()
-        self.assertEqual(model.epoch, first ^ 1)
+        seen = set()
+        for _ in range(16):
+            seen.add(model.epoch)
+            model.begin_core_reset()
+            model.end_core_reset()
+        self.assertEqual(len(seen), 16)
+        self.assertEqual(model.epoch, first)
 
 
 class ErrorTest(unittest.TestCase):
