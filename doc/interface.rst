@@ -369,7 +369,14 @@ Metadata initialization
 Flush
 -----
 
-``FLUSH_START`` on a disabled, idle slice writes every dirty line of the frames covered by ``INIT_BASE`` and ``INIT_COUNT`` back to main memory and marks it clean in the metadata. The tag cache is written back first. ``FLUSH_DONE`` is set after the last fabric write has been acknowledged, so software may then reset the core without losing data.
+``FLUSH_START`` on a disabled, idle slice writes every dirty line of the frames covered by ``INIT_BASE`` and ``INIT_COUNT`` back to main memory and marks it clean in the metadata. The tag cache is written back first and is empty when the flush ends. ``FLUSH_DONE`` is set after the last fabric write has been acknowledged, so software may then reset the core without losing data.
+
+Requests on credits granted before ``CTRL.ENABLE`` was cleared may still arrive while the flush runs (``FLUSH_BUSY`` set). They are accepted and held in the request queue, and they are looked up only after the flush has ended. The flush therefore writes back the lines that were dirty when ``FLUSH_START`` was written. A line that such a request writes is dirty afterwards and reaches main memory with the next flush, and a read returns the data of the last write to its line as usual. ``STATUS.IDLE`` is set again once these requests have completed.
+
+The flush decodes every metadata word of its range, whatever its valid and dirty bits say. The outcome of each word is as follows:
+
+- A word with a single-bit error is corrected and counted in ``CORRECTED_COUNT``. Its dirty lines reach main memory as those of a good word do, and it is written back corrected and clean.
+- An uncorrectable word is counted in ``UNCORRECTED_COUNT``, its frame is logged in ``ERROR_FRAME`` and ``STATUS.META_ERROR`` is set. Its lines cannot be known, so none is written to main memory. The word is replaced in HBM by the invalid word of its frame, and a later flush or fetch does not meet the error again.
 
 Steering
 --------

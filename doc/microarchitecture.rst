@@ -143,7 +143,7 @@ Miss control requests
      - 40
      - writeback read: the old sector's line address for the fabric write
 
-``miss_ctl`` holds ``op_kind``, ``op_frame``, ``op_request``, ``op_word``, ``op_changed``, ``op_meta_error`` and ``op_rewrite`` from the offer until the pass result, and ``tag_pipe`` reads them at E1 and E2 without copies. An install word is checked in the two cycles after the operation is chosen (syndrome, then repair), so ``op_word`` and its flags are final two cycles after ``op_valid`` rises, which is the earliest E2 of the pass. The flush engine checks each word it reads again in the same two steps. ``held_frame`` comes from a register and ``miss_ctl`` registers ``held`` again, so the answer that a replacement is chosen on is for the frame-table entry as it stood two cycles before. The replacement is chosen only when it has stood in the same entry for three cycles. In the first cycle after an entry is allocated, ``held_frame`` still names the frame that the entry held before, and an answer for that frame would let the replacement pass a fill or command still pending in its own frame. Victims wait for the miss port in a two-entry queue. Room is checked when an operation is chosen and one operation is in the loop at a time, so two entries let the next install start while one victim waits.
+``miss_ctl`` holds ``op_kind``, ``op_frame``, ``op_request``, ``op_word``, ``op_changed``, ``op_meta_error`` and ``op_rewrite`` from the offer until the pass result, and ``tag_pipe`` reads them at E1 and E2 without copies. An install word is checked in the two cycles after the operation is chosen (syndrome, then repair), so ``op_word`` and its flags are final two cycles after ``op_valid`` rises, which is the earliest E2 of the pass. The flush engine checks each word it reads again in the same two steps. It reads a word again when the word differs from the invalid word of its frame, which it compares on every word of the returned line, and it writes the word back when it had dirty lines or an error. ``held_frame`` comes from a register and ``miss_ctl`` registers ``held`` again, so the answer that a replacement is chosen on is for the frame-table entry as it stood two cycles before. The replacement is chosen only when it has stood in the same entry for three cycles. In the first cycle after an entry is allocated, ``held_frame`` still names the frame that the entry held before, and an answer for that frame would let the replacement pass a fill or command still pending in its own frame. Victims wait for the miss port in a two-entry queue. Room is checked when an operation is chosen and one operation is in the loop at a time, so two entries let the next install start while one victim waits.
 
 ``miss_ctl`` drives the port from an output register. A command enters the register when the register is empty or ``hbm_cmd`` takes the command it holds, and the frame table, the writeback table and the engines advance at that point. A frame's entry rewrite after a replacement waits until its last writeback read has left the register, so those reads reach the channel queue ahead of any command of the new sector.
 
@@ -228,7 +228,7 @@ The lookup issue (E0 to E1) picks, in order, a ``miss_ctl`` loop operation (inst
 - Write-queue slots hold the check bits of their word, formed on entry from the E3 register, so the SRAM write data passes only the slot select and the error injection.
 - ``ecc_inject_used`` comes from a register, so ``csr`` clears the injection mode a cycle after the injected write. The SRAM write in that cycle takes no injection.
 
-A read line miss sets the line's valid bit in the loop unless steering bypasses the fill. Queue entries are held until the command is issued for hits and writes, and until the fill is issued for a read line miss with a fill. A request waits while an older request to its line holds a queue entry or a writeback-table entry. A lookup to a frame with a fetch or replacement in flight sleeps and replays when ``miss_ctl`` completes one. A replacement starts only when no request that has hit or line-missed in the frame, older or younger, still holds a queue entry, and new lookups to the frame are held from then on. The victim of an install is chosen and read in the install's own loop pass, which queues its write-back and overwrites the way, and ways whose frame has a fill or replacement pending are skipped. A SECDED error in a way that has a newer copy in the bypass is ignored, because the pending write repairs the SRAM word.
+A read line miss sets the line's valid bit in the loop unless steering bypasses the fill. Queue entries are held until the command is issued for hits and writes, and until the fill is issued for a read line miss with a fill. A request waits while an older request to its line holds a queue entry or a writeback-table entry. While a flush runs, no request is looked up. ``miss_ctl`` gives ``lookup_hold``, the value of ``flush_busy`` in the next cycle, and ``req_queue`` folds it into ``ready`` and ``new_open_q``, so ``pick_valid`` and the grant carry no term of it and new requests are still allocated. A request can issue in the cycle of ``flush_start``, so the flush begins its tag walk only when ``settled`` from ``req_queue`` shows no entry between its issue and its command or fill. A lookup to a frame with a fetch or replacement in flight sleeps and replays when ``miss_ctl`` completes one. A replacement starts only when no request that has hit or line-missed in the frame, older or younger, still holds a queue entry, and new lookups to the frame are held from then on. The victim of an install is chosen and read in the install's own loop pass, which queues its write-back and overwrites the way, and ways whose frame has a fill or replacement pending are skipped. A SECDED error in a way that has a newer copy in the bypass is ignored, because the pending write repairs the SRAM word.
 
 Write buffer
 ------------

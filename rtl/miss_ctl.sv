@@ -54,6 +54,8 @@ module miss_ctl
   output logic [FRAME_BITS-1:0]         held_frame,
   input  logic                          held,
   output logic                          miss_idle,
+  output logic                          lookup_hold,      // lookups are held in the next cycle
+  input  logic                          queue_settled,
 
   // HBM COMMANDS
   output logic                          miss_valid,
@@ -315,6 +317,7 @@ module miss_ctl
   logic [63:0]                       flush_raw_q;
   logic [6:0]                        flush_syndrome_q;
   logic                              flush_bad_q;
+  logic                              flush_fixed_q;     // single error corrected
   logic [15:0]                       flush_dirty;
   logic [1:0]                        return_fetch_q;
   logic [1:0]                        return_flush_q;
@@ -322,8 +325,21 @@ module miss_ctl
   logic [1:0][63:0]                  return_raw_q;
   logic [1:0][7:0]                   return_flags_q;
 
-  // A single-bit error cannot clear both the valid and the dirty bit of a
-  // line, so a word with a dirty line always has its flag set.
+  // The flush decodes a word only when it differs from the invalid word of
+  // its frame, so its flag marks every word that may hold a dirty line or an
+  // error. The words of one line share their frame tag and so their invalid
+  // word, which is kept for the line being walked.
+  logic [FTAG_BITS-1:0] blank_tag_q;
+  logic [7:0]           blank_check_q;
+  logic [63:0]          blank_word;
+
+  always_ff @(posedge clk) begin
+    blank_tag_q   <= flush_line_q[16:5];
+    blank_check_q <= secded_check({44'd0, flush_line_q[16:5]});
+  end
+
+  assign blank_word = {blank_check_q, 44'd0, blank_tag_q};
+
   for (genvar c = 0; c < 2; c++) begin : gen_return
     logic       for_flush;
     logic [2:0] word_index;
@@ -335,7 +351,7 @@ module miss_ctl
     assign word_index = for_flush ? flush_word_q : frame_q[FRAME_INDEX'(meta_tag[c])][2:0];
 
     for (genvar w = 0; w < 8; w++) begin : gen_flag
-      assign flags[w] = meta_line[c][64 * w + 24 +: 32] != '0;
+      assign flags[w] = meta_line[c][64 * w +: 64] != blank_word;
     end
 
     always_comb begin
@@ -609,18 +625,25 @@ module miss_ctl
   end
 
   // EVENTS
+  // A word that the flush has checked is counted in the first cycle of
+  // FL_WORD_LOAD, which may last until the writeback table is empty.
   logic install_done;
+  logic flush_checked_q;
   logic flush_bad;
+  logic flush_fixed;
 
   assign install_done = op_result && !op_flush_q && pass_event == EV_DONE && op_kind == K_INSTALL;
-  assign flush_bad    = flush_state_q == FL_WORD_LOAD && flush_bad_q;
+  assign flush_bad    = flush_checked_q && flush_bad_q;
+  assign flush_fixed  = flush_checked_q && flush_fixed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
+      flush_checked_q   <= 1'b0;
       corrected_event   <= 1'b0;
       uncorrected_event <= 1'b0;
     end else begin
-      corrected_event   <= install_done && op_corrected_q;
+      flush_checked_q   <= flush_state_q == FL_WORD_REPAIR;
+      corrected_event   <= (install_done && op_corrected_q) || flush_fixed;
       uncorrected_event <= (install_done && op_meta_error) || flush_bad;
     end
   end
@@ -837,9 +860,10 @@ module miss_ctl
 
   // FLUSH ENGINE
   // Changed tag-cache ways are written back first. Then every metadata line
-  // of the initialized range is read, and each word that may hold dirty
-  // lines is read again on its own, its dirty lines go through the
-  // writeback table, and the word is written back clean.
+  // of the initialized range is read, and each word that is not its frame's
+  // invalid word is read again on its own and checked. Its dirty lines go
+  // through the writeback table, and a word with dirty lines or an error is
+  // written back clean.
   logic [17:0] flush_left_q;
   logic [7:0]  flush_flags_q;
   logic        flush_quiet;
@@ -850,7 +874,7 @@ module miss_ctl
   assign flush_return = return_flush_q;
   assign line_flags   = return_flush_q[1] ? return_flags_q[1] : return_flags_q[0];
   assign flush_dirty  = flush_raw_q[23] ? (flush_raw_q[39:24] & flush_raw_q[55:40]) : 16'd0;
-  assign flush_quiet     = busy == '0 && writeback_empty && commands_sent && !op_valid && !op_busy_q;
+  assign flush_quiet  = busy == '0 && writeback_empty && commands_sent && !op_valid && !op_busy_q && queue_settled;
 
   assign flush_push       = flush_state_q == FL_WORD_READS && writeback_pending_q == '0 && victim_room && !victim_valid;
   assign flush_push_frame = {flush_line_q, flush_word_q};
@@ -935,9 +959,9 @@ module miss_ctl
         end
         FL_WORD_LOAD: begin
           if (flush_bad_q) begin
-            flush_state_q <= FL_WORD;
+            flush_state_q <= FL_WORD_READS;
           end else if (writeback_empty) begin
-            flush_state_q <= (flush_dirty != '0) ? FL_WORD_READS : FL_WORD;
+            flush_state_q <= (flush_dirty != '0 || flush_fixed_q) ? FL_WORD_READS : FL_WORD;
           end
         end
         FL_WORD_READS: begin
@@ -986,7 +1010,9 @@ module miss_ctl
   end
 
   // The word read again is checked over two cycles like an install word,
-  // and its repaired data bits replace the raw ones.
+  // and its repaired data bits replace the raw ones. An uncorrectable word
+  // has become the frame's invalid word by then, and it is written back like
+  // a corrected one, so that a later flush does not meet the error again.
   logic [56:0] flush_repaired;
 
   assign flush_repaired = repaired(flush_raw_q, flush_syndrome_q, flush_line_q[16:5]);
@@ -1006,12 +1032,25 @@ module miss_ctl
       flush_syndrome_q <= secded_syndrome(flush_raw_q);
     end
     if (flush_state_q == FL_WORD_REPAIR) begin
-      flush_bad_q <= flush_repaired[56];
+      flush_bad_q   <= flush_repaired[56];
+      flush_fixed_q <= flush_syndrome_q != '0 && !flush_repaired[56];
     end
   end
 
+  // LOOKUP HOLD
+  // Requests accepted during a flush wait in the queue until it has ended,
+  // because a fetch or a write-back of theirs could meet the line walk on
+  // the same word and lose a dirty bit. req_queue folds the hold into the
+  // flops of its pick, so lookup_hold is flush_busy of the next cycle. A
+  // lookup that issued before the hold took effect is waited for in
+  // FL_QUIET through queue_settled.
+  assign lookup_hold = flush_start || (flush_busy && !flush_done_set);
+
   // The tag cache is emptied at the start of an initialization and at the
-  // end of a flush.
+  // end of a flush. The walked ways still hold dirty bits that the line walk
+  // has cleared in HBM, and no lookup has changed them since the tag walk.
+  // The first lookup after the flush issues with the clear and reads the
+  // emptied flags at E1.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       tag_clear <= 1'b0;

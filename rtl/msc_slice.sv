@@ -192,6 +192,8 @@ module msc_slice #(
   logic [FRAME_BITS-1:0]       held_frame;
   logic                        held;
   logic                        miss_idle;
+  logic                        lookup_hold;
+  logic                        queue_settled;
   logic                        miss_valid;
   logic                        miss_ready;
   logic [1:0]                  miss_kind;
@@ -391,6 +393,7 @@ module msc_slice #(
     .alloc_entry         (alloc_entry),
     .free_entries        (free_entries),
     .issue_grant         (issue_grant),
+    .lookup_hold         (lookup_hold),
     .op_entry_valid      (op_entry_valid),
     .op_entry            (op_request),
     .pick_valid          (pick_valid),
@@ -420,7 +423,8 @@ module msc_slice #(
     .held_frame          (held_frame),
     .held                (held),
     .miss_idle           (miss_idle),
-    .idle                (idle)
+    .idle                (idle),
+    .settled             (queue_settled)
   );
 
   // TAG PIPELINE
@@ -561,6 +565,8 @@ module msc_slice #(
     .held_frame          (held_frame),
     .held                (held),
     .miss_idle           (miss_idle),
+    .lookup_hold         (lookup_hold),
+    .queue_settled       (queue_settled),
     .miss_valid          (miss_valid),
     .miss_ready          (miss_ready),
     .miss_kind           (miss_kind),

@@ -22,6 +22,7 @@ module req_queue
 
   // LOOKUP ISSUE
   input  logic                  issue_grant,
+  input  logic                  lookup_hold,          // no lookup issues in the next cycle
   input  logic                  op_entry_valid,
   input  logic [ENTRY_BITS-1:0] op_entry,
   output logic                  pick_valid,
@@ -61,7 +62,8 @@ module req_queue
 
   // STATUS
   input  logic                  miss_idle,
-  output logic                  idle
+  output logic                  idle,
+  output logic                  settled               // no entry between issue and its command
 );
 
   // LOCAL RESET
@@ -79,6 +81,7 @@ module req_queue
   localparam logic [2:0] S_WAITING   = 3'd1;
   localparam logic [2:0] S_IN_PIPE   = 3'd2;
   localparam logic [2:0] S_SLEEPING  = 3'd3;
+  localparam logic [2:0] S_HELD      = 3'd4;
   localparam logic [2:0] S_WB_WAIT   = 3'd5;
   localparam logic [2:0] S_COMMAND   = 3'd6;
   localparam logic [2:0] S_FILL_WAIT = 3'd7;
@@ -214,6 +217,7 @@ module req_queue
   logic [REQ_DEPTH-1:0] pick_q;
   logic [SET_BITS-1:0]  pick_set_q;
   logic                 pick_found_q;
+  logic                 new_open_q;      // alloc_found without the lookup hold
   logic                 new_ready;
   logic                 take_new;
   logic                 load_new;
@@ -223,7 +227,7 @@ module req_queue
   assign ready_rest = ready & ~pick_q;
 
   for (genvar i = 0; i < REQ_DEPTH; i++) begin : gen_ready
-    assign ready[i]       = state_q[i] == S_WAITING && (!line_wait_q[i] || status_q[i] != ST_OK);
+    assign ready[i]       = state_q[i] == S_WAITING && (!line_wait_q[i] || status_q[i] != ST_OK) && !lookup_hold;
     assign oldest[i]      = ready[i] && (ready & older[i]) == '0;
     assign oldest_rest[i] = ready_rest[i] && (ready_rest & older[i]) == '0;
   end
@@ -250,12 +254,23 @@ module req_queue
     end
   end
 
+  // The lookup hold of a flush reaches only the flops that offer a lookup,
+  // through ready and new_open_q, so pick_valid and the grant take no term
+  // of their own. New requests are still allocated during the hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      new_open_q <= 1'b1;
+    end else begin
+      new_open_q <= free_next != '0 && !lookup_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     pick_set_q <= issue_grant ? oldest_rest_set : oldest_set;
   end
 
-  assign new_ready    = !pick_found_q && new_valid && alloc_found;
-  assign pick_valid   = pick_found_q || (new_pick_valid && alloc_found);
+  assign new_ready    = !pick_found_q && new_valid && new_open_q;
+  assign pick_valid   = pick_found_q || (new_pick_valid && new_open_q);
   assign pick_set     = pick_found_q ? pick_set_q : new_pick_set;
   assign take_new     = issue_grant && new_ready;
   assign load_new     = new_ready && !op_entry_valid;
@@ -463,5 +478,14 @@ module req_queue
   end
 
   assign idle = busy == '0 && !new_valid && miss_idle;
+
+  always_comb begin
+    settled = 1'b1;
+    for (int i = 0; i < REQ_DEPTH; i++) begin
+      if (state_q[i] == S_IN_PIPE || state_q[i] == S_HELD || state_q[i] == S_COMMAND || state_q[i] == S_FILL_WAIT) begin
+        settled = 1'b0;
+      end
+    end
+  end
 
 endmodule

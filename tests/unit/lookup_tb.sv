@@ -138,6 +138,8 @@ module lookup_tb;
   logic                        init_busy;
   logic                        init_done;
   logic                        flush_busy;
+  logic                        lookup_hold;
+  logic                        queue_settled;
   logic                        flush_done;
 
   // UNITS
@@ -158,6 +160,7 @@ module lookup_tb;
     .alloc_entry         (alloc_entry),
     .free_entries        (free_entries),
     .issue_grant         (issue_grant),
+    .lookup_hold         (lookup_hold),
     .op_entry_valid      (op_entry_valid),
     .op_entry            (op_request),
     .pick_valid          (pick_valid),
@@ -187,7 +190,8 @@ module lookup_tb;
     .held_frame          (held_frame),
     .held                (held),
     .miss_idle           (miss_idle),
-    .idle                (idle)
+    .idle                (idle),
+    .settled             (queue_settled)
   );
 
   tag_pipe u_tag_pipe (
@@ -310,6 +314,8 @@ module lookup_tb;
     .held_frame          (held_frame),
     .held                (held),
     .miss_idle           (miss_idle),
+    .lookup_hold         (lookup_hold),
+    .queue_settled       (queue_settled),
     .miss_valid          (miss_valid),
     .miss_ready          (miss_ready),
     .miss_kind           (miss_kind),
