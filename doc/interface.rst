@@ -371,7 +371,7 @@ Flush
 
 ``FLUSH_START`` on a disabled, idle slice writes every dirty line of the frames covered by ``INIT_BASE`` and ``INIT_COUNT`` back to main memory and marks it clean in the metadata. The tag cache is written back first and is empty when the flush ends. ``FLUSH_DONE`` is set after the last fabric write has been acknowledged, so software may then reset the core without losing data.
 
-Requests on credits granted before ``CTRL.ENABLE`` was cleared may still arrive while the flush runs (``FLUSH_BUSY`` set). They are accepted and held in the request queue, and they are looked up only after the flush has ended. The flush therefore writes back the lines that were dirty when ``FLUSH_START`` was written. A line that such a request writes is dirty afterwards and reaches main memory with the next flush, and a read returns the data of the last write to its line as usual. ``STATUS.IDLE`` is set again once these requests have completed.
+Requests on credits granted before ``CTRL.ENABLE`` was cleared may still arrive while the flush runs (``FLUSH_BUSY`` set). They are accepted and held in the request queue, and they are looked up only after the flush has ended, so their responses wait for the whole flush. A request accepted before ``FLUSH_BUSY`` is set is served first, and the flush waits for it. The flush therefore writes back the lines that were dirty when it began. A line that a held request writes is dirty afterwards and reaches main memory with the next flush, and a read returns the data of the last write to its line as usual. ``STATUS.IDLE`` is set again once these requests have completed.
 
 The flush decodes every metadata word of its range, whatever its valid and dirty bits say. The outcome of each word is as follows:
 
