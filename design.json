@@ -85,16 +85,12 @@
       "+test=steering",
       "+test=credits",
       "+test=errors",
-      "+test=registers",
-      "+test=reset_core",
+      "+test=registers,slice_register",
+      "+test=reset_core,fabric_epoch",
       "+test=mixed",
-      "+test=flush_traffic",
-      "+test=flush_errors",
-      "+test=slice_register",
-      "+test=fabric_epoch",
-      "+test=cex_replace_younger_fill,cex_replace_younger_hit,cex_writeback_after_check,cex_replace_waits_older,cex_replace_reused_entry",
+      "+test=flush_traffic,cex_replace_younger_fill,cex_replace_younger_hit,cex_writeback_after_check,cex_replace_waits_older,cex_replace_reused_entry",
       "+test=cex_victim_replaced,cex_bypass_written,cex_sector_pingpong,write_hit_latency",
-      "+test=cex_ecc_stale_correction,cex_stale_fabric_return,cex_same_line_order,damaged_tag_entry"
+      "+test=flush_errors,cex_ecc_stale_correction,cex_stale_fabric_return,cex_same_line_order,damaged_tag_entry"
     ]
   },
   "spec": "doc/plan.rst",

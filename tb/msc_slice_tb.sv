@@ -397,6 +397,11 @@ module msc_slice_tb;
     reg_write(REG_COMMAND, INIT_START);
     wait_status(INIT_DONE, 1'b1, 4 * init_count + 400, "metadata initialization");
     wait_status(INIT_BUSY, 1'b0, 100, "metadata initialization busy");
+
+    // Damaged words in the range are now invalid words.
+    foreach (damaged_words[frame]) begin
+      if (frame / 8 >= init_base && frame / 8 < init_base + init_count) damaged_words.delete(frame);
+    end
   endtask
 
   task automatic bring_up(input int unsigned slice, input int unsigned base, input int unsigned count,
@@ -1797,6 +1802,8 @@ module msc_slice_tb;
     reg_expect(REG_ERROR_FRAME, 32'h8000_0000 | 52);
     reg_expect(REG_STATUS, 32'h1 << META_ERROR, 32'h1 << META_ERROR);
     expect_invalid_after_flush(52);
+    // The flush has replaced the word, and the reads below fill the frame again.
+    damaged_words.delete(52);
     rd(lost);
     rd(at(1, 52, 4));
     wait_idle();
@@ -2296,6 +2303,12 @@ module msc_slice_tb;
       "cex_replace_reused_entry": return 111;
       "write_hit_latency": return 112;
       "damaged_tag_entry": return 113;
+      "registers": return 7;
+      "reset_core": return 8;
+      "flush_traffic": return 10;
+      "flush_errors": return 11;
+      "slice_register": return 12;
+      "fabric_epoch": return 13;
       default: return 0;
     endcase
   endfunction
@@ -2443,10 +2456,14 @@ module msc_slice_tb;
     running = 0;
   endtask
 
-  // A run names one test, or a comma-separated list of counterexample cases.
+  // A run names one test, or a comma-separated list of tests and counterexample
+  // cases. Each test begins with the slice's bring-up, so a test after the
+  // first item of a list, and a case after a test, starts behind a core reset.
   task automatic run_test();
     string name;
     int    first;
+    int    items;
+    bit    after_test;
     case (test)
       "workload": start(1);
       "hazards": start(2);
@@ -2462,12 +2479,23 @@ module msc_slice_tb;
       "slice_register": start(12);
       "fabric_epoch": start(13);
       default: begin
-        first = 0;
+        first      = 0;
+        items      = 0;
+        after_test = 1'b0;
         for (int k = 0; k <= test.len(); k++) begin
           if (k == test.len() || test[k] == ",") begin
             name = test.substr(first, k - 1);
-            if (case_number(name) == 0) fail($sformatf("unknown test or case %s", name));
-            else if (!stop_requested) start(case_number(name));
+            if (case_number(name) == 0) begin
+              fail($sformatf("unknown test or case %s", name));
+            end else if (!stop_requested) begin
+              if (items > 0 && (case_number(name) < 100 || after_test)) begin
+                core_reset(16, 1'b0);
+                cases_ready = 1'b0;
+              end
+              start(case_number(name));
+              after_test = case_number(name) < 100;
+            end
+            items++;
             first = k + 1;
           end
         end
