@@ -200,18 +200,22 @@ foreach iterm [$clock_net getITerms] {
 puts "cts: $moved sinks moved to [dict size $taps] taps"
 
 # Trunk wires
-# Double width and spacing on the trunk's layers, for about half the
-# resistance and a coupling share that does not change with the neighbours.
+# Double spacing on the trunk's layers, so that its coupling does not change
+# with the neighbours, and double width on M6 and M7 for about half the
+# resistance. M5 keeps its own width: the kit's rule M5.W.3 bars M5
+# widths that are even multiples of the minimum, and the double-width M5 of
+# the route of 874ec36 broke it six times. The port net keeps the default
+# rule, since a wire wider than the 32 nm M7 pin left the pin unconnected.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
-foreach layer {M5 M6 M7} {
+foreach {layer width_factor} {M5 1.0 M6 2.0 M7 2.0} {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  lappend widths $layer [expr {$width_factor * [$tech_layer getWidth] / $dbu}]
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net [concat [list $clock_net] $trunk_nets] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

@@ -35,11 +35,10 @@ if {[llength $off_track] > 0} {
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The markers of every iteration are kept, so that a route that does not
-# converge still shows where its violations are. DRT_END_ITER (64 by
-# default, the router's own) bounds the iterations: a smaller value ends a
-# route that does not converge with its violations left in, so that the
-# stages after it and the sign-off run can be made on it. Such a database
-# is not clean, and the stages after it say so by failing their checks.
+# converge still shows where its violations are. DRT_END_ITER (15, set in
+# flow/flow.mk) bounds this first part of the route. Its database keeps the
+# violations left, and the second part (route_continue.sh) carries the
+# route on from it.
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 1 \

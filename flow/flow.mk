@@ -58,7 +58,7 @@ STAMP_resize       = $(PLACE_SCRIPTS) flow/resize.tcl flow/ports.tcl flow/region
 STAMP_detail_place = flow/detail_place.tcl
 STAMP_reports      = $(PLACE_SCRIPTS) flow/reports.tcl flow/ir.tcl flow/layout_image.py flow/png.py $(FLOW_SDC)
 STAMP_cts          = flow/platform.tcl flow/tree_join.py flow/clock_gates.py flow/cts.tcl flow/regions.py flow/scan.py $(FLOW_SDC)
-STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/shift_repair.tcl flow/launch.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC) constraints/shift.sdc
+STAMP_cts_repair   = flow/platform.tcl flow/tree_join.py flow/cts_repair.tcl flow/read_lanes.tcl flow/lane_match.tcl flow/shift_repair.tcl flow/launch.tcl flow/regions.py flow/detail_place.tcl $(FLOW_SDC) constraints/shift.sdc
 STAMP_global_route = flow/platform.tcl flow/route_layers.tcl flow/global_route.tcl $(FLOW_SDC)
 STAMP_grt_repair   = flow/platform.tcl flow/route_layers.tcl flow/grt_repair.tcl $(FLOW_SDC)
 STAMP_detail_route = flow/platform.tcl flow/detail_route.tcl
@@ -71,6 +71,7 @@ STAMP_final_reports = flow/platform.tcl flow/parasitics.tcl flow/final_report.tc
 SETTINGS_cts_repair = SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 SETTINGS_detail_route = ROUTE_THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER)
 SETTINGS_route_continue = FINISH_THREADS=$(FINISH_THREADS) DRT_FINISH_END_ITER=$(DRT_FINISH_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)
+SETTINGS_grt_repair = SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS)
 SETTINGS_eco = ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) SETUP_REPAIR_ITERATIONS=$(SETUP_REPAIR_ITERATIONS) ROUTE_THREADS=$(ROUTE_THREADS)
 SETTINGS_fill = ECO=$(ECO)
 SETTINGS_global_place = GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
@@ -176,7 +177,8 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_5_place_dp.odb $(FLOW_STAMPS)/cts.md5
 $(FLOW_DIR)/4_2_cts_repaired.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_STAMPS)/cts_repair.md5
 	$(call logged,CORNERS="SS FF" IN_DB=$< OUT_DB=$(FLOW_DIR)/4_2_repaired.odb $(OPENROAD_TCL) flow/cts_repair.tcl,4_2_cts_repair)
 	$(call logged,CORNERS="SS FF" IN_DB=$(FLOW_DIR)/4_2_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_shift_repaired.odb $(OPENROAD_TCL) flow/shift_repair.tcl,4_2_shift_repair)
-	$(call logged,IN_DB=$(FLOW_DIR)/4_2_shift_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_launch.odb $(OPENROAD_TCL) flow/launch.tcl,4_2_launch)
+	$(call logged,CORNERS="SS FF" IN_DB=$(FLOW_DIR)/4_2_shift_repaired.odb OUT_DB=$(FLOW_DIR)/4_2_lanes.odb $(OPENROAD_TCL) flow/read_lanes.tcl,4_2_read_lanes)
+	$(call logged,IN_DB=$(FLOW_DIR)/4_2_lanes.odb OUT_DB=$(FLOW_DIR)/4_2_launch.odb $(OPENROAD_TCL) flow/launch.tcl,4_2_launch)
 	$(call logged,$(OPENROAD_PY) flow/regions.py join $(FLOW_DIR)/4_2_launch.odb $(FLOW_DIR)/4_2_region_join.odb,4_2_join)
 	$(call logged,$(OPENROAD_PY) flow/tree_join.py $(FLOW_DIR)/4_2_region_join.odb $(FLOW_DIR)/4_2_joined.odb,4_2_tree_join)
 	$(call logged,IN_DB=$(FLOW_DIR)/4_2_joined.odb OUT_DB=$@ $(OPENROAD_TCL) flow/detail_place.tcl,4_2_detail_place)

@@ -10,25 +10,35 @@ set report_dir $::env(REPORT_DIR)
 source flow/route_layers.tcl
 
 # REPAIR
-# Slew and capacitance from the routed estimates. Timing is not repaired
-# here: with global-routing parasitics the gated branches of the tree read up
-# to 200 ps later than after the tree (runs/11_first_route.rst), so hold
-# repair inserted buffers for misses that the placement estimate did not
-# show, and took 55 minutes. Setup and hold are repaired on the routed and
-# extracted database instead, in the ECO stage. Moved and new cells are
-# routed again incrementally.
+# Slew and capacitance from the routed estimates. Case analysis holds the
+# test inputs, so repair sees no edge on their nets. Both are lifted here, as
+# after the tree: on 2d08cc1 the clock muxes' selects and the forwarding
+# gates' test enables read 1.5 ns at sign-off. The route of 874ec36, repaired
+# here with a 10% margin, still left 1,460 pins over the 320 ps limit at SS
+# on its extracted wires (worst 456 ps, 42% over, in the read buffer), and
+# the ECO stage's 772 buffers for them were most of a route that did not
+# converge. The margin is therefore 25%.
 estimate_parasitics -global_routing
 global_route -start_incremental
-# Case analysis holds the test inputs, so repair sees no edge on their nets.
-# Both are lifted here, as after the tree: on 2d08cc1 the clock muxes'
-# selects and the forwarding gates' test enables read 1.5 ns at sign-off, and
-# 1,623 test-enable pins were over 320 ps, most by under 10%, so the repair
-# also keeps a 10% slew margin against the extracted wires.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Setup is repaired here too, by threshold swaps, sizing and load splitting,
+# with a margin for the extracted wires: the route of 874ec36 read -105.8 ps
+# at SS here and -204.2 ps once extracted, and the ECO stage's repair of the
+# difference changed too many nets to route again. Hold is not repaired
+# here: with global-routing parasitics the gated branches of the tree read
+# up to 200 ps later than after the tree (runs/11_first_route.rst), and hold
+# repair inserted buffers for misses that the extracted wires did not show.
+# Hold is left to the ECO stage.
+set iterations [expr {[info exists ::env(SETUP_REPAIR_ITERATIONS)] && $::env(SETUP_REPAIR_ITERATIONS) ne "" ? [list -max_iterations $::env(SETUP_REPAIR_ITERATIONS)] : {}}]
+repair_timing -setup -repair_tns 100 -setup_margin 30 -sequence "vt_swap,sizeup,split" \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$iterations
+
 # Buffers beside a read-lane region may have to travel over 100 rows to a
-# free site, as after the tree's repair.
+# free site, as after the tree's repair. Moved and new cells are routed
+# again incrementally.
 detailed_placement -max_displacement {2000 600}
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -1,5 +1,7 @@
 # READ LANE MATCHING
-# Sourced by eco.tcl in its func round, after the hold repair. The
+# Sourced after the tree's hold repairs by read_lanes.tcl, on placement estimates,
+# and again by eco.tcl in its func round, where only the bits that the
+# extracted wires moved out of the band get cells. The
 # specification bounds a read lane's pin skew: the spread of setup slack
 # over the lane's pins at its capture flops, at most 80 ps. Hold repair
 # gives each bit the delay that its own hold needed, so on the route of
@@ -11,7 +13,7 @@
 # band. The lane's worst bit is not touched, so its setup margin stays,
 # and hold at SS and FF and in shift only gains. Like the hold buffers, the
 # cells join no region: the lane regions are sized for their registers, so
-# the ECO's placement puts the cells beside the region's edge.
+# detailed placement puts the cells beside the region's edge.
 set lane_match_band 50
 # Delay at SS with the light load of one capture flop, in ps, of each cell
 # that the matching may take, largest first: the mean falling-edge delay of
