@@ -272,9 +272,9 @@ Every sender's credit count is zero after reset, and a credit is a one-cycle pul
    * - fabric response
      - slice
      - 8 credits, the first 16 to 24 cycles after the release
-     - one back for each response taken
+     - one back for each response taken, the two beats of a read being one response
 
-The 16 cycles are longer than the reset synchronizer at either end, so no credit reaches a counter still held in reset.
+The 16 cycles are longer than the reset synchronizer at either end, so no credit reaches a counter still held in reset. The fabric serves requests to one line in the order in which the slice sends them.
 
 Software sequence
 ~~~~~~~~~~~~~~~~~

@@ -144,7 +144,7 @@ A request is a cycle with ``mesh_req_valid`` set. The mesh stop may send a reque
    * - [63:54]
      - zero, ignored
 
-A write sends beat 0 with ``mesh_req_data_valid`` in the cycle of its header and beat 1 with ``mesh_req_data_valid`` alone in the next cycle. A new header may come in the cycle after beat 1. A read has no beats.
+A write sends beat 0 with ``mesh_req_data_valid`` in the cycle of its header and beat 1 with ``mesh_req_data_valid`` alone in the next cycle. A new header may come in the cycle after beat 1. A read has no beats. Opcodes 2 and 3 have no beats, and get status 3 whatever their slice bits. IDs need not be unique among outstanding requests. Each request gets its own response.
 
 The address fields follow the plan: PA[6] selects the pseudo-channel, PA[9:6] the line in its 1 KB sector, PA[14:10] the slice, PA[34:15] the frame (PA[22:15] the tag-cache set) and PA[45:35] the sector tag.
 
@@ -197,7 +197,7 @@ Every link counts credits in the sender, and every sender's count is zero after 
      - no earlier than 16 cycles after ``core_rst_n`` rises at the pins
    * - fabric response
      - slice
-     - 8 after reset, then one back for each response taken
+     - 8 after reset, then one back for each response taken, the two beats of a read being one response
      - 16 to 24 cycles after ``core_rst_n`` rises at the pins
 
 The slice grants a mesh request credit only while one queue entry and one write-buffer line are free for it beyond those already promised. Clearing ``CTRL.ENABLE`` stops new grants, and requests on credits already granted are still accepted and served.
@@ -256,7 +256,7 @@ No two outstanding requests of one op share a tag. The epoch is a four-bit count
 Fabric response
 ---------------
 
-A read returns two beats in consecutive cycles, beat 0 (the lower half) first, each with ``fab_rsp_valid`` and the same header apart from the beat bit. A write is acknowledged by one cycle. The fabric may return requests in any order.
+A read returns two beats in consecutive cycles, beat 0 (the lower half) first, each with ``fab_rsp_valid`` and the same header apart from the beat bit. A write is acknowledged by one cycle. The fabric may return requests in any order. The fabric serves requests to one line in the order in which the slice sends them.
 
 .. list-table:: Fabric response header
    :header-rows: 1
@@ -359,23 +359,54 @@ The registers sit behind the AXI4-Lite slave on ``ctl_clk``. They live on ``core
    * - 0x040
      - ``LOOKUPS``
      - RO
-     - lookups completed, wrapping
+     - lookup passes of requests that reach a hit or a miss, wrapping. A request that waits for a metadata fetch and replays is counted again.
    * - 0x044
      - ``HITS``
      - RO
-     - hits, wrapping
+     - lookups that found their line valid, wrapping
 
-Reset values are zero except ``ID`` and ``STEER_CFG`` (0x210). A write of 1 to ``CTRL.ENABLE`` while ``INIT_DONE`` is 0 leaves ``ENABLE`` at 0 and completes with SLVERR. ``INIT_START`` while ``ENABLE`` is set or ``INIT_BUSY`` or ``FLUSH_BUSY`` is set has no effect and completes with SLVERR, and so has ``FLUSH_START`` while ``ENABLE`` is set or the slice is not idle.
+Reset values are zero except ``ID``, ``STEER_CFG`` (0x210) and ``STATUS.IDLE``. ``STATUS.IDLE`` is set while no request holds a queue entry and no metadata fetch, write-back, initialization or flush is under way. Responses and reads already sent to HBM or the fabric may still be outstanding. ``STATUS.ENABLED`` follows ``CTRL.ENABLE``.
+
+A write to a write-clear counter with any byte strobe set clears the whole count. Writes to RO registers other than the write-clear counters have no effect and complete with OKAY, and ``COMMAND`` reads as zero. A ``COMMAND`` write with both bits set has no effect and completes with SLVERR.
+
+A write of 1 to ``CTRL.ENABLE`` while ``INIT_DONE`` is 0 leaves ``ENABLE`` at 0 and completes with SLVERR. A refused write changes neither field. ``INIT_START`` while ``ENABLE`` is set or ``INIT_BUSY`` or ``FLUSH_BUSY`` is set has no effect and completes with SLVERR, and so has ``FLUSH_START`` while ``ENABLE`` is set or the slice is not idle.
+
+Metadata word
+-------------
+
+A frame's metadata word in HBM and its tag-cache entry share one layout. The word is seen on the write lanes when it is written back and on the read lanes when it is fetched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [11:0]
+     - frame tag
+   * - [22:12]
+     - sector tag
+   * - [23]
+     - sector valid
+   * - [39:24]
+     - line valid, bit 24 + i for line i
+   * - [55:40]
+     - line dirty, bit 40 + i for line i
+   * - [62:56]
+     - check bits
+   * - [63]
+     - zero, not checked
+
+The check bits form a SECDED code over bits 62:0. Data bit k (bits 55:0) sits at the k-th position of 1 to 63 that is not a power of two. Check bit b (0 to 5) is the parity of the data bits whose position has bit b set, and check bit 6 is the parity of the data bits and check bits 5:0.
 
 Metadata initialization
 -----------------------
 
-``INIT_START`` writes every word of metadata lines ``INIT_BASE`` to ``INIT_BASE + INIT_COUNT - 1`` with the invalid word of its frame: frame tag f[19:8], everything else zero, and its check bits. Lines alternate pseudo-channels as their address gives, and the engine issues one line per cycle over both channels. ``INIT_BUSY`` is set from the start until the last write command has been issued, and ``INIT_DONE`` is then set. An initialization also empties the tag cache.
+``INIT_START`` writes every word of metadata lines ``INIT_BASE`` to ``INIT_BASE + INIT_COUNT - 1`` with the invalid word of its frame: frame tag f[19:8], everything else zero, and its check bits. Lines alternate pseudo-channels as their address gives, and the engine issues one line per cycle over both channels. ``INIT_BUSY`` is set from the start until the last write command has been issued, and ``INIT_DONE`` is then set. ``INIT_START`` clears ``INIT_DONE`` until its last write command has been issued. The range is read at ``INIT_START``. An initialization also empties the tag cache. Requests outstanding at ``INIT_START`` or accepted during the initialization are each answered, and a read among them may return any value that its line has held.
 
 Flush
 -----
 
-``FLUSH_START`` on a disabled, idle slice writes every dirty line of the frames covered by ``INIT_BASE`` and ``INIT_COUNT`` back to main memory and marks it clean in the metadata. The tag cache is written back first and is empty when the flush ends. ``FLUSH_DONE`` is set after the last fabric write has been acknowledged, so software may then reset the core without losing data.
+Software writes ``FLUSH_START`` only while ``INIT_DONE`` is set. ``FLUSH_START`` on a disabled, idle slice writes every dirty line of the frames covered by ``INIT_BASE`` and ``INIT_COUNT`` back to main memory and marks it clean in the metadata. The tag cache is written back first and is empty when the flush ends. ``FLUSH_DONE`` is set after the last fabric write has been acknowledged, so software may then reset the core without losing data.
 
 Requests on credits granted before ``CTRL.ENABLE`` was cleared may still arrive while the flush runs (``FLUSH_BUSY`` set). They are accepted and held in the request queue, and they are looked up only after the flush has ended, so their responses wait for the whole flush. A request accepted before ``FLUSH_BUSY`` is set is served first, and the flush waits for it. The flush therefore writes back the lines that were dirty when it began. A line that a held request writes is dirty afterwards and reaches main memory with the next flush, and a read returns the data of the last write to its line as usual. ``STATUS.IDLE`` is set again once these requests have completed.
 
@@ -387,7 +418,7 @@ The flush decodes every metadata word of its range, whatever its valid and dirty
 Steering
 --------
 
-With ``STEER_ENABLE`` set, the slice counts the lines moved by HBM (reads, writes, fills, metadata) and by the fabric in each interval of 2^(8 + ``INTERVAL_LOG2``) cycles. At the end of an interval the credit for the next is set to RATIO x HBM_LINES / 64 - FABRIC_LINES, limited to 0 and 1023. Each clean read hit and each read line miss that finds a credit uses one. A clean read hit is then served by a fabric read, and a read line miss is served by the fabric without a fill. The method follows "Near-Optimal Access Partitioning for Memory Hierarchies with Multiple Heterogeneous Bandwidth Sources" (Gaur et al.), section IV. Steering never changes the data that a request sees.
+With ``STEER_ENABLE`` set, the slice counts the lines moved by HBM (reads, writes, fills, metadata) and by the fabric in each interval of 2^(8 + ``INTERVAL_LOG2``) cycles. At the end of an interval the credit for the next is set to RATIO x HBM_LINES / 64 - FABRIC_LINES, limited to 0 and 1023. ``RATIO`` is read at the end of each interval. A new ``INTERVAL_LOG2`` applies to the running interval, which ends at once if it has already run longer. Each clean read hit and each read line miss that finds a credit uses one. A clean read hit is then served by a fabric read, and a read line miss is served by the fabric without a fill. The method follows "Near-Optimal Access Partitioning for Memory Hierarchies with Multiple Heterogeneous Bandwidth Sources" (Gaur et al.), section IV. Steering never changes the data that a request sees.
 
 Metadata errors
 ---------------
@@ -415,7 +446,7 @@ Tag-cache entries and HBM metadata words carry SECDED check bits. A single error
 
 So no request gets status 2 because its lookup met another frame's uncorrectable entry. A request with status 2 is served by main memory: a read returns main memory's line and a write is written there. Later requests to the frame find its invalid entry and read main memory until the line is written again. A request whose sector replacement has already started when its frame's entry turns out uncorrectable completes with status 0, because the new sector starts with every line invalid.
 
-A double error cannot be located, so the slice takes the frame tag as read, and this leaves a limit. A double error that changes the frame-tag bits of an entry makes it read as another frame's entry. The frame that owned the entry gets no invalid entry, so its changes held only in the tag cache are lost. Its set is logged, but its later requests get status 0 from its older HBM word. The same happens to an entry with intact frame-tag bits when the first lookup to meet it is of another frame. If the changed frame tag names a frame that no way holds, a lookup of that frame takes the frame's metadata as lost, and the frame's HBM word is replaced by the invalid word when the entry is evicted.
+A double error cannot be located, so the slice takes the frame tag as read, and this leaves a limit. A double error that changes the frame-tag bits of an entry makes it read as another frame's entry. The frame that owned the entry gets no invalid entry, so its changes held only in the tag cache are lost. Its set is logged, but its later requests get status 0 from its older HBM word. The same happens to an entry with intact frame-tag bits when the first lookup to meet it is of another frame. If that frame had changed sector since its word was last written to HBM, the older word names the old sector, so its lines then read the new sector's data from HBM and its dirty lines are written back to the old sector's addresses. If the changed frame tag names a frame that no way holds, a lookup of that frame takes the frame's metadata as lost, and the frame's HBM word is replaced by the invalid word when the entry is evicted.
 
 Resets
 ------
@@ -441,7 +472,7 @@ Where requests meet
    * - resource
      - outcome
    * - one line
-     - Requests take effect in the order in which their headers were accepted. A read returns the data of the last write to its line accepted before it. A write completes in order with the others to its line.
+     - Requests take effect in the order in which their headers were accepted. A read returns the data of the last write to its line accepted before it. The write-done responses of writes to one line leave in header order.
    * - one set, other lines
      - No visible effect but latency. A lookup sees every update of an earlier lookup of the set.
    * - one frame, other sector

@@ -36,7 +36,7 @@ Addresses and cache organization
      - PA[45:35]
      - the sector that occupies the frame
 
-- Each frame has one 64-bit metadata word in a reserved HBM region of 8 MB per slice, eight words to a line. The word holds the frame tag, sector tag, sector-valid bit, 16 valid bits, 16 dirty bits and 8 SECDED check bits. A tag-cache entry has the same layout, so an entry moves between HBM and the tag SRAMs unchanged.
+- Each frame has one 64-bit metadata word in a reserved HBM region of 8 MB per slice, eight words to a line. The word holds the frame tag, sector tag, sector-valid bit, 16 valid bits, 16 dirty bits and 7 SECDED check bits over bits 62:0. Bit 63 is zero and not checked. A tag-cache entry has the same layout, so an entry moves between HBM and the tag SRAMs unchanged.
 - The tag cache has 256 sets of four ways, one way in each 256x64 SRAM. Pseudo-LRU state lives in flops, so a clean read hit writes nothing to the SRAMs.
 - The pseudo-channel of a line is PA[6]. Consecutive lines alternate channels, and one line always maps to one channel.
 - Requests are whole-line reads and whole-line writes of two 256-bit beats.
