@@ -3,7 +3,7 @@ Design review
 
 The plan of the slice was reviewed against the requirements before any design work. Concrete cases were worked through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. Every fault below was fixed in the plan, and "Plan of the slice" gives the result.
 
-Test names are runs of the testbench (``+test=NAME``), and the counterexample runs are the three runs of ``cex_`` cases that design.json lists. ``msc_protocol`` and ``msc_pipeline`` are the Murphi models run by ``make model``.
+Test names are tests of the testbench, each run alone (``+test=NAME``) or in one of the lists of tests and ``cex_`` cases that design.json gives. ``msc_protocol`` and ``msc_pipeline`` are the Murphi models run by ``make model``.
 
 First review
 ------------
@@ -201,3 +201,55 @@ The revised plan was read again for the cases below, and each was fixed in it.
      - gate-level simulation of the tree's netlist (``reset_core``)
      - The epoch flops stay off the scan chains, and both resets follow test mode.
      - ``reset_core`` in gate-level simulation, on the tree's netlist of 00dd767
+
+Repairs after layout
+--------------------
+
+Tests at the ports of the laid-out RTL, at ``REQ_DEPTH`` 16 and 32, found the cases below against the interface. Each fix changed the plan or the interface where its rule stands, and each test fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 10 22 14
+
+   * - id
+     - failing case
+     - severity
+     - found by
+     - fix
+     - covered by
+   * - DR-33
+     - Writes on held credits arrive while a flush runs. They change tag entries after the flush's tag walk, and the tag cache was emptied when the flush ended, so their dirty bits were lost and main memory kept the old data.
+     - serious
+     - tests at the ports
+     - Requests accepted while a flush runs are held in the queue and looked up only once it has ended. The flush starts its tag walk only when no earlier request is in the pipeline.
+     - ``flush_traffic``
+   * - DR-34
+     - A write meets an uncorrectable tag entry of another frame of its set. It got status 2 and went to main memory, while its own frame's metadata still named the line valid in HBM, so the next read returned HBM's older copy.
+     - serious
+     - tests at the ports
+     - The damaged way is dropped and the request replays. Only a lookup whose frame the damaged tag names, with no other way holding that frame, takes the frame's metadata as lost and gets status 2.
+     - ``damaged_tag_entry``, ``errors``
+   * - DR-35
+     - Two core resets with fabric reads outstanding. The one-bit epoch was back at its old value, and the old returns were taken as data of new reads on the same tags.
+     - serious
+     - tests at the ports
+     - The epoch is a four-bit count, and the fabric must return each response within 15 core reset releases.
+     - ``fabric_epoch``
+   * - DR-36
+     - The flush counted no word that it corrected, skipped words whose raw valid and dirty bits were zero, and left uncorrectable words in HBM to be counted again by every later flush.
+     - minor
+     - tests at the ports
+     - The flush decodes every word of its range, counts corrections, and replaces an uncorrectable word by its frame's invalid word.
+     - ``flush_errors``
+   * - DR-37
+     - A ``SLICE`` write on an initialized slice made every cached line answer for, and be written back to, the other slice's addresses.
+     - minor
+     - tests at the ports
+     - ``SLICE`` takes a write only after a core reset and before ``INIT_START``.
+     - ``slice_register``
+   * - DR-38
+     - An uncontended write hit put its command on the lane pins 7 cycles after its request, against the limit of 6, because only reads bypassed the channel's dispatch queue.
+     - minor
+     - tests at the ports
+     - A write to a channel with nothing queued reads its beat 0 in the cycle it is dispatched, and its command leaves in the next.
+     - ``write_hit_latency``, ``workload``

@@ -46,13 +46,13 @@ Every run except ``workload`` ends with a disabled slice, a flush and the flush 
 Runs
 ----
 
-Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. The counterexample runs name a list of cases, each a directed sequence for a trace of the Murphi models. The last two lists each end with a case of their own that does not come from the models. The bench cannot steer the pipeline, so a case repeats its trace over several request spacings and fabric latencies. The last column gives the findings of "Design review" that the run covers.
+Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. The sign-off command takes twelve runs at most, so a run may name a list of tests and cases, which run in turn in one simulation. Each test begins with the slice's bring-up, so a test after the first item of a list, and a case after a test, starts behind a core reset. The runs are ``workload``, ``hazards``, ``replace``, ``steering``, ``credits``, ``errors``, ``registers,slice_register``, ``reset_core,fabric_epoch`` and ``mixed``, and three lists of counterexample cases, of which the first starts with ``flush_traffic`` and the last with ``flush_errors``. A counterexample case is a directed sequence for a trace of the Murphi models. The last two lists each end with a case of their own that does not come from the models. The bench cannot steer the pipeline, so a case repeats its trace over several request spacings and fabric latencies. The last column gives the findings of "Design review" that the run covers.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
 
-   * - run
+   * - test
      - contents
      - findings
    * - ``workload``
@@ -72,7 +72,7 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
      - DR-28
    * - ``errors``
      - Dirty bit 15 in all four ways of a set, single and double errors in HBM metadata words (eight reads at once, then four writes), single and double errors injected into tag entries with ``ECC_INJECT``, a lookup of another frame of a set with a damaged way, a double error that makes an entry read as the frame of the next lookup, stray returns on idle tags, and old-epoch returns on open reads and writes. The final flush meets a tag entry with a single error and an HBM word with a double error, and must count and log both.
-     - DR-07, DR-09, DR-17, DR-27
+     - DR-07, DR-09, DR-17, DR-27, DR-34
    * - ``registers``
      - Reset values, unmapped addresses, fields and byte strobes, ``ENABLE`` before ``INIT_DONE``, refused ``INIT_START`` and ``FLUSH_START`` (alone and together), slice mismatch and reserved opcodes, ``ctl_rst_n`` alone in mid-traffic with an access in the first cycle after release, and a flush refused while a read is open.
      - DR-08, DR-18
@@ -84,25 +84,25 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
      - DR-07, DR-10, DR-15
    * - ``flush_traffic``
      - The mesh stop keeps all its request credits while ``CTRL.ENABLE`` is cleared. Each held credit then carries one write, sent every 250 cycles from two cycles after ``FLUSH_START``, to line 1 of a frame whose line 0 is dirty in the tag cache. After a second flush on the idle slice main memory must hold every one of these writes, and reads with steering at ratio 255 must return them.
-     - DR-29
+     - DR-29, DR-33
    * - ``flush_errors``
      - Flushes over 32 metadata lines of a disabled, idle slice. A single error in a set bit among bits 12 to 55 of the stored words of eight evicted dirty frames must add 8 to ``CORRECTED_COUNT``. Double errors in the invalid words of four unused frames (bits 11 and 57, 22 and 58, 23 and 60, 1 and 59) must add 4 to ``UNCORRECTED_COUNT``, set ``ERROR_FRAME`` and ``META_ERROR`` and leave each word invalid in HBM. A double error in the valid and dirty bits of a frame's only dirty line (bits 27 and 43) is counted and logged the same way, and the line then reads main memory. A last flush counts nothing.
-     - DR-07
+     - DR-07, DR-36
    * - ``slice_register``
      - ``SLICE`` written before initialization is taken. With a dirty line cached, during an initialization, and on a disabled, flushed slice, a write of another slice number completes with SLVERR and leaves ``SLICE`` as it was, so the line's address with the next slice bits still gets status 1. The number then changes through a core reset and a new initialization.
-     -
+     - DR-37
    * - ``fabric_epoch``
      - Twelve fabric reads with 2,000 to 3,000 cycles of latency are open at a core reset, and a second reset of 16 cycles follows 5 cycles after the first release, or about 1,700 cycles later with a bring-up and traffic between. After the next bring-up 16 new reads are opened, and the old returns then arrive on their tags. They must be dropped and counted in ``STRAY_COUNT``, and every read gets its own line.
-     - DR-09
+     - DR-09, DR-35
    * - ``cex_replace_younger_fill``, ``cex_replace_younger_hit``, ``cex_writeback_after_check``, ``cex_replace_waits_older``, ``cex_replace_reused_entry``
      - Replacements against younger fills and hits, a writeback-table entry created after a same-line check, two sectors missing in one frame together, and a replacement in a frame-table entry last used by another frame while a fill of its own frame waits. The last case comes from a trace of the lookup unit test (see "Unit tests"), not from the models.
      - DR-01, DR-04, DR-25, DR-31
    * - ``cex_victim_replaced``, ``cex_bypass_written``, ``cex_sector_pingpong``, ``write_hit_latency``
      - A tag-cache victim changed by a mismatching read or a write hit 0 to 7 cycles after the miss that chose it, a write that must see a replacement in the loop, and requests to two sectors of one frame that must all complete. Sixteen valid lines on both channels are each written twice and read on an idle slice, and every one of these hits must put its command on the lane pins within 6 cycles of its request.
-     - DR-16, DR-26, DR-30
+     - DR-16, DR-26, DR-30, DR-38
    * - ``cex_ecc_stale_correction``, ``cex_stale_fabric_return``, ``cex_same_line_order``, ``damaged_tag_entry``
      - A stored word with a single-bit error corrected while a newer update waits, with the dirty lines checked in main memory after a replacement. Eight reads open at a core reset whose old returns arrive on tags open again in the new epoch. The HBM commands of one line in request order. A tag entry whose frame-tag bits 0 and 1 are flipped by ``ECC_INJECT``, met by a write or a read of another frame of its set. That frame has line 0 dirty, either in HBM after an eviction or in a good way of the set, where it is also the frame that the damaged entry reads as. The request must get status 0 and its frame's data, before and after the frame is fetched again, and the error is counted once and logged as read.
-     - DR-07, DR-09, DR-17, DR-27
+     - DR-07, DR-09, DR-17, DR-27, DR-34
 
 Results
 -------
