@@ -107,13 +107,13 @@ Each run is named by ``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENC
 Results
 -------
 
-Twelve runs of the table pass on c0d2143, the RTL of the fourth timing pass with the bank fill of ``credits``, and again on 4474e15 with the bench as it now stands. The four runs ``flush_traffic``, ``flush_errors``, ``slice_register`` and ``fabric_epoch`` fail on the RTL of 4474e15, each on the fault it was written for. They stay in the bench as misses until the RTL is mended.
+All twelve runs pass on 87d0c69, whose RTL carries the repairs of "Design review", "Repairs after layout". The sign-off run of the bench, coverage and mutants on it (``signoff run --only lock,design,bench,mutants,coverage``) passed, and its runs took 47 s together beside a layout run, against the command's advice of 40 s for gate-level and mutant runs. On the RTL of 4474e15 each new test fails on the defect it was written for, with the first errors below, and ``errors`` fails on the status of a request that meets another frame's damaged entry.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - run
+   * - test
      - first error on 4474e15
    * - ``flush_traffic``
      - ``after the second flush main memory is stale for 15 of the 16 lines written during the first``
@@ -123,8 +123,10 @@ Twelve runs of the table pass on c0d2143, the RTL of the fourth timing pass with
      - ``AXI write of 00000006 to 00c answered 0, expected 2``, after which the read of the other slice's address returns the cached line with status 0
    * - ``fabric_epoch``
      - ``fabric request with epoch 1 after 2 core resets, the epoch of the requests before them``, and the old returns are then delivered as data of the new reads
-
-Run alone on c0d2143 (``signoff run --only lock,design,bench``), the twelve runs report 33.5 s of simulation together, and 36.8 s in the sign-off run with the mutant draw.
+   * - ``damaged_tag_entry``
+     - status 2 for the write and the read of each case, and in the write cases the frame's old data on the read that follows
+   * - ``write_hit_latency``
+     - every write hit took 7 cycles against the limit of 6
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +149,11 @@ Run alone on c0d2143 (``signoff run --only lock,design,bench``), the twelve runs
      - 
    * - ``write_hit_latency_cycles``
      - ``workload``
-     - 7 (4474e15)
+     - 6 (7 on 4474e15)
      - 
    * - ``hit_latency_cycles``
      - ``workload``
-     - 7 (4474e15)
+     - 6 (7 on 4474e15)
      - at most 6
    * - ``mixed_lookup_rate_pct``
      - ``mixed``
@@ -177,7 +179,7 @@ Every run prints ``response_wait_max``, the longest wait that the response check
 Coverage
 --------
 
-The sign-off coverage check counts the lines and branches of the RTL that the twelve runs reach together, and its bar is 90% of each. We ran it with the mutants on c4eb421 and again on 40d72f8, whose RTL is that of the third timing pass.
+The sign-off coverage check counts the lines and branches of the RTL that the twelve runs reach together, and its bar is 90% of each. We ran it with the mutants on c4eb421, on 40d72f8, whose RTL is that of the third timing pass, and on 87d0c69, whose RTL carries the repairs after layout.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +188,17 @@ The sign-off coverage check counts the lines and branches of the RTL that the tw
      - 3f382ae
      - c4eb421
      - 40d72f8
+     - 87d0c69
    * - lines
      - 97.965% (1,877 of 1,916)
      - 99.109% (1,891 of 1,908)
      - 99.176% (2,045 of 2,062)
+     - 99.295% (2,395 of 2,412)
    * - branches
      - 96.803% (757 of 782)
      - 98.843% (769 of 778)
      - 98.692% (830 of 841)
+     - 98.751% (949 of 961)
 
 The runs ``hazards``, ``steering``, ``errors`` and ``registers`` were extended for it, as the table of runs describes. The new stimulus reaches writes to the fabric from the write buffer, the flush's handling of damaged tag entries and metadata words, the waits at the end of the flush, both ``COMMAND`` bits at once and the steering credit limit.
 
@@ -234,18 +239,22 @@ The sign-off check draws its mutants from the text of each expression, so the fo
      - 7d1111e
      - c0d2143
      - 45c0c1d
+     - 87d0c69
    * - all modules (bar 26 of 30)
      - 27 of 30
+     - 28 of 30
      - 28 of 30
      - 28 of 30
    * - control logic (bar 14 of 20)
      - 19 of 20
      - 19 of 20
      - 18 of 20
+     - 18 of 20
    * - survivors
      - 6, 9, 25, 97
      - 6, 25, 97
      - 6, 25, 92, 98
+     - 6, 25, 91, 97
 
 One mutant of the draw over all modules was proved to change no output and replaced, on both commits.
 
@@ -297,7 +306,7 @@ Mutant 25 has no effect that "Interface of the slice" constrains. The store flag
 
 Mutant 97 cannot be killed through the ports either. The flag it changes matters only when a line's upper half is the first beat into a line entry that is still leaving. The read lanes return the lower half first, and a fabric read returns beat 0 first, as "Interface of the slice" states. ``fab_port`` also closes a read's tag at beat 1, so a beat 0 that came after it would be dropped as stray and its line would never complete. The lower half of a metadata line is parked without touching the flags. We tried the fabric's beat order with an edit of the bench that is not kept: with beat 1 sent first, every run that reads the fabric stopped, ``replace`` with ``no response to request 8 (line 002000c878) after 4000 cycles``, on the RTL without mutants. No legal input therefore reaches the changed term. The read-buffer unit test sends upper halves first and could catch it, but it is not one of the sign-off benches.
 
-Mutant 92 appeared when the lane data select of ``hbm_cmd`` stopped reading ``second_source_q``. The flag now only ends a miss entry after beat 1 of a metadata write. A miss entry cleared early changes nothing if it is issued before ``miss_ctl`` pushes another command into it, so the mutant shows only when a channel 1 write is staged with a miss command waiting behind it and two more miss commands for that channel follow before it is issued. We tried a phase of ``hazards`` with eight rounds of three metadata fetches on channel 1 between write hits to channel 1, with a local copy of ``hbm_channel.sv`` that carried the change. The mutant cleared a waiting entry seven times and the run still passed, so the phase was not kept.
+Mutant 92, numbered 91 in the draw on 87d0c69, appeared when the lane data select of ``hbm_cmd`` stopped reading ``second_source_q``. The flag now only ends a miss entry after beat 1 of a metadata write. A miss entry cleared early changes nothing if it is issued before ``miss_ctl`` pushes another command into it, so the mutant shows only when a channel 1 write is staged with a miss command waiting behind it and two more miss commands for that channel follow before it is issued. We tried a phase of ``hazards`` with eight rounds of three metadata fetches on channel 1 between write hits to channel 1, with a local copy of ``hbm_channel.sv`` that carried the change. The mutant cleared a waiting entry seven times and the run still passed, so the phase was not kept.
 
 Earlier draws
 ~~~~~~~~~~~~~
