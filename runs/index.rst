@@ -472,3 +472,12 @@ Runs
      - 0 after 21 iterations of the second part; sign-off: 31 routing (M5, on the trunk's double-width nets), 6 DRC in 116 windows, LVS clean
      - 20,422 (sign-off)
      - 26_route_continued.rst
+   * - repairs before the detailed route, on the frozen RTL of 4474e15 (f5df888)
+     - global route with the slew and setup repair; lane matching after the tree's hold repairs, by hand
+     - -18.9 (``core_clk``, SS, global-route parasitics, after repair); -123.0 before it
+     - -2,348
+     - -23.0 ps (global-route parasitics, left to the ECO stage)
+     - 0
+     - not routed
+     - 18,396 (placed)
+     - 27_repairs_before_routing.rst

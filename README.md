@@ -8,27 +8,27 @@
 
 ![Routed track use of 874ec36: the highest share of M2 to M4 in each 5 um bin, white to red at 90%; macros show white](runs/route_map.png)
 
-**Not signed off.** The frozen RTL has a detailed route that the router ended with no violation: the route of 874ec36, carried on from its first part's database by the flow's second routing stage. The full sign-off run on that route without the ECO stage ended `SIGNOFF FAIL`: 23 checks pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, clocks, corners, parasitics, power (109.1 mW), IR, macros, grid, placement and the constraint checks, and LVS, whose only failing item was its pending row, now removed. Routing stays open on 31 rule violations, all on M5 on the clock trunk's double-width nets (16 spacings beside `clock_trunk_00_net`, 15 Rect Only on one delayed tap net), and DRC on 6 M5.W.3 markers (a vertical M5 wire whose width is an even multiple of the minimum) in the windows drawn, beside the same trunk. Its figures are in runs/signoff.csv, which `signoff run signoff/msc_slice.toml --record` writes (runs/26_route_continued.rst). Slack stays open on setup at SS (-204.2 ps, before any repair on extracted parasitics) and on small hold misses at FF and in `shift`, and electrical on slew (1,460 pins at SS). The ECO stage that repairs them changed 2,947 nets, and its route on the clean database began with 87,594 violations and was stopped as not converging. Every miss stands in `signoff/pending` with its figure.
+**Not signed off.** The RTL carries six repairs made after layout (87d0c69), each with a test that fails before it ("Design review", section "Repairs after layout"): writes accepted during a flush were lost, a request that met another frame's uncorrectable tag entry got status 2 and could lose a write, the one-bit fabric epoch matched old responses again after two core resets, the flush neither counted nor replaced what its decoder found, a `SLICE` write re-labelled cached data, and a write hit took 7 cycles. A new flow run from synthesis takes the repaired RTL to layout, and this README gives its figures as far as it has reached (runs/28_repaired_rtl.rst). The last full sign-off run is on the route of 874ec36, the frozen RTL before the repairs, without the ECO stage: `SIGNOFF FAIL` with 23 checks passing, LVS clean and IR 2.33%, routing and DRC open on the clock trunk's double-width M5 wires, slack open on setup at SS (-204.2 ps) and small hold misses, and electrical on slew (runs/26_route_continued.rst, runs/signoff.csv). Every miss stands in `signoff/pending` with its figure.
 
-**RTL freeze.** The RTL is frozen at 73dfc0f, after the seventh timing pass (runs/16_timing_pass_seven.rst). The worst setup paths that remain are set by distance rather than logic depth: on the routed database of 2d08cc1 the worst runs through nine wire buffers, and on the placement of 7268ca0 the worst crosses the core from `miss_ctl` to `csr` through six. From here on, an RTL change names in its commit the report, review finding or failing test that calls for it.
+**RTL.** The RTL was frozen at 73dfc0f after the seventh timing pass (runs/16_timing_pass_seven.rst), and the six repairs above are the only changes since. The layout figures marked 874ec36 below belong to the frozen RTL and are kept as the best routed result until the repaired RTL's route is done.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| line rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
-| lookup rate on read hits | 100% | 100% | bench `workload` on 3a7122e (CI) |
-| tag-hit latency, pin to pin | at most 6 cycles | read hit 5, write hit 7 (missed) | bench `workload` on 4474e15 |
-| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | +1.4 ps on the frozen RTL with the read buffer's data path region (7645a39); -15.4 ps before it, -423 ps before setup repair at placement was added, -1770 ps at first; -77.3 ps after the tree and its repair, -52.4 ps with the trunk of e3796bc | runs/21_bus_plan_floorplans.rst, runs/22_clock_tree.rst |
+| line rate on read hits | 100% | 100% | bench `workload` on 87d0c69 |
+| lookup rate on read hits | 100% | 100% | bench `workload` on 87d0c69 |
+| tag-hit latency, pin to pin | at most 6 cycles | read hit 5, write hit 6 (7 before the repair) | bench `workload` on 87d0c69 |
+| setup at SS, `core_clk`, after placement | WNS no worse than -50 ps | -0.4 ps on the repaired RTL; +1.4 ps on the frozen RTL with the read buffer's data path region (7645a39); -15.4 ps before it, -423 ps before setup repair at placement was added, -1770 ps at first; -77.3 ps after the tree and its repair, -52.4 ps with the trunk of e3796bc | runs/28_repaired_rtl.rst, runs/21_bus_plan_floorplans.rst, runs/22_clock_tree.rst |
 | setup at SS, read clocks, after placement | WNS no worse than -50 ps | +147.8 ps and +185.4 ps | runs/18_placement_setup_repair.rst |
 | hold at SS and FF | no violation | -10.2 ps at FF in `func` (7 endpoints), -10.3 and -23.0 ps at SS and FF in `shift` at read lane 0's capture flops (31 endpoints at FF), on the clean route of 874ec36 before any repair on extracted parasitics (missed); -625 ps in `shift` on 2d08cc1 | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
 | utilization at the floorplan | 52% | 52.0%; 57.8% placed; 61.5% routed (cells, taps and macros over the core) | runs/17_pin_edges_and_compact_gates.rst, `make targets` on 2d08cc1 |
 | SLVT share | at most 35% of cells | 12.0% routed (14,522 of 121,092 cells) | `make targets` on 874ec36 |
 | static IR drop per rail | at most 2.5% at the workload's power | 1.94% on VDD and 2.33% on VSS (16.3 mV) on the routed database of 874ec36 at 109.1 mW | `signoff run` on 874ec36 |
 | scan chains | 32, at most 800 flops each | 32, longest 799; the fabric epoch flop and its registered reset kept off them (since 70a7167 and 22bca64) | `make scan_sim` on 2d08cc1, flow run on 7268ca0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the survivors are listed | `signoff run --only mutants` on 3a7122e (CI) |
-| RTL coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches | `signoff run --only coverage` on 3a7122e (CI) |
-| cells | about 48,000 planned | 110,451 placed on 7268ca0; the plan's size is corrected | flow run on 7268ca0 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the survivors are listed | `signoff run --only mutants` on 87d0c69 |
+| RTL coverage | 90% of lines and of branches | 99.3% of lines, 98.8% of branches | `signoff run --only coverage` on 87d0c69 |
+| cells | about 48,000 planned | 111,391 placed on the repaired RTL, 110,451 on 7268ca0; the plan's size is corrected | runs/28_repaired_rtl.rst, flow run on 7268ca0 |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 122.4 ps and 410.2 ps at SS on the clean route of 874ec36, 95.3 ps and 287.7 ps at FF on its first part (skew missed at both, insertion at SS); 168.6 ps and 487.7 ps at SS on 2d08cc1; the sign-off command's clock check, port registers included, passes | `make targets` on 874ec36, runs/26_route_continued.rst |
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | 7.8 and 8.1 ps, 205.7 ps (lanes 0 and 1) at SS; 7.1 and 8.1 ps, 120.8 and 121.4 ps at FF; capture-window margins +88.9 and +82.9 ps (setup) and +187.2 and +215.9 ps (hold) at SS; pin skew 197.7 and 178.4 ps at SS, 87.5 and 84.6 ps at FF against 80 (missed: hold repair gave each bit its own delay cell); the ECO stage's lane matching reached 49.9 and 49.7 ps at SS on estimates, not yet routed | `make lane_reports` on the clean route of 874ec36, runs/26_route_continued.rst |
 | write-lane spread | at most 60 ps at each corner | 17.1 and 12.6 ps (lane 0, late and early), 19.6 and 14.8 ps (lane 1) at SS; 13.2, 11.2, 16.0 and 12.8 ps at FF; window margins at least +145.8 ps | `make lane_reports` on 874ec36 |
@@ -36,11 +36,11 @@
 | detailed routing | no violation | 0, on 874ec36, in two parts: 225 after the first (iterations 0 to 15, 2 h 7 min on 14 threads), 0 after 21 more iterations of the second (1 h 9 min on 8 threads, after three restarts on pins without access point); the sign-off command's routing check finds 31 rule violations on M5, all on the clock trunk's double-width nets (open) | runs/26_route_continued.rst |
 | setup at SS, routed | WNS no worse than 0 at sign-off | -204.2 ps on `core_clk` (504 endpoints), +85.8 and +82.9 ps on `rd_fclk0` and `rd_fclk1`, on the clean route of 874ec36 before any repair on extracted parasitics; the ECO stage's repair reached -9.5 ps on estimates, but its route was stopped as not converging (missed) | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
 
-The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench`, and those on 4474e15 from `tb/run.sh all`, in which nine of the twelve runs pass. The runs `errors` and the two case lists that end with `write_hit_latency` and `damaged_tag_entry` fail ("Verification", "Results"). The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
+The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage` on 87d0c69, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
 
 ## Status
 
-Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, route map, target scripts, lane reports, netlist simulations) and the full sign-off run in both modes have been run on the first part of the route of 874ec36, where the read lanes meet their clock skew, insertion and window targets and the write lanes their spread, and the scan shift and four-state reset simulations pass (runs/25_route_of_the_launch_tree.rst). The route now converges: its second part carries the first part's database on to zero violations, and fill, GDS, final reports, target scripts, lane reports and the full sign-off run have been run on the clean route (runs/26_route_continued.rst).
+Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f and repaired at 87d0c69, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, route map, target scripts, lane reports, netlist simulations) and the full sign-off run in both modes have been run on the first part of the route of 874ec36, where the read lanes meet their clock skew, insertion and window targets and the write lanes their spread, and the scan shift and four-state reset simulations pass (runs/25_route_of_the_launch_tree.rst). The route now converges: its second part carries the first part's database on to zero violations, and fill, GDS, final reports, target scripts, lane reports and the full sign-off run have been run on the clean route (runs/26_route_continued.rst).
 
 Open:
 - A write hit takes 7 cycles from the mesh pins to the lane pins against the limit of 6, because only reads bypass the channel's dispatch queue in `hbm_channel`. A request that meets another frame's uncorrectable tag entry gets status 2 and is served from main memory while its own frame's metadata still names the line valid in HBM, so a write is lost. The bench runs that show both fail and stand in signoff/pending.
