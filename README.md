@@ -43,15 +43,17 @@ The bench figures come from `signoff run signoff/msc_slice.toml --only lock,desi
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f and repaired at 87d0c69, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, route map, target scripts, lane reports, netlist simulations) and the full sign-off run in both modes have been run on the first part of the route of 874ec36, where the read lanes meet their clock skew, insertion and window targets and the write lanes their spread, and the scan shift and four-state reset simulations pass (runs/25_route_of_the_launch_tree.rst). The route now converges: its second part carries the first part's database on to zero violations, and fill, GDS, final reports, target scripts, lane reports and the full sign-off run have been run on the clean route (runs/26_route_continued.rst).
 
 Open:
-- A write hit takes 7 cycles from the mesh pins to the lane pins against the limit of 6, because only reads bypass the channel's dispatch queue in `hbm_channel`. A request that meets another frame's uncorrectable tag entry gets status 2 and is served from main memory while its own frame's metadata still names the line valid in HBM, so a write is lost. The bench runs that show both fail and stand in signoff/pending.
-- The ECO stage changes too much for a routed database of this density: its slew repair (772 buffers), lane matching (540 delay cells) and hold buffers left 5,182 nets to route into the clean route, and its route gave 87,594 violations after its first iteration. The slew repair and the lane matching move before the detailed route (after the tree's repair and at global routing), so that the ECO stage keeps to threshold swaps in place and a few sizings; that starts the flow again from the tree stage (runs/26_route_continued.rst).
-- `core_clk`'s port net carries the trunk's double-width rule onto a 32 nm pin; the second routing stage now takes the rule off and reroutes the net, after a first run left the pin open without a marker. The tree stage should not give the port net the rule.
-- Routing and DRC: the sign-off command finds 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's wires, whose non-default rule doubles the M5 width: the deck forbids a vertical M5 width that is an even multiple of the minimum, and the command holds such nets to the LEF's spacing. The trunk rule needs an odd width multiple or the default width with wider spacing, in the tree stage.
-- Setup: the worst routed paths are long buffered nets, such as `hbm_cmd`'s `read_head_q[1]` through a chain of nine buffers in series (510 ps); the repair before routing (slew, at global routing) builds such chains.
-- The `core_clk` tree misses skew (122.4 ps at SS, 95.3 ps at FF) and insertion at SS (411.1 ps) on the route of 874ec36; the trunk read 74.4 and 363.8 ps with placement parasitics (runs/22_clock_tree.rst).
-- Read pin skew misses 80 ps (197.7 and 178.4 ps at SS): the hold repairs after the tree put different delay cells on the lane bits (an `HB4xp67` of 207 ps on one, a `BUFx2` of 57 ps on another). The plan now derives each bit's range of delay (plan, "Read lanes"), and the ECO stage's lane matching brings every bit to within 50 ps of its lane's slowest (49.9 and 49.7 ps at SS on estimates); it is not yet on a routed database. Both window margins hold with at least 82.9 ps, and the read clocks' skew and insertion pass.
-- Slew: 1,460 pins over the limit at SS after the route, worst 0.456 ns in the read buffer against 0.32 ns; the ECO stage's slew repair is not yet routed.
-- The flow's own static IR estimate at placement sits near its 2.5% limit and moves with the placement: on the frozen RTL it read 2.96% on VDD for the placement of 73dfc0f, where `make place` stops, and 2.33% on VSS for that of 7268ca0. The sign-off command's IR check passes on the routed database of 2d08cc1 at 2.45%.
+- The repaired RTL has been taken through placement, the tree and global routing only (runs/28_repaired_rtl.rst). Its detailed route, ECO stage, final reports and sign-off run are still to come, and until then the layout figures above are those of the frozen RTL's route of 874ec36.
+- The new paths of the repairs have timing only from that run's estimates: the write hit's write-buffer read from the lookup result register, the flush's hold on lookup issue, the four-bit epoch compare and the flush's word compare.
+- The ECO stage changed too much for a routed database of this density (2,947 nets on 874ec36, whose route did not converge). The slew repair (25% margin) and a setup repair by threshold swaps and sizing now run at global routing, and the lane matching after the tree's hold repairs, so that the ECO stage keeps to small changes. On the frozen RTL's placement this took setup at global route from -123.0 to -18.9 ps, and lane 0's spread from 93 to 50 ps (runs/27_repairs_before_routing.rst). Whether the margins cover the extracted wires is seen only after a route.
+- Routing and DRC on 874ec36: 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's double-width wires. The tree stage now keeps the default M5 width and leaves the port net off the trunk rule; this is not yet routed.
+- The `core_clk` tree misses skew (122.4 ps at SS, 95.3 ps at FF) and insertion at SS (410.2 ps) on the route of 874ec36; the trunk read 74.4 and 363.8 ps with placement parasitics (runs/22_clock_tree.rst).
+- Read pin skew misses 80 ps on 874ec36 (197.7 and 178.4 ps at SS), where the hold repairs gave each lane bit its own delay cell. The lane matching now runs before routing.
+- Slew on 874ec36: 1,460 pins over the limit at SS after the route, worst 0.456 ns in the read buffer against 0.32 ns.
+- A double error in a tag entry cannot be located, so the frame tag as read decides ("Interface of the slice", "Metadata errors"). An entry that another frame's lookup meets first is dropped, and its own frame's changes held only in the tag cache are lost: its later requests get status 0 from its older HBM word, which after a sector change names the old sector.
+- The fabric must return each response within 15 core reset releases of its request, with the four-bit epoch; nothing in the slice checks this, and no bench run reaches the 16th release.
+- The bench's twelve runs took 44 to 47 s in the sign-off runs beside layout runs, over the 40 s that the command advises for gate-level and mutant runs.
+- The flow's own static IR estimate at placement sits near its 2.5% limit and moves with the placement: 1.38% on VDD and 2.13% on VSS for the repaired RTL, 2.96% on VDD for the frozen RTL's placement of 73dfc0f. The sign-off command's IR check passes on the routed database of 874ec36 at 2.33%.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
 
 ## Tools
@@ -64,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 2286c00 with eight threads for the flow, within the 20 minutes aimed at, 28 minutes on 70a7167 with four threads beside a routing run, 20 minutes on a4452d5 with three threads beside a detailed route, 24 minutes on 3a7122e, also with three threads beside a detailed route, 18 minutes on cc6fc6c with eight threads, 12 minutes on c1d555a with four threads beside a global route, about 15 minutes on 2d1d2a6 with four threads beside a global route, 14 minutes on eb29598 and 16 minutes on 6c11556, both with six threads beside global routing, 16 minutes on 6d0ee02 with four threads beside global routing, 22 minutes on 857a60a with two threads beside a 14-thread detailed route, 17 minutes on 46db373, also with two threads beside a 14-thread detailed route, and 16 minutes on 444f0b2 with two threads beside an 8-thread detailed route. On 9e7b429 it failed: the scan outputs' new buffers had no supply connection after the stitch, which c1d555a mends.
+It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 2286c00 with eight threads for the flow, within the 20 minutes aimed at, 28 minutes on 70a7167 with four threads beside a routing run, 20 minutes on a4452d5 with three threads beside a detailed route, 24 minutes on 3a7122e, also with three threads beside a detailed route, 18 minutes on cc6fc6c with eight threads, 12 minutes on c1d555a with four threads beside a global route, about 15 minutes on 2d1d2a6 with four threads beside a global route, 14 minutes on eb29598 and 16 minutes on 6c11556, both with six threads beside global routing, 16 minutes on 6d0ee02 with four threads beside global routing, 22 minutes on 857a60a with two threads beside a 14-thread detailed route, 17 minutes on 46db373, also with two threads beside a 14-thread detailed route, 16 minutes on 444f0b2 with two threads beside an 8-thread detailed route, and 23 minutes on 6370939 with two threads beside two layout runs and a sign-off run. On 9e7b429 it failed: the scan outputs' new buffers had no supply connection after the stitch, which c1d555a mends.
 
 Other targets: `make bench` (testbench runs), `make model` (Murphi models, outside CI), `make place` (flow through detailed placement and its reports), `make scan_sim` and `make xsim` (scan shift and four-state reset simulations of a netlist, `NETLIST_DB=` names the database), `make signoff` (every stage to GDS, the target scripts, both netlist simulations and the full `signoff run`), `make handoff` (GDS, LEF, netlist, SS and FF timing models, SPEF and SDC per mode in `build/handoff/`), `make lane_reports` (window margins, skew and spread of each lane at SS and FF), `make handoff_timing` (boundary paths timed with the models and flat), `make bus_plan` (bus bits against tracks at each floorplan cut). `build/` holds every product and is never committed.
 
