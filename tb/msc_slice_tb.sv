@@ -536,7 +536,7 @@ module msc_slice_tb;
         frame = m * 8 + w;
         word  = meta_of(frame);
         if (damaged_words.exists(frame)) begin
-          if (word != damaged_words[frame] && word != invalid_word_of(frame)) begin
+          if (word != invalid_word_of(frame)) begin
             if (mismatches < 3) fail($sformatf("after the flush the damaged word of frame %0d is %h", frame, word));
             mismatches++;
           end
