@@ -340,12 +340,11 @@ Readings of the specification
 
 The bench takes these readings where "Interface of the slice" leaves room:
 
-- A fabric read response, with its two beats, takes one response credit and counts once in ``STRAY_COUNT``.
-- Reserved opcodes 2 and 3 carry no data beats.
+- A stray fabric read response, with its two beats, counts once in ``STRAY_COUNT``.
 - After an uncorrectable tag entry, only bits 7:0 of ``ERROR_FRAME`` (the set) are checked, because the damaged bits may be the frame tag. After an uncorrectable HBM word the whole frame is checked.
 - A line that was dirty in a frame whose word becomes uncorrectable reads main memory afterwards.
 - A write with status 2 is written to main memory, and later reads of its line return its data.
-- A flush that meets an uncorrectable metadata word counts and logs it and writes the invalid word of its frame in its place. ``flush_errors`` checks the word, while the closing flush check of every run still accepts the damaged word as it was.
+- A flush that meets an uncorrectable metadata word counts and logs it and writes the invalid word of its frame in its place. ``flush_errors`` and the closing flush check of every run check the word.
 - Unused register bits read as zero, and ``LOOKUPS`` and ``HITS`` count one for each request of a stream of hits.
 - A write-lane command is sampled at the rising edge of ``wr_fclkN`` and nowhere else.
 
