@@ -481,3 +481,12 @@ Runs
      - not routed
      - 18,396 (placed)
      - 27_repairs_before_routing.rst
+   * - repaired RTL of 87d0c69 from synthesis (5a017fe)
+     - detailed route, first part (iterations 0 to 15)
+     - -19.5 (``core_clk``, SS, global-route parasitics, after repair); -214.1 before it
+     - -162
+     - -15.6 ps (global-route parasitics, left to the ECO stage)
+     - 0
+     - 159,526 after iteration 0, 15,458 after 3, 607 after 14
+     - 18,548 (placed)
+     - 28_repaired_rtl.rst
