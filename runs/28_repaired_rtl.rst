@@ -84,7 +84,7 @@ The repair of ``grt_repair.tcl`` took 19 minutes::
 Detailed route
 --------------
 
-The first part of the detailed route (``DRT_END_ITER=15``, 14 threads, about 25 GB at peak) ran beside two CI runs and a sign-off run of two threads each for part of its time. It removed violations more slowly than the route of 874ec36, whose first part had left 225:
+The first part of the detailed route (``DRT_END_ITER=15``, 14 threads, 3 h 11 min, 28.1 GB at peak) ran beside two CI runs and a sign-off run of two threads each for part of its time. It removed violations more slowly than the route of 874ec36, whose first part had left 225:
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,11 @@ The first part of the detailed route (``DRT_END_ITER=15``, 14 threads, about 25 
      - 607
      - 21 min 9 s
      - 267
+   * - 15
+     - 570
+     - about 23 min
+     - 225
 
 Iteration 0 ended with 32,000 more violations than on 874ec36, and the last iterations took twice as long. The global route's repair put 3,003 slew buffers into 1,481 nets, against 1,551 buffers there, and those cells may crowd the spots where the router works hardest. Neither that nor where the remaining markers lie was read in this run.
 
-Not run yet: iteration 15 and the second routing stage, the ECO stage, final reports, target scripts, lane reports and the sign-off run. The tree's skew and insertion, the read lanes' pin skew and slew after routing are therefore not known for the repaired RTL.
+The second routing stage started from its database (``5_2_route.odb``) and had not finished when the run was stopped. Not run yet: the rest of that stage, the ECO stage, final reports, target scripts, lane reports and the sign-off run. The tree's skew and insertion, the read lanes' pin skew and slew after routing are therefore not known for the repaired RTL.

@@ -487,6 +487,6 @@ Runs
      - -162
      - -15.6 ps (global-route parasitics, left to the ECO stage)
      - 0
-     - 159,526 after iteration 0, 15,458 after 3, 607 after 14
+     - 159,526 after iteration 0, 15,458 after 3, 570 after 15
      - 18,548 (placed)
      - 28_repaired_rtl.rst

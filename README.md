@@ -33,7 +33,7 @@
 | read-clock skew and insertion at the capture flops | 80 ps, 350 ps | 7.8 and 8.1 ps, 205.7 ps (lanes 0 and 1) at SS; 7.1 and 8.1 ps, 120.8 and 121.4 ps at FF; capture-window margins +88.9 and +82.9 ps (setup) and +187.2 and +215.9 ps (hold) at SS; pin skew 197.7 and 178.4 ps at SS, 87.5 and 84.6 ps at FF against 80 (missed: hold repair gave each bit its own delay cell); the ECO stage's lane matching reached 49.9 and 49.7 ps at SS on estimates, not yet routed | `make lane_reports` on the clean route of 874ec36, runs/26_route_continued.rst |
 | write-lane spread | at most 60 ps at each corner | 17.1 and 12.6 ps (lane 0, late and early), 19.6 and 14.8 ps (lane 1) at SS; 13.2, 11.2, 16.0 and 12.8 ps at FF; window margins at least +145.8 ps | `make lane_reports` on 874ec36 |
 | global routing | no overflow | 0 on the repaired RTL, with setup at SS from -214.1 to -19.5 ps by the repair at global route (runs/28_repaired_rtl.rst); 0 after 13 extra iterations, the flow's stage on the tree of 874ec36 (floorplan of 270e05c); 0 after 4 on the tree of 6d0ee02 with the older reductions; 93 remained after 30 on 6c11556 | runs/25_route_of_the_launch_tree.rst, runs/24_route_of_the_data_path_floorplan.rst |
-| detailed routing | no violation | 607 after iteration 14 of the repaired RTL's first part (159,526 after iteration 0), route not finished (runs/28_repaired_rtl.rst); 0, on 874ec36, in two parts: 225 after the first (iterations 0 to 15, 2 h 7 min on 14 threads), 0 after 21 more iterations of the second (1 h 9 min on 8 threads, after three restarts on pins without access point); the sign-off command's routing check finds 31 rule violations on M5, all on the clock trunk's double-width nets (open) | runs/26_route_continued.rst |
+| detailed routing | no violation | 570 after the repaired RTL's first part (iterations 0 to 15, 3 h 11 min; 159,526 after iteration 0), route not finished (runs/28_repaired_rtl.rst); 0, on 874ec36, in two parts: 225 after the first (iterations 0 to 15, 2 h 7 min on 14 threads), 0 after 21 more iterations of the second (1 h 9 min on 8 threads, after three restarts on pins without access point); the sign-off command's routing check finds 31 rule violations on M5, all on the clock trunk's double-width nets (open) | runs/26_route_continued.rst |
 | setup at SS, routed | WNS no worse than 0 at sign-off | -204.2 ps on `core_clk` (504 endpoints), +85.8 and +82.9 ps on `rd_fclk0` and `rd_fclk1`, on the clean route of 874ec36 before any repair on extracted parasitics; the ECO stage's repair reached -9.5 ps on estimates, but its route was stopped as not converging (missed) | `signoff run` on the clean route of 874ec36, runs/26_route_continued.rst |
 
 The bench figures come from `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage` on 87d0c69, in which all twelve runs pass. The layout figures come from the project's own flow reports, with ideal clocks and estimated parasitics after placement and propagated clocks after the tree. Timing across the block is the sign-off command's own flat timing, since the block is one level.
@@ -43,7 +43,7 @@ The bench figures come from `signoff run signoff/msc_slice.toml --only lock,desi
 Done: the specification (doc/), two Murphi models of the protocol and the lookup pipeline with their counterexamples, the RTL of every unit at full size, frozen at 73dfc0f and repaired at 87d0c69, a self-checking testbench and a Python reference model, constraints for the `func` and `shift` modes, and the flow through every stage to GDS, with a floorplan, pin plan, macro placement, read-lane regions and power grid designed from the data flow. Both macro rows stand against the north edge, which left the south half of the core free for the wide interfaces' east-west traffic (runs/09_routable_floorplan.rst), and each buffer SRAM's pin edge has 6 um without rows in front of its keep-out, which took the route's markers there from 5 to 8 per um2 to under 0.3 (runs/17_pin_edges_and_compact_gates.rst). Clock gates drive their registers directly and are split until their registers lie within 45 um, the register tree is delayed to the gated registers' latency, and each read lane's clock mux is buffered after the tree: `core_clk` skew fell from 295.6 to 168.6 ps routed at SS, and clock edges over 60 ps at TT from 4,949 pins to 86. Scan chains are stitched by location, ordered by clock net once the tree stands, and shift correctly in a netlist simulation of the routed database; every scan output has a buffer. The stages after detailed routing (fill, GDS, final reports, route map, target scripts, lane reports, netlist simulations) and the full sign-off run in both modes have been run on the first part of the route of 874ec36, where the read lanes meet their clock skew, insertion and window targets and the write lanes their spread, and the scan shift and four-state reset simulations pass (runs/25_route_of_the_launch_tree.rst). The route now converges: its second part carries the first part's database on to zero violations, and fill, GDS, final reports, target scripts, lane reports and the full sign-off run have been run on the clean route (runs/26_route_continued.rst).
 
 Open:
-- The repaired RTL has been taken through placement, the tree, global routing and 15 iterations of the detailed route's first part, which left 607 violations after its iteration 14 (runs/28_repaired_rtl.rst). Its detailed route, ECO stage, final reports and sign-off run are still to come, and until then the layout figures above are those of the frozen RTL's route of 874ec36.
+- The repaired RTL has been taken through placement, the tree, global routing and the detailed route's first part, which left 570 violations after its 15 iterations (runs/28_repaired_rtl.rst). Its detailed route, ECO stage, final reports and sign-off run are still to come, and until then the layout figures above are those of the frozen RTL's route of 874ec36.
 - The new paths of the repairs have timing only from that run's estimates: the write hit's write-buffer read from the lookup result register, the flush's hold on lookup issue, the four-bit epoch compare and the flush's word compare.
 - The ECO stage changed too much for a routed database of this density (2,947 nets on 874ec36, whose route did not converge). The slew repair (25% margin) and a setup repair by threshold swaps and sizing now run at global routing, and the lane matching after the tree's hold repairs, so that the ECO stage keeps to small changes. On the frozen RTL's placement this took setup at global route from -123.0 to -18.9 ps, and lane 0's spread from 93 to 50 ps (runs/27_repairs_before_routing.rst). Whether the margins cover the extracted wires is seen only after a route.
 - Routing and DRC on 874ec36: 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's double-width wires. The tree stage now keeps the default M5 width and leaves the port net off the trunk rule; this is not yet routed.
