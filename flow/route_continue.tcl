@@ -68,11 +68,12 @@ foreach net [$block getNets] {
 # A PIN WITHOUT ACCESS POINT
 # On a routed database the router can stop on a pin that its saved wires
 # reach inside one routing window while all of the pin's access points lie
-# outside it (DRT-1231, seen on flops' SE pins). The wires of that pin's net
-# are then removed, the database is written to RETRY_DB, and the tool exits
-# with status 3, so that route_continue.sh starts the route again in a
-# fresh process: a second route in the same session keeps the first one's
-# markers and partial wires.
+# outside it (DRT-1231, seen on flops' SE pins). The wires of the nets of
+# every such pin that the threads report before the stop are then removed,
+# the database is written to RETRY_DB, and the tool exits with status 3,
+# so that route_continue.sh starts the route again in a fresh process: a
+# second route in the same session keeps the first one's markers and
+# partial wires.
 proc pin_net {block pin} {
   if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
     return NULL
@@ -98,20 +99,29 @@ set failed [catch {
 } message]
 set route_log [utl::teeStringEnd]
 if {$failed} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+  set pins [lsort -unique [regexp -all -inline -- {DRT-1231\] Pin \S+ does not have access point} $route_log]]
+  if {[llength $pins] == 0} {
     error "route_continue: $name, the detailed route stopped: $message"
   }
-  set net [pin_net $block $pin]
-  if {$net eq "NULL"} {
-    error "route_continue: $name, the route stopped on $pin (DRT-1231), whose net is not found"
+  set cleared {}
+  foreach match $pins {
+    regexp {Pin (\S+) does} $match -> pin
+    set net [pin_net $block $pin]
+    if {$net eq "NULL"} {
+      error "route_continue: $name, the route stopped on $pin (DRT-1231), whose net is not found"
+    }
+    if {[$net getName] in $cleared} {
+      continue
+    }
+    lappend cleared [$net getName]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "route_continue: $name, $pin has no access point, and its net [$net getName] has no wires to remove"
+    }
+    odb::dbWire_destroy $wire
+    puts "route_continue: $name, $pin has no access point; the wires of [$net getName] are removed for the next attempt"
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    error "route_continue: $name, $pin has no access point, and its net [$net getName] has no wires to remove"
-  }
-  odb::dbWire_destroy $wire
   write_db $::env(RETRY_DB)
-  puts "route_continue: $name, $pin has no access point; the wires of [$net getName] are removed for the next attempt"
   exit 3
 }
 
