@@ -23,7 +23,7 @@ Results
 -------
 
 Figures are from the ``make model`` run on this revision (one thread on one
-pinned core, ``MODEL_CPU=1``).
+pinned core, ``MODEL_CPU=13``).
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +37,17 @@ pinned core, ``MODEL_CPU=1``).
      - no error
      - 4,719,468
      - 15,995,564
-     - 176
+     - 138
    * - ``pipeline``
      - no error
      - 353,539
      - 1,081,736
-     - 42
+     - 30
+   * - ``protocol_epoch_bound``
+     - no error
+     - 145,827
+     - 432,146
+     - 3
 
 Each run with a rule switched off must report the expected error, and
 ``make model`` fails otherwise. The traces are in ``build/model/NAME.log``.
@@ -110,6 +115,16 @@ Each run with a rule switched off must report the expected error, and
      - deadlock
      - 37,676
      - ``cex_replace_waits_older``
+   * - ``protocol_epoch_wrap``
+     - ``EPOCHS=2``, ``RESETS=2``, ``FABRIC_BOUND=0``
+     - fabric data delivered to another request
+     - 784,140
+     - ``fabric_epoch``
+   * - ``protocol_epoch_late``
+     - ``EPOCHS=3``, ``RESETS=3``, ``REQUESTS=2``, ``FABRIC_BOUND=0``
+     - fabric data delivered to another request
+     - 74,670
+     - none
 
 ``make model`` itself was seen to fail on a time-out (``MODEL_SECONDS=5``), on
 a run whose expected message is absent, and on a setting that names no
@@ -142,9 +157,12 @@ Checks
        (rumur liveness). The protocol model also reports a state with no
        enabled rule (``--deadlock-detection stuck``).
    * - messages
-     - A metadata return with no fetch, writeback data for an idle entry, and
-       fabric data or an acknowledge for an idle tag are errors. After a core
-       reset an old-epoch return is dropped.
+     - A metadata return with no fetch and writeback data for an idle entry
+       are errors. Fabric data or an acknowledge for an idle tag is an error
+       while the epoch and the fabric bound are both in force, and is dropped
+       otherwise. A return whose epoch differs from the current one is
+       dropped, and one taken for a busy tag must belong to that tag's
+       request.
 
 Protocol model
 --------------
@@ -165,11 +183,66 @@ way and issues its command. The model contains:
   miss then has no fill),
 * a fabric with two read tags, which serves requests to one line in order and
   returns responses in any order,
-* one core reset at any time, with the tag epoch.
+* up to ``RESETS`` core resets at any time, with an epoch of ``EPOCHS``
+  values that advances at each reset and wraps,
+* the fabric bound, under which every response arrives before ``EPOCHS``
+  resets have passed since its request (``FABRIC_BOUND``).
 
 It leaves out ECC, the initialization engine (the runs start from initialized
 metadata, or from a frame holding a dirty line), the slice-number check,
 response credits, buffer slots and more than two lines per sector.
+
+Fabric epoch
+------------
+
+A fabric return is taken only if its epoch equals the current one. A return
+whose request was sent k resets earlier carries the current epoch exactly
+when k is a multiple of ``EPOCHS``, so the epoch alone keeps old returns out
+for ``EPOCHS - 1`` resets. The fabric bound covers the rest. The runs use
+these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``EPOCHS``
+     - ``RESETS``
+     - ``REQUESTS``
+     - ``FABRIC_BOUND``
+   * - ``protocol`` and the other protocol runs
+     - 2
+     - 1
+     - 3
+     - 1
+   * - ``protocol_epoch_wrap``
+     - 2
+     - 2
+     - 3
+     - 0
+   * - ``protocol_epoch_bound``
+     - 3
+     - 3
+     - 2
+     - 1
+   * - ``protocol_epoch_late``
+     - 3
+     - 3
+     - 2
+     - 0
+
+With one reset and two values the bound is never reached, so the base run
+checks the epoch as a one-bit design would see it. ``protocol_epoch_wrap`` is
+that design after two resets, and ``protocol_epoch_late`` shows that a wider
+epoch without the bound fails in the same way once it wraps. The runs with
+three values are cut to two requests, one before the resets and one after,
+which is enough for an old response to meet a new request. With three
+requests ``protocol_epoch_bound`` had explored 10.2 million states after
+187 s and was still checking liveness when it was stopped.
+
+The slice has 16 epoch values (``EPOCH_BITS`` is 4), and "Interface of the
+slice", section "Fabric response", bounds the fabric at 15 releases of
+``core_rst_n``. That is the same argument with ``EPOCHS`` at 16 and
+``RESETS`` at 16 or more, which the model does not run.
 
 Pipeline model
 --------------
@@ -223,9 +296,10 @@ The models had to fix these points, which the plan did not settle:
   back only a changed word, which needs a changed flag per way in the RTL.
 * A core reset drops the HBM commands in flight and the metadata is
   initialized again. Messages already on the fabric are delivered later with
-  the old epoch. The model's one-bit epoch is enough for its single reset,
-  and the slice's wider epoch bounds the fabric as "Interface of the slice"
-  states.
+  the old epoch.
+* The fabric bound is modelled by holding back a reset while any message on
+  the fabric would then have seen ``EPOCHS`` resets since its request. This
+  is the same as the fabric delivering that message before the reset.
 
 Counterexamples
 ---------------
@@ -316,6 +390,21 @@ B are sectors.
    0 again.
 #. The old response with tag 0 arrives and is taken as R1's data.
 
+``protocol_epoch_wrap`` and ``protocol_epoch_late``
+
+#. R0 line-misses and sends fabric read tag 0 in epoch 0. The fabric serves
+   it and holds the response.
+#. Two core resets (three in ``protocol_epoch_late``) bring the epoch back
+   to 0.
+#. R1 line-misses to the same line and gets tag 0 in epoch 0.
+#. The old response matches on tag and epoch and is taken as R1's data.
+
+These two have no bench case of their own name. The bench run
+``fabric_epoch`` holds fabric reads across two resets and checks that the
+slice's four-bit epoch drops them. A fabric that breaks the bound cannot be
+told from a correct one at the slice's ports, so the late return is not
+tested.
+
 ``cex_same_line_order``
 
 #. R0 and R1 read the same line, which hits. With the same-line wait off, R1
@@ -346,6 +435,9 @@ Rules for the specification
   written-word registers is ignored, because that write repairs the SRAM word.
 * Every fabric return is matched on tag and epoch, and a return for an idle
   tag is dropped and counted.
+* The fabric must return each response within one reset fewer than the
+  number of epoch values, which is 15 releases of ``core_rst_n`` for the
+  slice's four-bit epoch.
 * The fabric must keep the order of requests to one line.
 
 Not checked
@@ -356,6 +448,23 @@ the protocol model the scheduler is free, so a starvation that needs a fixed
 arbiter is found only by the pipeline model. The protocol model still lets the
 mismatching request replay after the replacement rather than carrying on in
 the replacement pass, and it has no loop-time writeback check, because its
-lookup and same-line check are one atomic step. Two resets in one run,
-uncorrectable metadata, steering in the pipeline and more than one way are not
-modelled.
+lookup and same-line check are one atomic step. Uncorrectable metadata,
+steering in the pipeline and more than one way are not modelled.
+
+The pipeline model differs from the RTL of ``tag_pipe`` and ``miss_ctl`` in
+these points, which no model checks:
+
+* An uncorrectable tag entry. The RTL drops the way and the request replays,
+  and it gives the metadata-error status only when the damaged tag as read
+  names the request's frame and no other way holds that frame, in which case
+  the way becomes the frame's invalid entry. The model has single-bit errors
+  only.
+* The flush. The RTL holds lookups while a flush runs and walks the tag cache
+  with flush passes of the loop. The model has no flush.
+* The replacement. The RTL takes two loop passes, one that loads the
+  writeback table and one that rewrites the entry and completes the access
+  once the writeback reads have left. The model does both in one pass.
+* Frames in flight. The RTL registers the answer of ``miss_ctl`` at E1, takes
+  fetches and replacements of the two passes ahead from the bypass, and
+  replays a request that finds a completion ahead instead of letting it
+  sleep. The model reads the frame records in the loop cycle.

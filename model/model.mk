@@ -27,6 +27,11 @@ protocol_no_line_wait_SET    := LINE_WAIT=0
 protocol_no_line_wait_EXPECT := line commands out of request order
 protocol_wait_older_SET      := WAIT_OLDER=1
 protocol_wait_older_EXPECT   := deadlock
+protocol_epoch_wrap_SET      := EPOCHS=2 RESETS=2 FABRIC_BOUND=0
+protocol_epoch_wrap_EXPECT   := fabric data delivered to another request
+protocol_epoch_bound_SET     := EPOCHS=3 RESETS=3 REQUESTS=2
+protocol_epoch_late_SET      := EPOCHS=3 RESETS=3 REQUESTS=2 FABRIC_BOUND=0
+protocol_epoch_late_EXPECT   := fabric data delivered to another request
 
 # PIPELINE RUNS
 pipeline_no_replace_SET      := FIX_REPLACE=0
@@ -45,6 +50,7 @@ pipeline_no_wb_check_EXPECT  := invariant "written line not in writeback" failed
 MODEL_RUNS := protocol pipeline \
               protocol_no_replace protocol_no_victim protocol_no_epoch \
               protocol_no_line_wait protocol_wait_older \
+              protocol_epoch_wrap protocol_epoch_bound protocol_epoch_late \
               pipeline_no_replace pipeline_no_victim pipeline_no_ecc \
               pipeline_no_bypass pipeline_no_continue pipeline_no_wb_check
 

@@ -7,11 +7,13 @@ const
   CHAN_DEPTH   : 4;
   POOL         : 4;     -- fabric messages in flight each way
   RESETS       : 1;     -- core resets allowed in one run
+  EPOCHS       : 2;     -- epoch values, the count wraps after this many resets
   META_CHAN    : 0;     -- both frames share one metadata line
 
   FIX_REPLACE  : 1;     -- replacement waits for every request that hit or line-missed in the frame
   FIX_VICTIM   : 1;     -- victim chosen, read and written back at install
   FIX_EPOCH    : 1;     -- fabric tag epoch
+  FABRIC_BOUND : 1;     -- the fabric returns each response within EPOCHS - 1 resets of its request
   LINE_WAIT    : 1;     -- a request waits for older requests to its line
   WAIT_OLDER   : 0;     -- a pending replacement also waits for older requests to the frame
 
@@ -33,7 +35,8 @@ type
   ChanCount : 0..CHAN_DEPTH;
   PoolIndex : 0..POOL - 1;
   PoolCount : 0..POOL;
-  Epoch     : 0..1;
+  Epoch     : 0..EPOCHS - 1;
+  ResetCount : 0..RESETS;
   LastSeq   : -1..REQUESTS - 1;
 
   Op        : enum { READ, WRITE };
@@ -118,6 +121,7 @@ type
     addr  : Addr;
     value : Value;
     owner : Seq;                -- request served, for the checker only
+    sent  : ResetCount;         -- resets before the request, for the fabric bound only
   end;
 
   FabPool : record
@@ -137,7 +141,7 @@ var
   wb_table     : array [WbIndex] of WbEntry;
   fab_slots    : array [FabTag] of FabSlot;
   epoch        : Epoch;
-  resets       : 0..RESETS;
+  resets       : ResetCount;
 
   channel      : array [Line] of Channel;
   hbm_meta     : array [Frame] of Word;
@@ -236,6 +240,7 @@ begin
   m.addr := a;
   m.value := 0;
   m.owner := s;
+  m.sent := resets;
   push_fabric(fab_request, m);
 end;
 
@@ -661,12 +666,21 @@ ruleset c: Line do
       m.epoch := epoch;
       m.addr := wb_table[cmd.wb].addr;
       m.value := hbm_data[cmd.frame][cmd.line];
+      m.sent := resets;
       push_fabric(fab_request, m);
     endswitch;
   end;
 endruleset;
 
 -- FABRIC
+-- With the epoch and the fabric bound, no return from before a reset can
+-- carry the current epoch, so a return for an idle tag is an error. Without
+-- either, such a return is dropped as the slice does.
+function epoch_sound(): boolean;
+begin
+  return resets = 0 | (FIX_EPOCH = 1 & FABRIC_BOUND = 1);
+end;
+
 -- The fabric keeps the order of requests to one line, and its responses
 -- return in any order.
 ruleset i: PoolIndex do
@@ -706,7 +720,7 @@ ruleset i: PoolIndex do
     if m.kind = FAB_READ then
       t := m.tag;
       if !fab_slots[t].busy then
-        if resets = 0 | FIX_EPOCH = 1 then error "fabric data for an idle tag"; endif;
+        if epoch_sound() then error "fabric data for an idle tag"; endif;
         return;
       endif;
       assert m.owner = fab_slots[t].seq "fabric data delivered to another request";
@@ -732,7 +746,7 @@ ruleset i: PoolIndex do
     else
       w := m.tag - FAB_TAGS;
       if !wb_table[w].busy | wb_table[w].state != WB_ACK then
-        if resets = 0 | FIX_EPOCH = 1 then error "write acknowledge for an idle writeback entry"; endif;
+        if epoch_sound() then error "write acknowledge for an idle writeback entry"; endif;
         return;
       endif;
       assert wb_table[w].addr = m.addr "write acknowledge released another line";
@@ -745,12 +759,23 @@ endruleset;
 -- CORE RESET
 -- The slice, the HBM macro and the link ends are reset. Messages already on
 -- the fabric are delivered later. Software initializes the metadata again.
+-- The fabric bound is kept by holding the reset back while a message on the
+-- fabric would outlive it, which is the same as the fabric delivering that
+-- message first.
+function outlives_reset(pool: FabPool): boolean;
+begin
+  return exists i: PoolIndex do
+    i < pool.count & resets + 1 - pool.slot[i].sent >= EPOCHS
+  endexists;
+end;
+
 rule "core reset"
   resets < RESETS
+  & (FABRIC_BOUND = 0 | !(outlives_reset(fab_request) | outlives_reset(fab_response)))
 ==>
 begin
   resets := resets + 1;
-  epoch := 1 - epoch;
+  epoch := (epoch + 1) % EPOCHS;
   for e: Entry do free_entry(e); endfor;
   undefine way;
   way.present := false;
