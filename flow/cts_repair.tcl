@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 # Tree buffers are placed by the tree builder on top of other cells. Those
 # that land in an exclusive region or in the rowless pin room of the read
 # buffer's channel can be over 30 um from a legal site.
+source flow/clock_padding.tcl
 global_connect
 detailed_placement -max_displacement {2000 600}
 estimate_parasitics -placement

@@ -1,6 +1,8 @@
 read_db $::env(IN_DB)
 set_thread_count $::env(NUM_THREADS)
 
+source flow/clock_padding.tcl
+
 # WIDE CLOCK GATES
 # A gate of a 256-bit register drives all its clock pins alone until the
 # tree is built. Side by side at the read buffer's data path, two of them

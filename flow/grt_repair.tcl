@@ -36,6 +36,8 @@ set iterations [expr {[info exists ::env(SETUP_REPAIR_ITERATIONS)] && $::env(SET
 repair_timing -setup -repair_tns 100 -setup_margin 30 -sequence "vt_swap,sizeup,split" \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$iterations
 
+source flow/clock_padding.tcl
+
 # Buffers beside a read-lane region may have to travel over 100 rows to a
 # free site, as after the tree's repair. Moved and new cells are routed
 # again incrementally.
