@@ -3,7 +3,7 @@ Integration notes
 
 ``msc_slice`` is one slice of the memory-side HBM cache controller. A chip places 32 of them, one for each HBM3E channel across two stacks, each beside its own mesh stop and HBM controller-and-PHY macro and with its own link across the die to the fabric. The slice is a hard block built flat in ASAP7. It routes signals on M2 to M7 over its whole area and has the top of its power grid on M8 and M9, so the chip routes nothing across it and reaches it only at its pins on the south and north edges.
 
-The block is not signed off. The frozen RTL (73dfc0f) has a route that the router finished with no violation: the route of 874ec36, carried on from its first part by the flow's second routing stage. The sign-off run on it, without the ECO stage, passes LVS and finds 31 routing and 6 DRC violations, all on M5 on the clock trunk's double-width wires; its timing is the route's own, before any repair on extracted parasitics, and the ECO stage's route on it was stopped as not converging (run record "Route of 874ec36 carried to zero violations"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
+The block is not signed off. The frozen RTL (73dfc0f) has a route that the router finished with no violation: the route of 874ec36, carried on from its first part by the flow's second routing stage. The sign-off run on it, without the ECO stage, passes LVS and finds 31 routing and 6 DRC violations, all on M5 on the clock trunk's double-width wires; its timing is the route's own, before any repair on extracted parasitics, and the ECO stage's route on it was stopped as not converging (run record "Route of 874ec36 carried to zero violations"). The repaired RTL (87d0c69) has no finished route yet. The first part of its route was finished without the ECO stage and signed off as it stands, which left the router's 570 markers as routing, DRC and LVS misses (run record "Second routing stage of the repaired RTL"). Every figure below names the run and commit that gave it, and "Not signed off" lists the misses.
 
 Outline
 -------
@@ -437,7 +437,7 @@ At FF the read margins are +209.4 and +206.0 ps (setup) and +218.0 and +228.1 ps
 Not signed off
 --------------
 
-The figures below are those of ``signoff/pending`` and the run records. They were measured on the clean route of 874ec36 (frozen RTL), finished without the ECO stage, and are recorded in the run record "Route of 874ec36 carried to zero violations".
+The figures below were measured on the clean route of 874ec36 (frozen RTL), finished without the ECO stage, and are recorded in the run record "Route of 874ec36 carried to zero violations". ``signoff/pending`` gives the same items on the first routing part of the repaired RTL, from the run record "Second routing stage of the repaired RTL".
 
 .. list-table::
    :header-rows: 1

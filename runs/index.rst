@@ -490,3 +490,12 @@ Runs
      - 159,526 after iteration 0, 15,458 after 3, 570 after 15
      - 18,548 (placed)
      - 28_repaired_rtl.rst
+   * - second routing stage of the repaired RTL (f2ca5f8, 41e4b19), sign-off on the first part (5289ef6), clock-cell padding trial to global route
+     - second stage stopped at iteration 11; fill, GDS, final reports, targets and sign-off run on the first part's database, without the ECO stage
+     - -98.1 (``core_clk``, SS, extracted, before any repair); -13.0 at global route with the padding
+     - -4,911 (final report, SS, extracted)
+     - -13.3 ps at FF, -3.2 ps at TT (extracted)
+     - 0
+     - 721 after the second stage's iteration 0, 333 after 11; sign-off: 59 LVS shorts, 42 DRC in 116 windows
+     - 18,548 (placed)
+     - 29_second_route_stage.rst

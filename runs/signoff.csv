@@ -1,22 +1,24 @@
 name,figure,value
-msc_slice,bench_cycles,2423
-msc_slice,bench_hit_latency_cycles,5
+msc_slice,bench_cycles,2655
+msc_slice,bench_hit_latency_cycles,6
 msc_slice,bench_line_rate_pct,100
 msc_slice,bench_lookup_rate_pct,100
 msc_slice,bench_mixed_lookup_rate_pct,73.2
+msc_slice,bench_read_hit_latency_cycles,5
 msc_slice,bench_response_wait_max,7
 msc_slice,bench_steady_end_ns,1858
 msc_slice,bench_steady_start_ns,858
-msc_slice,cell_area_um2,20422
-msc_slice,core_area_um2,53190.2
-msc_slice,die_area_um2,56045.5
+msc_slice,bench_write_hit_latency_cycles,6
+msc_slice,cell_area_um2,20865.9
+msc_slice,core_area_um2,53366.4
+msc_slice,die_area_um2,56226.5
 msc_slice,excepted_endpoints,1056
 msc_slice,exceptions,13
-msc_slice,hold_slack_ns,-0.023024
+msc_slice,hold_slack_ns,-0.013281
 msc_slice,max_delays_ns,1
 msc_slice,period_ns,1
-msc_slice,power_mw,109.14
-msc_slice,setup_slack_ns,-0.204155
-msc_slice,synth_cells,110260
-msc_slice,timed_endpoints,110882
-msc_slice,wire_length_um,1.79459e+06
+msc_slice,power_mw,109.219
+msc_slice,setup_slack_ns,-0.098092
+msc_slice,synth_cells,110875
+msc_slice,timed_endpoints,111210
+msc_slice,wire_length_um,1.8643e+06
