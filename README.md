@@ -52,7 +52,7 @@ Open:
 - Read pin skew misses 80 ps at SS (159.8 and 192.4 ps on the repaired RTL's first routing part, 197.7 and 178.4 ps on 874ec36), where the hold repairs give each lane bit its own delay cell. The lane matching after the tree found both lanes within its band and added no cell.
 - Write-lane spread: lane 1's late spread is 60.5 ps at SS against 60 ps on the repaired RTL's first routing part (lane 0 48.0 ps), where 874ec36 gave under 20 ps. The cause has not been read.
 - Slew: 134 pins over the limit at SS on the repaired RTL's first routing part after the slew repair at global route, worst 0.411 ns in read lane 0 against 0.32 ns (1,460 on 874ec36).
-- The sign-off allow list named `fab_rsp_hdr[12:10]` as unread after the epoch came to read them, which failed `structure` in the last sign-off run; 0e0f157 mends the list, and the check has not run since.
+- The sign-off allow list named `fab_rsp_hdr[12:10]` as unread after the epoch came to read them, which failed `structure` in the last sign-off run; 0e0f157 mends the list, and `signoff run --only structure` on 9432f62 passes with it (7 of 7 items).
 - A double error in a tag entry cannot be located, so the frame tag as read decides ("Interface of the slice", "Metadata errors"). An entry that another frame's lookup meets first is dropped, and its own frame's changes held only in the tag cache are lost: its later requests get status 0 from its older HBM word, which after a sector change names the old sector.
 - The fabric must return each response within 15 core reset releases of its request, with the four-bit epoch; nothing in the slice checks this, and no bench run reaches the 16th release.
 - The bench's twelve runs took 44 to 47 s in the sign-off runs beside layout runs, over the 40 s that the command advises for gate-level and mutant runs.
