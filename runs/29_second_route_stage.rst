@@ -158,7 +158,7 @@ The routing check finds 568 violations in 19 rules, the router's own markers: th
      - 12.0%
      - 13.1% (16,153 of 123,449 cells)
 
-The bench (24 gate-level items as well), coverage, mutants, equivalence, clocks, constraints, power, IR and the macro and grid checks pass. ``structure`` failed on three allow entries that no longer match anything: the four-bit epoch reads ``fab_rsp_hdr[12:10]``, which the allow list still named as unread. 0e0f157 takes them out of the list, and the check has not run again since. The routing, DRC and LVS misses lie where the router left its markers, and ``signoff/pending`` lists every miss with its figure.
+The bench (24 gate-level items as well), coverage, mutants, equivalence, clocks, constraints, power, IR and the macro and grid checks pass. ``structure`` failed on three allow entries that no longer match anything: the four-bit epoch reads ``fab_rsp_hdr[12:10]``, which the allow list still named as unread. 0e0f157 takes them out of the list, and ``signoff run --only structure`` on 9432f62 then passed all 7 items. The routing, DRC and LVS misses lie where the router left its markers, and ``signoff/pending`` lists every miss with its figure.
 
 The write-lane spread grew from under 20 ps to 48 and 60.5 ps at SS (22.5 and 24.1 ps at FF). Its cause has not been read yet. The global route's repair now swaps and sizes cells on setup paths, and the write lanes' launch paths may be among them.
 
