@@ -178,7 +178,13 @@ The new paths of the repairs, timed at SS on the final database with its extract
    * - write hit's beat 0 read, into the write buffer's SRAMs (from ``u_tag_pipe/dispatch_hbm_write[0]``)
      - +3.2 ps
 
-Not run on this database: the lane reports, ``make scan_sim`` and ``make xsim``, and the ECO stage.
+``make scan_sim`` and ``make xsim`` on 9432f62 pass on this database's netlist::
+
+    scan_sim: PASS 32 chains, 24706 flops, longest 800 (928 shift cycles)
+    xsim: 386 of 1492 header and data bits unknown at the end, not judged
+    xsim: PASS 400 strobes in cycles 0 to 199 after release
+
+Not run on this database: the lane reports and the ECO stage.
 
 Trial: padding for clock cells
 ------------------------------

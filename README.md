@@ -25,7 +25,7 @@
 | utilization at the floorplan | 52% | 52.0%; 57.8% placed; 62.2% routed on the repaired RTL (cells, taps and macros over the core) | runs/17_pin_edges_and_compact_gates.rst, `make targets` on 5289ef6 |
 | SLVT share | at most 35% of cells | 13.1% routed (16,153 of 123,449 cells) on the repaired RTL; 12.0% on 874ec36 | `make targets` on 5289ef6 |
 | static IR drop per rail | at most 2.5% at the workload's power | 1.91% on VDD and 2.07% on VSS on the first routing part of the repaired RTL; 1.94% and 2.33% on 874ec36 | `signoff run` on 5289ef6 |
-| scan chains | 32, at most 800 flops each | 32, longest 799; the fabric epoch flop and its registered reset kept off them (since 70a7167 and 22bca64) | `make scan_sim` on 2d08cc1, flow run on 7268ca0 |
+| scan chains | 32, at most 800 flops each | 32, longest 800, 24,706 flops, shifting correctly in the netlist of the repaired RTL's first routing part; the four epoch flops and the fabric port's registered reset kept off them | `make scan_sim` on 9432f62 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the survivors are listed | `signoff run --only mutants` on 87d0c69 |
 | RTL coverage | 90% of lines and of branches | 99.3% of lines, 98.8% of branches | `signoff run --only coverage` on 87d0c69 |
 | cells | about 48,000 planned | 111,391 placed on the repaired RTL, 110,451 on 7268ca0; the plan's size is corrected | runs/28_repaired_rtl.rst, flow run on 7268ca0 |
@@ -44,7 +44,7 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - The repaired RTL's detailed route is not finished. Its first part left 570 violations (runs/28_repaired_rtl.rst), and the second stage went from 721 to 333 in 11 iterations, removing 1 to 7% an iteration, and was stopped as not converging (runs/29_second_route_stage.rst). 95% of the markers lie in three spots of the read buffer's slot registers at the north edge of the south band (x 60 to 72, 120 to 132 and 156 to 168 um, y 24 to 48 um), with 13 to 15 signal pins per um2 and up to 89 `ICGx5` gates in 288 um2. The flow now pads clock gates and clock-net buffers by one site in every legalization up to global route (6c675c2), which cost nothing at global route (setup -13.0 ps after repair, 0 overflow) but leaves the spots' pin density as it was. It has not been routed, and a lower placement density over the slot registers has not been tried.
-- The last sign-off run is on the first part's database, so its routing, DRC and LVS misses are the router's unfinished markers, and its timing and slew are before any repair on extracted parasitics (the ECO stage was not run). The lane reports, `make scan_sim` and `make xsim` have not been run on the repaired RTL's layout.
+- The last sign-off run is on the first part's database, so its routing, DRC and LVS misses are the router's unfinished markers, and its timing and slew are before any repair on extracted parasitics (the ECO stage was not run). `make scan_sim` (32 chains, longest 800) and `make xsim` (400 strobes known after release) pass on that database's netlist; the lane reports have not been run on it.
 - The new paths of the repairs meet at SS on the extracted first routing part: the write hit's write-buffer read from the lookup result register by only +3.2 ps, the flush's hold on lookup issue by +23.0 ps, the flush's word compare by +105.8 ps and the four-bit epoch compare by +439.3 ps (runs/29_second_route_stage.rst).
 - The ECO stage changed too much for a routed database of this density (2,947 nets on 874ec36, whose route did not converge). The slew repair (25% margin) and a setup repair by threshold swaps and sizing now run at global routing, and the lane matching after the tree's hold repairs, so that the ECO stage keeps to small changes. On the frozen RTL's placement this took setup at global route from -123.0 to -18.9 ps, and lane 0's spread from 93 to 50 ps (runs/27_repairs_before_routing.rst). Whether the margins cover the extracted wires is seen only after a route.
 - Routing and DRC on 874ec36: 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's double-width wires. With the tree stage's default M5 width on the trunk, the repaired RTL's first routing part shows no M5.W.3 marker in the 116 windows drawn; its 42 judged DRC markers lie in the router's marker spots.
