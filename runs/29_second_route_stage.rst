@@ -184,7 +184,13 @@ The new paths of the repairs, timed at SS on the final database with its extract
     xsim: 386 of 1492 header and data bits unknown at the end, not judged
     xsim: PASS 400 strobes in cycles 0 to 199 after release
 
-Not run on this database: the lane reports and the ECO stage.
+``make lane_reports LANE_DB=build/flow/6_final.odb TRIAL_PARASITICS=`` gives the figures of ``make targets`` and the window margins: at SS at least +101.7 ps for the read lanes (setup) and +159.5 ps for the write lanes, at FF at least +193.5 ps. It misses the read pin skew at SS (159.8 and 192.4 ps) and at FF on lane 1 (81.5 ps), and lane 1's late write spread at SS::
+
+    FAIL       write_spread_late_1          60.5  <= 60      late arrivals 414.8 to 475.3, wr_fclk1, 305 pins, SS
+
+On 874ec36 that lane's late arrivals were 465.8 to 485.4 ps, so the spread grew because some pins became faster.
+
+Not run on this database: the ECO stage.
 
 Trial: padding for clock cells
 ------------------------------

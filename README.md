@@ -44,13 +44,13 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - The repaired RTL's detailed route is not finished. Its first part left 570 violations (runs/28_repaired_rtl.rst), and the second stage went from 721 to 333 in 11 iterations, removing 1 to 7% an iteration, and was stopped as not converging (runs/29_second_route_stage.rst). 95% of the markers lie in three spots of the read buffer's slot registers at the north edge of the south band (x 60 to 72, 120 to 132 and 156 to 168 um, y 24 to 48 um), with 13 to 15 signal pins per um2 and up to 89 `ICGx5` gates in 288 um2. The flow now pads clock gates and clock-net buffers by one site in every legalization up to global route (6c675c2), which cost nothing at global route (setup -13.0 ps after repair, 0 overflow) but leaves the spots' pin density as it was. It has not been routed, and a lower placement density over the slot registers has not been tried.
-- The last sign-off run is on the first part's database, so its routing, DRC and LVS misses are the router's unfinished markers, and its timing and slew are before any repair on extracted parasitics (the ECO stage was not run). `make scan_sim` (32 chains, longest 800) and `make xsim` (400 strobes known after release) pass on that database's netlist; the lane reports have not been run on it.
+- The last sign-off run is on the first part's database, so its routing, DRC and LVS misses are the router's unfinished markers, and its timing and slew are before any repair on extracted parasitics (the ECO stage was not run). `make scan_sim` (32 chains, longest 800) and `make xsim` (400 strobes known after release) pass on that database's netlist, and its lane reports give every window margin at least +101.7 ps (read) and +159.5 ps (write) at SS.
 - The new paths of the repairs meet at SS on the extracted first routing part: the write hit's write-buffer read from the lookup result register by only +3.2 ps, the flush's hold on lookup issue by +23.0 ps, the flush's word compare by +105.8 ps and the four-bit epoch compare by +439.3 ps (runs/29_second_route_stage.rst).
 - The ECO stage changed too much for a routed database of this density (2,947 nets on 874ec36, whose route did not converge). The slew repair (25% margin) and a setup repair by threshold swaps and sizing now run at global routing, and the lane matching after the tree's hold repairs, so that the ECO stage keeps to small changes. On the frozen RTL's placement this took setup at global route from -123.0 to -18.9 ps, and lane 0's spread from 93 to 50 ps (runs/27_repairs_before_routing.rst). Whether the margins cover the extracted wires is seen only after a route.
 - Routing and DRC on 874ec36: 31 rule violations and 6 M5.W.3 markers, all on M5 on the clock trunk's double-width wires. With the tree stage's default M5 width on the trunk, the repaired RTL's first routing part shows no M5.W.3 marker in the 116 windows drawn; its 42 judged DRC markers lie in the router's marker spots.
 - The `core_clk` tree misses skew (105.2 ps at SS, 92.8 ps at FF) and insertion at SS (397.6 ps) on the repaired RTL's first routing part, and 122.4 and 410.2 ps at SS on the route of 874ec36; the trunk read 74.4 and 363.8 ps with placement parasitics (runs/22_clock_tree.rst).
 - Read pin skew misses 80 ps at SS (159.8 and 192.4 ps on the repaired RTL's first routing part, 197.7 and 178.4 ps on 874ec36), where the hold repairs give each lane bit its own delay cell. The lane matching after the tree found both lanes within its band and added no cell.
-- Write-lane spread: lane 1's late spread is 60.5 ps at SS against 60 ps on the repaired RTL's first routing part (lane 0 48.0 ps), where 874ec36 gave under 20 ps. The cause has not been read.
+- Write-lane spread: lane 1's late spread is 60.5 ps at SS against 60 ps on the repaired RTL's first routing part (lane 0 48.0 ps), where 874ec36 gave under 20 ps. Lane 1's late arrivals run from 414.8 to 475.3 ps at SS, where those of 874ec36 began at 465.8 ps, so some pins became faster. The cause has not been read.
 - Slew: 134 pins over the limit at SS on the repaired RTL's first routing part after the slew repair at global route, worst 0.411 ns in read lane 0 against 0.32 ns (1,460 on 874ec36).
 - The sign-off allow list named `fab_rsp_hdr[12:10]` as unread after the epoch came to read them, which failed `structure` in the last sign-off run; 0e0f157 mends the list, and `signoff run --only structure` on 9432f62 passes with it (7 of 7 items).
 - A double error in a tag entry cannot be located, so the frame tag as read decides ("Interface of the slice", "Metadata errors"). An entry that another frame's lookup meets first is dropped, and its own frame's changes held only in the tag cache are lost: its later requests get status 0 from its older HBM word, which after a sector change names the old sector.
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 2286c00 with eight threads for the flow, within the 20 minutes aimed at, 28 minutes on 70a7167 with four threads beside a routing run, 20 minutes on a4452d5 with three threads beside a detailed route, 24 minutes on 3a7122e, also with three threads beside a detailed route, 18 minutes on cc6fc6c with eight threads, 12 minutes on c1d555a with four threads beside a global route, about 15 minutes on 2d1d2a6 with four threads beside a global route, 14 minutes on eb29598 and 16 minutes on 6c11556, both with six threads beside global routing, 16 minutes on 6d0ee02 with four threads beside global routing, 22 minutes on 857a60a with two threads beside a 14-thread detailed route, 17 minutes on 46db373, also with two threads beside a 14-thread detailed route, 16 minutes on 444f0b2 with two threads beside an 8-thread detailed route, 23 minutes on 6370939 with two threads beside two layout runs and a sign-off run, and 15 minutes on 9ecfadc with two threads beside a 12-thread detailed route. On 9e7b429 it failed: the scan outputs' new buffers had no supply connection after the stitch, which c1d555a mends.
+It runs `signoff run signoff/msc_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan and scan targets in `flow/check_floorplan.py`), and `signoff run --early` on the placed database. On this machine it took 17 minutes on 2286c00 with eight threads for the flow, within the 20 minutes aimed at, 28 minutes on 70a7167 with four threads beside a routing run, 20 minutes on a4452d5 with three threads beside a detailed route, 24 minutes on 3a7122e, also with three threads beside a detailed route, 18 minutes on cc6fc6c with eight threads, 12 minutes on c1d555a with four threads beside a global route, about 15 minutes on 2d1d2a6 with four threads beside a global route, 14 minutes on eb29598 and 16 minutes on 6c11556, both with six threads beside global routing, 16 minutes on 6d0ee02 with four threads beside global routing, 22 minutes on 857a60a with two threads beside a 14-thread detailed route, 17 minutes on 46db373, also with two threads beside a 14-thread detailed route, 16 minutes on 444f0b2 with two threads beside an 8-thread detailed route, 23 minutes on 6370939 with two threads beside two layout runs and a sign-off run, 15 minutes on 9ecfadc with two threads beside a 12-thread detailed route, and 15 minutes on d378ef7 with eight threads. On 9e7b429 it failed: the scan outputs' new buffers had no supply connection after the stitch, which c1d555a mends.
 
 Other targets: `make bench` (testbench runs), `make model` (Murphi models, outside CI), `make place` (flow through detailed placement and its reports), `make scan_sim` and `make xsim` (scan shift and four-state reset simulations of a netlist, `NETLIST_DB=` names the database), `make signoff` (every stage to GDS, the target scripts, both netlist simulations and the full `signoff run`), `make handoff` (GDS, LEF, netlist, SS and FF timing models, SPEF and SDC per mode in `build/handoff/`), `make lane_reports` (window margins, skew and spread of each lane at SS and FF), `make handoff_timing` (boundary paths timed with the models and flat), `make bus_plan` (bus bits against tracks at each floorplan cut). `build/` holds every product and is never committed.
 
