@@ -415,6 +415,78 @@ The flush decodes every metadata word of its range, whatever its valid and dirty
 - A word with a single-bit error is corrected and counted in ``CORRECTED_COUNT``. Its dirty lines reach main memory as those of a good word do, and it is written back corrected and clean.
 - An uncorrectable word is counted in ``UNCORRECTED_COUNT``, its frame is logged in ``ERROR_FRAME`` and ``STATUS.META_ERROR`` is set. Its lines cannot be known, so none is written to main memory. The word is replaced in HBM by the invalid word of its frame, and a later flush or fetch does not meet the error again.
 
+A flush runs as one walk, first over the 1,024 tag-cache entries and then over the metadata lines of the range. Its duration in ``core_clk`` cycles, from the ``FLUSH_START`` write to ``FLUSH_DONE``, is::
+
+   T = 5,130 + N (L_HBM + 12) + F (L_HBM + 15) + sum of (d + 1) + S
+
+Here N is ``INIT_COUNT``, F is the number of words in the range that differ from their frame's invalid word, and d is the number of dirty lines of a word that is written back. L_HBM is the HBM read latency, counted from a read command on the write lane pins to its first beat on the read lane pins. The tag walk takes five cycles per entry, and the register write and the changes of state add ten. Each metadata line is one read round trip. Each word that differs is read again and checked, even when it is clean. The read beats cross into ``core_clk`` one cycle earlier at some phases of ``rd_fclkN``, and a line or word on such a channel then takes one cycle less. A tag entry with a SECDED error adds 36 cycles.
+
+A word that is written back (dirty lines or an error) issues one writeback read per cycle and then queues its clean word, which gives the d + 1. Its lines leave on the fabric every 3 cycles, or every 4 while read beats still arrive, so the last acknowledge is seen W = L_HBM + L_FAB + 3d + 16 to L_HBM + L_FAB + 4d + 15 cycles after the word was checked. L_FAB is the fabric's write-acknowledge latency, from a write header to its acknowledge at the fabric pins. The walk goes on during the writeback, but the next word that is checked, and the end of the flush, wait until the writeback table is empty. S is the sum of these waits. When dirty words follow one another, each therefore takes W, and the fabric latency is paid once for every dirty word. A metadata read that follows on the same pseudo-channel also queues behind the writeback's data beats, by up to 8 cycles. Charging every writeback in full gives an upper bound, with S replaced by the sum of W.
+
+The table gives a full range (``INIT_COUNT`` of 131,072 lines, every frame of the slice) with the latencies of the testbench's models (L_HBM = 16, L_FAB at most 41). These figures are estimates from the expression and were not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - range
+     - cycles
+     - at 1.0 GHz
+   * - no word in use (F = 0)
+     - 3,675,146
+     - 3.7 ms
+   * - every word in use, no dirty line
+     - 36,181,002
+     - 36 ms
+   * - every word with 16 dirty lines, upper bound
+     - 196,613,130
+     - 0.20 s
+
+The testbench times every flush from its ``FLUSH_START`` write to the ``STATUS`` read that shows ``FLUSH_DONE``, so the measured figures include up to 17 cycles of polling. These are the closing flushes of some runs, and the first flush of ``flush_traffic``, which runs with requests held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lines
+     - words with dirty lines
+     - dirty lines
+     - cycles
+   * - ``replace``
+     - 32
+     - 0
+     - 0
+     - 6,144
+   * - ``credits``
+     - 64
+     - 0
+     - 0
+     - 7,116
+   * - ``flush_traffic`` (first flush)
+     - 64
+     - 16
+     - 16
+     - 7,742
+   * - ``errors``
+     - 200
+     - 7
+     - 7
+     - 11,712
+   * - ``hazards``
+     - 256
+     - 13
+     - 35
+     - 13,332
+   * - list from ``cex_victim_replaced``
+     - 320
+     - 28
+     - 40
+     - 18,120
+   * - list from ``flush_errors``
+     - 320
+     - 53
+     - 53
+     - 17,820
+
 Steering
 --------
 

@@ -37,7 +37,7 @@ Checks
    * - AXI4-Lite
      - Responses and read data as the run expects, no response without a transaction, and ready signals low while ``ctl_rst_n`` holds the slave in reset.
    * - flush
-     - ``FLUSH_DONE`` comes after the last fabric write has been acknowledged. Main memory then holds the last write of every line, every metadata word in the initialized range has no dirty bits and a clean syndrome, and the words of frames no request touched are still invalid.
+     - ``FLUSH_DONE`` comes after the last fabric write has been acknowledged. Main memory then holds the last write of every line, every metadata word in the initialized range has no dirty bits and a clean syndrome, and the words of frames no request touched are still invalid. The flush takes no longer than the upper bound of "Flush" in "Interface of the slice", taken with the models' latencies and the metadata reads, metadata writes and fabric writes that the models count. The bound gives each metadata read the slower read-clock phase, each metadata write a whole writeback, each error that the error counters gain during the flush 40 cycles, and the register accesses 60.
    * - reference
      - At time zero the bench compares its SECDED check bits and its main-memory line values with ``tests/cases/secded_vectors.hex`` and ``tests/cases/line_vectors.hex``, which the reference model writes.
 
@@ -130,6 +130,8 @@ All twelve runs pass on 9d78dfb, whose RTL carries the repairs of "Design review
    * - ``damaged_entry_sector``
      - on b69dc58: ``response 28 for line 0120008d70 returns wrong data in word 0``, the read of sector 9 line 0 answered with sector 10's data. With the first case left out, the second case's read fails the same way, and the flush writes lines 0 to 2 of sector 9 with data of no version of theirs (``fabric write of line 012000b570 carries data of no version at or after 0``)
 
+The figures below come from ``tb/run.sh all`` on the bench that prints ``flush_cycles``, with the RTL of 9d78dfb.
+
 .. list-table::
    :header-rows: 1
 
@@ -163,7 +165,7 @@ All twelve runs pass on 9d78dfb, whose RTL carries the repairs of "Design review
      - 
    * - ``response_wait_max``
      - ``steering``
-     - 659
+     - 666
      - at most 1,024
    * - ``response_wait_max``
      - ``credits``
@@ -171,12 +173,18 @@ All twelve runs pass on 9d78dfb, whose RTL carries the repairs of "Design review
      - at most 1,024
    * - ``cycles``
      - ``workload``
-     - 2,411
+     - 2,655
      - 
+   * - ``flush_cycles``
+     - every run but ``workload``
+     - 6,048 to 18,120
+     - at most the bound of "Flush"
 
 A write occupies the mesh request pins for two cycles, so one write in three allows at most 75 lookups per 100 cycles. In the measured window of ``mixed`` the mix of 439 lookups with 160 writes allowed 73.3, and the slice reached 73.2, within one request of that bound.
 
-Every run prints ``response_wait_max``, the longest wait that the response check counted. No other run counts more than 40. In ``steering`` a line can have lane and fabric reads open at once, and a wrong pairing can only lengthen a count, so its 659 is an upper bound. We also drained the held-back buffer of ``credits`` with a response credit only every other cycle, with an edit of the bench that is not kept. Lines stored while credits were held then waited for up to 786 other responses, until the stream of hits ended. That is why the limit of "Mesh response" applies only while credits flow.
+Each flush prints ``flush_cycles`` with the lines of its range and the words and lines that the scoreboard holds dirty. "Flush" in "Interface of the slice" lists the figures of seven flushes. We checked that the bound fails a flush by running ``replace`` once with the tag walk charged four cycles per entry instead of five (``flush took 6144 cycles, bound 5468``).
+
+Every run prints ``response_wait_max``, the longest wait that the response check counted. The other runs count at most 62 (``mixed``). In ``steering`` a line can have lane and fabric reads open at once, and a wrong pairing can only lengthen a count, so its 666 is an upper bound. We also drained the held-back buffer of ``credits`` with a response credit only every other cycle, with an edit of the bench that is not kept. Lines stored while credits were held then waited for up to 786 other responses, until the stream of hits ended. That is why the limit of "Mesh response" applies only while credits flow.
 
 Coverage
 --------

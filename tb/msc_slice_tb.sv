@@ -511,6 +511,88 @@ module msc_slice_tb;
     wait_idle();
   endtask
 
+  // FLUSH DURATION
+  // The bound gives every metadata read the slower read-clock phase and every metadata write
+  // a whole writeback of its own, so it holds however the writebacks overlap the line walk.
+  localparam int FLUSH_TAG_CYCLES      = 5 * 1024;
+  localparam int FLUSH_REGISTER_CYCLES = 60;        // FLUSH_START write, STATUS polls, quiet and drain states
+  localparam int FLUSH_BLOCKED_CYCLES  = 40;        // tag walk pass that meets a SECDED error, with its backoff
+
+  longint flush_started;
+  int     flush_reads_before;
+  int     flush_writes_before;
+  longint flush_lines_before;
+  int     flush_errors_before;
+  int     flush_dirty_words;
+  int     flush_dirty_lines;
+
+  function automatic int meta_reads_total();
+    return int'(u_hbm0.meta_reads + u_hbm1.meta_reads);
+  endfunction
+
+  task automatic read_error_counts(output int count);
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    reg_read(REG_CORRECTED_COUNT, corrected);
+    reg_read(REG_UNCORRECTED_COUNT, uncorrected);
+    count = int'(corrected[15:0]) + int'(uncorrected[15:0]);
+  endtask
+
+  // Lines of the range whose newest data is not yet in main memory, and their frames.
+  function automatic void count_dirty();
+    bit          frames [int unsigned];
+    int unsigned line_index;
+    flush_dirty_lines = 0;
+    foreach (latest[address]) begin
+      line_index = frame_of(address) / 8;
+      if (line_index >= init_base && line_index < init_base + init_count && main_line(address) != latest[address]) begin
+        flush_dirty_lines++;
+        frames[frame_of(address)] = 1'b1;
+      end
+    end
+    flush_dirty_words = frames.num();
+  endfunction
+
+  task automatic start_flush();
+    read_error_counts(flush_errors_before);
+    count_dirty();
+    flush_reads_before  = meta_reads_total();
+    flush_writes_before = meta_writes_total();
+    flush_lines_before  = u_fabric.writes_received;
+    flush_started       = cycle;
+    reg_write(REG_COMMAND, FLUSH_START);
+  endtask
+
+  task automatic wait_flush(input string what);
+    int     cycles;
+    int     errors;
+    int     latency;
+    longint range_lines;
+    longint metadata_reads;
+    longint metadata_writes;
+    longint written_lines;
+    longint bound;
+    wait_status(FLUSH_DONE, 1'b1, 20000, what);
+    cycles = int'(cycle - flush_started);
+    report($sformatf("FIGURE flush_cycles %0d lines %0d dirty_words %0d dirty_lines %0d",
+                     cycles, init_count, flush_dirty_words, flush_dirty_lines));
+
+    read_error_counts(errors);
+    errors          = (errors > flush_errors_before) ? errors - flush_errors_before : 0;
+    latency         = (u_hbm0.latency > u_hbm1.latency) ? u_hbm0.latency : u_hbm1.latency;
+    range_lines     = longint'(init_count);
+    metadata_reads  = meta_reads_total() - flush_reads_before;
+    metadata_writes = meta_writes_total() - flush_writes_before;
+    written_lines   = u_fabric.writes_received - flush_lines_before;
+    bound = FLUSH_REGISTER_CYCLES + FLUSH_TAG_CYCLES + FLUSH_BLOCKED_CYCLES * errors
+          + range_lines * (latency + 12) + (metadata_reads - range_lines) * (latency + 15)
+          + metadata_writes * (latency + u_fabric.ack_latency_max + 17) + 6 * written_lines;
+    if (cycles > bound) begin
+      fail($sformatf("%s took %0d cycles, bound %0d for %0d lines, %0d metadata reads, %0d metadata writes, %0d fabric writes",
+                     what, cycles, bound, range_lines, metadata_reads, metadata_writes, written_lines));
+    end
+  endtask
+
   // FLUSH AND CHECK
   task automatic flush_and_check(input bit enable_after = 1'b0);
     logic [31:0]  status;
@@ -519,8 +601,8 @@ module msc_slice_tb;
     int           mismatches;
     set_ctrl(32'h0);
     wait_idle();
-    reg_write(REG_COMMAND, FLUSH_START);
-    wait_status(FLUSH_DONE, 1'b1, 20000, "flush");
+    start_flush();
+    wait_flush("flush");
     wait_status(FLUSH_BUSY, 1'b0, 1000, "flush busy");
     if (u_fabric.open_writes() != 0) fail("FLUSH_DONE set before every fabric write was acknowledged");
     wait_idle();
@@ -1746,20 +1828,20 @@ module msc_slice_tb;
     wait_status(IDLE, 1'b1, 2000, "STATUS.IDLE before the flush");
     // A write may wait in the queue until the flush has ended, longer than the usual timeout.
     u_mesh.response_timeout = 20000;
-    reg_write(REG_COMMAND, FLUSH_START);
+    start_flush();
     for (int k = 0; k < frames; k++) begin
       lines.push_back(at(1, 40 + 3 * k, 1));
       wr(lines[k], random_line(), 250);
     end
     core_cycles(2);
     u_mesh.pause = 1'b0;
-    wait_status(FLUSH_DONE, 1'b1, 20000, "first flush");
+    wait_flush("first flush");
     wait_idle(10000);
     u_mesh.response_timeout = 4000;
 
     phase("second flush on the idle slice");
-    reg_write(REG_COMMAND, FLUSH_START);
-    wait_status(FLUSH_DONE, 1'b1, 20000, "second flush");
+    start_flush();
+    wait_flush("second flush");
     wait_status(FLUSH_BUSY, 1'b0, 1000, "second flush busy");
     wait_quiet();
     stale_lines = 0;
