@@ -15,15 +15,18 @@ requests from the mesh stop, two queue entries (so the third request waits for
 a credit), two frames that share one tag-cache way, and two sectors of one
 frame. Every request is a whole-line read or write, and its age is its arrival
 order. Data values are the number of the write that produced them, so a read
-can be compared with the last older write to its line. Idle queue entries,
-table entries, pipeline registers and channel slots are undefined, so that
-their stale contents do not multiply the states.
+can be compared with the last older write to its line. In the pipeline model
+every line also starts in main memory with a value of its own, so data of
+another line is always recognized. Idle queue entries, table entries,
+pipeline registers and channel slots are undefined, so that their stale
+contents do not multiply the states.
 
 Results
 -------
 
 Figures are from the ``make model`` run on this revision (one thread on one
-pinned core, ``MODEL_CPU=13``).
+pinned core, ``MODEL_CPU=14``). A routing job shared that core during the
+run, and ``protocol`` took 133 s in an earlier run of the same model.
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +40,17 @@ pinned core, ``MODEL_CPU=13``).
      - no error
      - 4,719,468
      - 15,995,564
-     - 138
+     - 217
    * - ``pipeline``
      - no error
-     - 353,539
-     - 1,081,736
-     - 30
+     - 913,793
+     - 2,535,051
+     - 90
    * - ``protocol_epoch_bound``
      - no error
      - 145,827
      - 432,146
-     - 3
+     - 4
 
 Each run with a rule switched off must report the expected error, and
 ``make model`` fails otherwise. The traces are in ``build/model/NAME.log``.
@@ -68,7 +71,7 @@ Each run with a rule switched off must report the expected error, and
    * - ``pipeline_no_replace``
      - ``FIX_REPLACE=0``
      - written line not in writeback
-     - 29,325
+     - 45,646
      - ``cex_replace_younger_hit``
    * - ``protocol_no_victim``
      - ``FIX_VICTIM=0``
@@ -78,28 +81,33 @@ Each run with a rule switched off must report the expected error, and
    * - ``pipeline_no_victim``
      - ``FIX_VICTIM=0``
      - data at rest
-     - 223,875
+     - 450,154
      - ``cex_victim_replaced``
    * - ``pipeline_no_ecc``
      - ``FIX_ECC=0``
      - fill into a frame that holds another sector
-     - 6,803
+     - 9,806
      - ``cex_ecc_stale_correction``
    * - ``pipeline_no_bypass``
      - ``BYPASS_WRITTEN=0``, ``ERRORS=0``
      - fill into a frame that holds another sector
-     - 20,304
+     - 22,003
      - ``cex_bypass_written``
    * - ``pipeline_no_continue``
-     - ``FIX_CONTINUE=0``
+     - ``FIX_CONTINUE=0``, ``LOSSES=0``
      - liveness "work drains" violated
-     - 697,963
+     - 629,039
      - ``cex_sector_pingpong``
    * - ``pipeline_no_wb_check``
      - ``FIX_WB_CHECK=0``
      - written line not in writeback
-     - 25,992
+     - 39,613
      - ``cex_writeback_after_check``
+   * - ``pipeline_no_rewrite_word``
+     - ``FIX_REWRITE_WORD=0``
+     - fill into a frame that holds another sector
+     - 289,038
+     - ``damaged_entry_sector``
    * - ``protocol_no_epoch``
      - ``FIX_EPOCH=0``
      - fabric data delivered to another request
@@ -143,12 +151,15 @@ Checks
        older write to its line, recorded when the request arrives. When all
        work has drained, each line's data lies where the metadata says (HBM
        when valid, else main memory) and equals its last write, and a clean
-       valid line equals main memory.
+       valid line equals main memory. Once a frame's tag entry has been
+       dropped, its lines may read and hold older values of their own, but
+       never data of another line.
    * - ownership
      - No frame is fetched or installed twice, a line is never in the
        writeback table twice, no request that has hit or line-missed holds an
        entry for a line in the writeback table, and a fill lands only in a
-       frame whose tag holds the fill's sector with the line valid.
+       frame whose tag holds the fill's sector with the line valid. After a
+       dropped entry the word fetched again may show that line invalid.
    * - order
      - The commands and fabric reads of one line leave in request order.
        Channels are in-order queues and one line maps to one channel.
@@ -248,7 +259,7 @@ Pipeline model
 --------------
 
 Each rule firing is one ``core_clk`` cycle, and the environment chooses a
-mesh request, an HBM step, a fabric step and an SRAM upset for that cycle.
+mesh request, an HBM step, a fabric step and an SRAM error for that cycle.
 Stages are ``stage1`` (tag SRAM address), ``stage2`` (tag register, loop
 cycle), ``stage3`` (lookup result) and ``stage4`` (lane launch register). A
 word leaves the tag write queue at the edge that puts it on the SRAM port, and
@@ -261,16 +272,36 @@ replacements are loop passes that ``miss_ctl`` issues ahead of requests, and
 requests issue oldest ready first.
 
 The model has one set with one way, one line per sector (so one channel), a
-writeback table of one line and at most one single-bit SRAM error per run. It
-leaves out steering (every read miss fills, every hit reads HBM),
-uncorrectable errors, the core reset and more than one way. The write-queue
-stall is modelled but never needed, because with one way every update merges
-into one entry. HBM executes a command and returns its data in one step, and
-the fabric serves a request and delivers its response in one step. Requests
-issue from the queue state of the same cycle, so the model also leaves out the
-cycle by which the RTL's issue pick lags an entry turning ready, and the
-register that delays each queue free by a cycle. Both only hold a request
-longer.
+writeback table of one line and at most one tag SRAM error per run. It leaves
+out steering (every read miss fills, every hit reads HBM), the core reset and
+more than one way. The write-queue stall is modelled but never needed, because
+with one way every update merges into one entry. HBM executes a command and
+returns its data in one step, and the fabric serves a request and delivers its
+response in one step. Requests issue from the queue state of the same cycle,
+so the model also leaves out the cycle by which the RTL's issue pick lags an
+entry turning ready, and the register that delays each queue free by a cycle.
+Both only hold a request longer.
+
+The replacement pass sends its rewritten word (the new sector with no line
+valid) to HBM as the frame's metadata, behind the HBM read of the old sector's
+dirty line. The channel executes in order, so the word is written before any
+later metadata read of the frame, which is what the victim queue of
+``miss_ctl`` provides in the RTL. ``FIX_REWRITE_WORD`` switches the write off.
+
+The SRAM error is either a single-bit error or a double error whose stored tag
+names a frame outside the model. The loop finds both on the raw word and
+ignores both when the bypass holds a newer copy. A double error drops the way
+without writing its word to HBM, so the updates that HBM has not seen are
+lost. A lookup then replays, an install or replacement pass is tried again,
+and the frame's next lookup misses in the tag cache and fetches its word from
+HBM. The double error is made only in a cycle in which a pass reads the word,
+because before that read it changes nothing.
+
+With one error of each kind allowed in a run, ``pipeline`` explored about
+2.0 million states in 223 s, too close to the time limit, so a run has one
+error of either kind (``ERRORS`` counts both, ``LOSSES`` the double errors).
+``pipeline_no_continue`` runs without the double error, which the starvation
+does not need and which took that run to about 1.6 million states and 177 s.
 
 Decisions
 ---------
@@ -383,6 +414,18 @@ B are sectors.
    F for B and sends a fabric read of B line 0, which is still in the
    writeback table and has not reached main memory.
 
+``damaged_entry_sector``
+
+#. F holds B with line 0 dirty, and F's word in HBM says the same. R0 reads
+   A, and its replacement pass puts B line 0 in the writeback table, rewrites
+   F for A with line 0 valid and sends R0's fabric read. F's word in HBM still
+   names B.
+#. The writeback completes. R1 reads B, and its lookup finds a double error in
+   F's entry, which is dropped. R1 replays.
+#. R1 misses in the tag cache, fetches F's old word and hits B line 0.
+#. R0's fill writes A's line into F, which is now tagged B, ahead of R1's HBM
+   read.
+
 ``cex_stale_fabric_return``
 
 #. R0 line-misses and sends fabric read tag 0. The fabric serves it.
@@ -433,6 +476,9 @@ Rules for the specification
   replacement pending are skipped, and the install waits when none is left.
 * An ECC error in a way that has a newer copy in the write queue or in the
   written-word registers is ignored, because that write repairs the SRAM word.
+* The replacement writes the frame's rewritten word, with no line valid, to
+  HBM ahead of any later metadata read of the frame. A dropped entry then
+  leaves a word of the frame's present sector in HBM.
 * Every fabric return is matched on tag and epoch, and a return for an idle
   tag is dropped and counted.
 * The fabric must return each response within one reset fewer than the
@@ -448,24 +494,30 @@ the protocol model the scheduler is free, so a starvation that needs a fixed
 arbiter is found only by the pipeline model. The protocol model still lets the
 mismatching request replay after the replacement rather than carrying on in
 the replacement pass, and it has no loop-time writeback check, because its
-lookup and same-line check are one atomic step. Uncorrectable metadata,
-steering in the pipeline and more than one way are not modelled.
+lookup and same-line check are one atomic step. Uncorrectable metadata words
+read from HBM, steering in the pipeline and more than one way are not
+modelled.
 
 The pipeline model differs from the RTL of ``tag_pipe`` and ``miss_ctl`` in
 these points, which no model checks:
 
-* An uncorrectable tag entry. The RTL drops the way and the request replays,
-  and it gives the metadata-error status only when the damaged tag as read
-  names the request's frame and no other way holds that frame, in which case
-  the way becomes the frame's invalid entry. The model has single-bit errors
-  only.
+* An uncorrectable tag entry. The model drops the way only for a damaged tag
+  that names a frame outside the model. The RTL gives the metadata-error
+  status when the damaged tag as read names the request's frame and no other
+  way holds that frame, and the way then becomes the frame's invalid entry.
+  That case is not modelled, and with one way neither is the test of the
+  other ways. A run has at most one SRAM error, so a double error never meets
+  a single-bit error or a second double error.
 * The flush. The RTL holds lookups while a flush runs and walks the tag cache
   with flush passes of the loop. The model has no flush.
 * The replacement. The RTL takes two loop passes, one that loads the
   writeback table and one that rewrites the entry and completes the access
-  once the writeback reads have left, and the rewrite pass queues the
-  rewritten entry as the frame's HBM word. The model does both in one pass
-  and writes a frame's metadata to HBM only on eviction.
+  once the writeback reads have left. The model does both in one pass.
+* The victim queue. The RTL queues victim and rewritten words in two entries
+  of their own, which leave ahead of any metadata read, and chooses an install
+  or replacement only while the queue has room. The model puts both words in
+  the in-order channel, so a metadata read of another frame that was already
+  waiting goes first, and it has no room check.
 * Frames in flight. The RTL registers the answer of ``miss_ctl`` at E1, takes
   fetches and replacements of the two passes ahead from the bypass, and
   replays a request that finds a completion ahead instead of letting it

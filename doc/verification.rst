@@ -481,4 +481,4 @@ What is not covered
 - Gate-level simulation (the sign-off command's own ``gatesim``) has run on tree databases only. On that of 5afbb24 ``reset_core`` failed on the final netlist, first because the bench's scan phase reset only the core and then because the shift rewrote the fabric epoch flop. With both fixes all 24 items pass on the tree's database of 00dd767. The scan shift simulation passes there too. On the routed netlist of 2d08cc1 ``reset_core`` failed again with seeds 1 and 3, all 23 other items passing: fabric requests after the shift carried the epoch from before the reset. The fabric port's registered reset was on a chain and took the shifted bits while the reset pin was high, and the epoch flop toggled once for each 0 among them, so the result depended on the chain order. ``scan.py`` now keeps that flop off the chains as well.
 - The bench does not check the findings on power, floorplan and size (DR-11 to DR-13, DR-23, DR-24), which the flow reports cover. DR-21, the read-clock chains in shift, is covered by the scan shift simulation, which holds both read clocks low.
 - The hit latency is measured only on an idle slice, and the counterexample cases reach their races only as far as the swept spacings allow.
-- The Murphi models are small (see "Protocol and pipeline models"), and the protocol model does not carry the replacement pass that completes the request's own access. The protocol model runs epochs of two and three values, not the RTL's sixteen. The pipeline model predates the repairs after layout and does not hold the dropped way and replay of an uncorrectable tag entry with the rule for status 2, the flush and its hold on lookups, the two loop passes of a replacement, or the bypass of frames in flight ("Protocol and pipeline models", section "Not checked").
+- The Murphi models are small (see "Protocol and pipeline models"), and the protocol model does not carry the replacement pass that completes the request's own access. The protocol model runs epochs of two and three values, not the RTL's sixteen. The pipeline model holds the dropped way of an uncorrectable tag entry and the replacement's word write to HBM, but not the rule for status 2, the flush and its hold on lookups, the two loop passes of a replacement, the victim queue's room check, or the bypass of frames in flight ("Protocol and pipeline models", section "Not checked").

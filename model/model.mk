@@ -42,17 +42,20 @@ pipeline_no_ecc_SET          := FIX_ECC=0
 pipeline_no_ecc_EXPECT       := fill into a frame that holds another sector
 pipeline_no_bypass_SET       := BYPASS_WRITTEN=0 ERRORS=0
 pipeline_no_bypass_EXPECT    := fill into a frame that holds another sector
-pipeline_no_continue_SET     := FIX_CONTINUE=0
+pipeline_no_continue_SET     := FIX_CONTINUE=0 LOSSES=0
 pipeline_no_continue_EXPECT  := liveness property "work drains" violated
 pipeline_no_wb_check_SET     := FIX_WB_CHECK=0
 pipeline_no_wb_check_EXPECT  := invariant "written line not in writeback" failed
+pipeline_no_rewrite_word_SET    := FIX_REWRITE_WORD=0
+pipeline_no_rewrite_word_EXPECT := fill into a frame that holds another sector
 
 MODEL_RUNS := protocol pipeline \
               protocol_no_replace protocol_no_victim protocol_no_epoch \
               protocol_no_line_wait protocol_wait_older \
               protocol_epoch_wrap protocol_epoch_bound protocol_epoch_late \
               pipeline_no_replace pipeline_no_victim pipeline_no_ecc \
-              pipeline_no_bypass pipeline_no_continue pipeline_no_wb_check
+              pipeline_no_bypass pipeline_no_continue pipeline_no_wb_check \
+              pipeline_no_rewrite_word
 
 model_base = $(firstword $(subst _, ,$(1)))
 

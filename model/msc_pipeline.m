@@ -4,7 +4,8 @@ const
   DEPTH          : 2;     -- request queue entries
   CHAN_DEPTH     : 6;
   POOL           : 3;     -- fabric requests in flight
-  ERRORS         : 1;     -- single-bit tag SRAM errors in one run
+  ERRORS         : 1;     -- tag SRAM errors in one run
+  LOSSES         : 1;     -- of those, uncorrectable ones
   WQ_SIZE        : 2;     -- tag write queue entries; one way merges into one
 
   FIX_REPLACE    : 1;     -- replacement waits for every request that hit or line-missed in the frame
@@ -13,14 +14,17 @@ const
   BYPASS_WRITTEN : 1;     -- the loop bypass takes the words written in the last two cycles
   FIX_CONTINUE   : 1;     -- the replacement pass carries on as the mismatching request's access
   FIX_WB_CHECK   : 1;     -- the loop checks the writeback table again
+  FIX_REWRITE_WORD : 1;   -- the replacement writes the rewritten word to HBM
 
   ADDRS          : 3;
+  HBM_START      : 0;              -- HBM data never written by the slice
   INIT_HBM       : REQUESTS + 1;   -- data of the line that is dirty at the start
+  MEMORY_START   : REQUESTS + 2;   -- line a starts in main memory with MEMORY_START + a
 
 type
   Seq       : 0..REQUESTS - 1;
   Count     : 0..REQUESTS;
-  Value     : 0..REQUESTS + 1;     -- 0 is the start value in main memory, k+1 is written by request k
+  Value     : 0..REQUESTS + ADDRS + 1;     -- k+1 is written by request k
   Addr      : 0..ADDRS - 1;
   Frame     : 0..1;
   Sector    : 0..1;
@@ -48,7 +52,8 @@ type
 
   SramWord : record
     word  : TagWord;
-    upset : boolean;            -- single-bit error, correctable
+    upset   : boolean;          -- single-bit error, correctable
+    damaged : boolean;          -- double error, the stored tag names a frame outside the model
   end;
 
   Held : record
@@ -107,6 +112,7 @@ type
   Command : record
     kind   : CommandKind;
     frame  : Frame;
+    addr   : Addr;              -- line of a data read
     value  : Value;
     meta   : Meta;
     expect : Value;
@@ -125,7 +131,10 @@ var
   next_request : Count;
   last_write   : array [Addr] of Value;
   last_issue   : array [Addr] of LastSeq;
+  writer       : array [Seq] of Addr;     -- line of each write
   errors_left  : 0..ERRORS;
+  losses_left  : 0..LOSSES;
+  lost         : array [Frame] of boolean;   -- a tag entry of the frame was dropped
 
   queue        : array [Entry] of QueueEntry;
   stage1       : ReadStage;     -- tag SRAM address
@@ -221,6 +230,22 @@ begin
   last_issue[a] := s;
 end;
 
+-- A dropped tag entry loses the updates that HBM has not seen, so the lines
+-- of its frame may then hold any older value of their own, but never data of
+-- another line.
+function own_value(a: Addr; v: Value): boolean;
+begin
+  if v >= MEMORY_START then return v = MEMORY_START + a; endif;
+  if v = INIT_HBM then return a = addr_of(0, 1); endif;
+  if v = HBM_START then return false; endif;
+  return writer[v - 1] = a;
+end;
+
+function read_ok(a: Addr; v: Value; expect: Value): boolean;
+begin
+  return v = expect | (lost[frame_of(a)] & own_value(a, v));
+end;
+
 procedure wake_frame(f: Frame);
 begin
   for e: Entry do
@@ -289,7 +314,9 @@ begin
 end;
 
 -- The old sector's dirty line moves to the writeback table, and its HBM
--- read goes out ahead of any command of the new sector.
+-- read goes out ahead of any command of the new sector. The rewritten word,
+-- with no line valid, follows it to HBM, so that a fetch after a lost entry
+-- never finds the old sector there.
 procedure replace_sector(var w: TagWord; s: Sector);
 var cmd: Command;
 begin
@@ -306,6 +333,14 @@ begin
   clear_meta(w.meta);
   w.meta.sector_valid := true;
   w.meta.sector := s;
+
+  if FIX_REWRITE_WORD = 1 then
+    undefine cmd;
+    cmd.kind := WRITE_META;
+    cmd.frame := w.frame;
+    cmd.meta := w.meta;
+    push_command(cmd);
+  endif;
 end;
 
 function quiet(): boolean;
@@ -366,8 +401,14 @@ begin
   undefine cmd;
 
   -- SECDED on the raw SRAM word
-  if stage2.data.upset & !(FIX_ECC = 1 & newer_copy()) then
-    word := stage2.data.word;
+  if (stage2.data.upset | stage2.data.damaged) & !(FIX_ECC = 1 & newer_copy()) then
+    if stage2.data.damaged then
+      lost[stage2.data.word.frame] := true;
+      undefine word;
+      word.present := false;
+    else
+      word := stage2.data.word;
+    endif;
     merge_update(word);
     if stage2.kind = LOOKUP then queue[e].state := WAITING; endif;
     return;
@@ -485,6 +526,7 @@ begin
   case HBM_READ:
     cmd.kind := READ_DATA;
     cmd.frame := frame_of(queue[e].addr);
+    cmd.addr := queue[e].addr;
     cmd.expect := queue[e].expect;
     push_command(cmd);
     free_entry(e);
@@ -579,11 +621,13 @@ end;
 procedure start_common();
 begin
   next_request := 0;
+  undefine writer;
   errors_left := ERRORS;
+  losses_left := LOSSES;
   for a: Addr do
-    last_write[a] := 0;
+    last_write[a] := MEMORY_START + a;
     last_issue[a] := -1;
-    main_memory[a] := 0;
+    main_memory[a] := MEMORY_START + a;
   endfor;
   for e: Entry do free_entry(e); endfor;
   undefine stage1; stage1.busy := false;
@@ -593,14 +637,16 @@ begin
   undefine sram;
   sram.word.present := false;
   sram.upset := false;
+  sram.damaged := false;
   undefine write_queue; write_queue.busy := false;
   undefine port_write; port_write.busy := false;
   undefine written; written.busy := false;
   for f: Frame do
     undefine frames[f];
     frames[f].state := IDLE;
+    lost[f] := false;
     clear_meta(hbm_meta[f]);
-    hbm_data[f] := 0;
+    hbm_data[f] := HBM_START;
   endfor;
   undefine wb; wb.busy := false;
   undefine channel; channel.count := 0;
@@ -630,13 +676,17 @@ end;
 -- CLOCK
 -- arrival: 0 is no request, else op and address. hbm_step: the channel
 -- executes its oldest command. fabric_step: 0 is none, else the fabric serves
--- that request and its response arrives. flip: a bit of the SRAM word flips.
-ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: boolean do
+-- that request and its response arrives. flip: 0 is none, 1 flips a bit of
+-- the SRAM word, 2 makes it uncorrectable. A double error is made only in a
+-- cycle in which a pass reads the word, because until then it changes
+-- nothing and would only multiply the states.
+ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: 0..2 do
   rule "cycle"
     (arrival = 0 | (next_request < REQUESTS & exists e: Entry do !queue[e].busy endexists))
     & (!hbm_step | channel.count > 0)
     & (fabric_step = 0 | fabric_step <= fabric.count)
-    & (!flip | (errors_left > 0 & !sram.upset & sram.word.present))
+    & (flip = 0 | (errors_left > 0 & sram.word.present & !sram.upset & !sram.damaged))
+    & (flip != 2 | (losses_left > 0 & stage1.busy))
     & (channel.count + 4 <= CHAN_DEPTH | hbm_step)
   ==>
   var placed: boolean;
@@ -659,6 +709,7 @@ ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: bo
           if arrival > ADDRS then
             queue[q].op := WRITE;
             last_write[a] := next_request + 1;
+            writer[next_request] := a;
           else
             queue[q].op := READ;
             queue[q].expect := last_write[a];
@@ -669,10 +720,14 @@ ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: bo
       next_request := next_request + 1;
     endif;
 
-    -- tag SRAM upset
-    if flip then
+    -- tag SRAM errors
+    if flip = 1 then
       sram.upset := true;
       errors_left := errors_left - 1;
+    elsif flip = 2 then
+      sram.damaged := true;
+      errors_left := errors_left - 1;
+      losses_left := losses_left - 1;
     endif;
 
     -- HBM channel
@@ -681,7 +736,7 @@ ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: bo
       pop_command();
       switch cmd.kind
       case READ_DATA:
-        assert hbm_data[cmd.frame] = cmd.expect "read returned stale or foreign data";
+        assert read_ok(cmd.addr, hbm_data[cmd.frame], cmd.expect) "read returned stale or foreign data";
       case WRITE_DATA:
         hbm_data[cmd.frame] := cmd.value;
       case WRITE_META:
@@ -716,10 +771,11 @@ ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: bo
           if !queue[e].busy | queue[e].state != FILL_WAIT then
             error "fabric data for an idle tag";
           endif;
-          assert main_memory[m.addr] = queue[e].expect "read returned stale or foreign data";
+          assert read_ok(m.addr, main_memory[m.addr], queue[e].expect) "read returned stale or foreign data";
           if sram.word.present & sram.word.frame = frame_of(m.addr) & !write_queue.busy & !port_write.busy then
+            -- A word fetched again after a lost entry can show the line invalid.
             assert sram.word.meta.sector_valid & sram.word.meta.sector = sector_of(m.addr)
-                   & sram.word.meta.valid "fill into a frame that holds another sector";
+                   & (sram.word.meta.valid | lost[frame_of(m.addr)]) "fill into a frame that holds another sector";
           endif;
           undefine cmd;
           cmd.kind := WRITE_DATA;
@@ -748,6 +804,7 @@ ruleset arrival: 0..2 * ADDRS; hbm_step: boolean; fabric_step: 0..POOL; flip: bo
     if port_write.busy then
       sram.word := port_write.word;
       sram.upset := false;
+      sram.damaged := false;
     endif;
     undefine port_write;
     port_write.busy := false;
@@ -771,25 +828,30 @@ endruleset;
 -- PROPERTIES
 -- Every line ends with the data of its last write, where the metadata says
 -- it is, and a clean line in HBM matches main memory.
+function at_rest(a: Addr): boolean;
+var f: Frame;
+var m: Meta;
+var in_hbm: boolean;
+begin
+  f := frame_of(a);
+  if sram.word.present & sram.word.frame = f then
+    m := sram.word.meta;
+  else
+    m := hbm_meta[f];
+  endif;
+  in_hbm := m.sector_valid & m.sector = sector_of(a) & m.valid;
+
+  if lost[f] then
+    return own_value(a, main_memory[a]) & (!in_hbm | own_value(a, hbm_data[f]));
+  endif;
+  if in_hbm then
+    return hbm_data[f] = last_write[a] & (m.dirty | main_memory[a] = last_write[a]);
+  endif;
+  return main_memory[a] = last_write[a];
+end;
+
 invariant "data at rest"
-  !quiet() |
-  forall a: Addr do
-    ((sram.word.present & sram.word.frame = frame_of(a)
-      & sram.word.meta.sector_valid & sram.word.meta.sector = sector_of(a) & sram.word.meta.valid)
-       -> (hbm_data[frame_of(a)] = last_write[a]
-           & (sram.word.meta.dirty | main_memory[a] = last_write[a])))
-    & ((!(sram.word.present & sram.word.frame = frame_of(a))
-        & hbm_meta[frame_of(a)].sector_valid & hbm_meta[frame_of(a)].sector = sector_of(a)
-        & hbm_meta[frame_of(a)].valid)
-       -> (hbm_data[frame_of(a)] = last_write[a]
-           & (hbm_meta[frame_of(a)].dirty | main_memory[a] = last_write[a])))
-    & (!((sram.word.present & sram.word.frame = frame_of(a)
-          & sram.word.meta.sector_valid & sram.word.meta.sector = sector_of(a) & sram.word.meta.valid)
-         | (!(sram.word.present & sram.word.frame = frame_of(a))
-            & hbm_meta[frame_of(a)].sector_valid & hbm_meta[frame_of(a)].sector = sector_of(a)
-            & hbm_meta[frame_of(a)].valid))
-       -> main_memory[a] = last_write[a])
-  endforall;
+  !quiet() | forall a: Addr do at_rest(a) endforall;
 
 invariant "written line not in writeback"
   forall e: Entry do

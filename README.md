@@ -58,7 +58,7 @@ Open:
 - The bench's twelve runs took 54 s in the sign-off run on 9d78dfb beside two placement runs (44 to 56 s in earlier sign-off runs), over the 40 s that the command advises for gate-level and mutant runs.
 - The flow's own static IR estimate at placement sits near its 2.5% limit and moves with the placement: 1.38% on VDD and 2.13% on VSS for the repaired RTL, 2.96% on VDD for the frozen RTL's placement of 73dfc0f. The sign-off command's IR check passes on the routed database of 874ec36 at 2.33%.
 - The design is about 2.3 times its planned size, mainly storage in flops (plan, "Units").
-- The pipeline model predates the repairs after layout: it leaves out the uncorrectable tag entry's dropped way and replay, the flush's hold on lookups, the two loop passes of a replacement and the bypass of frames in flight ("Protocol and pipeline models", section "Not checked"). The protocol model checks the fabric epoch with two and three values (`make model` on 8113725), not the slice's sixteen.
+- The pipeline model holds the dropped way of an uncorrectable tag entry and the replacement's word write to HBM. It leaves out the rule for status 2, the flush's hold on lookups, the two loop passes of a replacement, the victim queue's room check and the bypass of frames in flight ("Protocol and pipeline models", section "Not checked"). The protocol model checks the fabric epoch with two and three values (`make model` on 8113725), not the slice's sixteen.
 
 ## Tools
 
