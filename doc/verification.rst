@@ -182,7 +182,7 @@ The figures below come from ``tb/run.sh all`` on the bench that prints ``flush_c
 
 A write occupies the mesh request pins for two cycles, so one write in three allows at most 75 lookups per 100 cycles. In the measured window of ``mixed`` the mix of 439 lookups with 160 writes allowed 73.3, and the slice reached 73.2, within one request of that bound.
 
-Each flush prints ``flush_cycles`` with the lines of its range and the words and lines that the scoreboard holds dirty. "Flush" in "Interface of the slice" lists the figures of seven flushes. We checked that the bound fails a flush by running ``replace`` once with the tag walk charged four cycles per entry instead of five (``flush took 6144 cycles, bound 5468``).
+Each flush prints the lines of its range and the words and lines that the scoreboard holds dirty, and then ``flush_cycles``. "Flush" in "Interface of the slice" lists the figures of seven flushes. We checked that the bound fails a flush by running ``replace`` once with the tag walk charged four cycles per entry instead of five (``flush took 6144 cycles, bound 5468``).
 
 Every run prints ``response_wait_max``, the longest wait that the response check counted. The other runs count at most 62 (``mixed``). In ``steering`` a line can have lane and fabric reads open at once, and a wrong pairing can only lengthen a count, so its 666 is an upper bound. We also drained the held-back buffer of ``credits`` with a response credit only every other cycle, with an edit of the bench that is not kept. Lines stored while credits were held then waited for up to 786 other responses, until the stream of hits ended. That is why the limit of "Mesh response" applies only while credits flow.
 

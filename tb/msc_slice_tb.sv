@@ -574,8 +574,8 @@ module msc_slice_tb;
     longint bound;
     wait_status(FLUSH_DONE, 1'b1, 20000, what);
     cycles = int'(cycle - flush_started);
-    report($sformatf("FIGURE flush_cycles %0d lines %0d dirty_words %0d dirty_lines %0d",
-                     cycles, init_count, flush_dirty_words, flush_dirty_lines));
+    report($sformatf("flush of %0d lines with %0d dirty words and %0d dirty lines", init_count, flush_dirty_words, flush_dirty_lines));
+    report($sformatf("FIGURE flush_cycles %0d", cycles));
 
     read_error_counts(errors);
     errors          = (errors > flush_errors_before) ? errors - flush_errors_before : 0;
