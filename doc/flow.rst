@@ -336,7 +336,7 @@ Placement
 - Port buffering removes the synthesis buffers and puts one ``BUFx2`` on every port that switches. ``buffer_ports`` leaves out the ports that case analysis holds in ``func`` (``scan_en``, ``scan_mode``), so ``ports.tcl`` inserts theirs, and the scan outputs get theirs once the chains are stitched. Where a chain's last flop also drives logic, ``scan.py`` gives the scan output a ``BUFx4f`` of its own, so that every port that switches meets a buffer. On fcc6c10 twelve scan outputs met the logic directly.
 - A signal net of more than 4,000 loads gets a balanced tree of ``BUFx4`` with 24 loads each before placement, its loads grouped by instance name. In this design that is only the scan enable (26,696 loads, 1,162 buffers in three levels). Without it, ``repair_design`` spent over half an hour on that one net, because it re-estimates the whole net after each buffer.
 - Global placement is routability-driven (timing-driven unless ``GPL_TIMING_DRIVEN`` is 0, the default) at a target density of 0.65, with one site of padding on each side of a cell. With a tree under every clock gate, 0.65 left the flop arrays at 82 to 97% cell area, which the detailed route of 982e965 could not clear. Without those trees and with the pin-edge strips cleared, 0.65 gave -80 ps of setup and -46.6 ns of TNS after the tree's repair, against -100 ps and -67.6 ns at 0.60, on the same netlist. At 0.55 the cells drawn to the read buffer's west column spread so far that global routing overflowed east of it and did not converge. Timing-driven placement was tried once on the frozen RTL and left placement at -27 ps after setup repair, against -15 ps without it, with a static drop of 2.50% on VDD, so it stays off. Clock nets are estimated on M5. The placer's own buffering only weights nets and is not kept, since its buffers would join no region.
-- Before global placement, ``density_screen.tcl`` places fixed ``DECAPx10`` cells over a share of the rows (``DENSITY_SCREEN_SHARE``, 0.30 by default) in three spots that ``density_spots.tcl`` names: where the wide buses enter the south band, over the west end of read lane 0 and twice over launch block 0. The second routing stage of the repaired RTL stopped with 95% of its markers there, mostly M2 end-of-line keep-outs and shorts between the read buffer's own nets, in spots that the repairs and the tree's gates had raised to 50 to 68% cell area and 13 to 15 signal pins per um2 (run records "Second routing stage of the repaired RTL" and "Density screen"). The screen keeps its share from the placer and every later repair, and stays in the layout as decaps. The cells keep clear of the taps, and the spots lie outside every placement region. A partial placement blockage would have served the placer the same way, but the placer counted its area into every placement region as well and stopped on the read lanes (GPL-0301).
+- Before global placement, ``density_screen.tcl`` places fixed ``DECAPx10`` cells over a share of the rows (``DENSITY_SCREEN_SHARE``, 0.30 by default) along the north edge of the south band that ``density_spots.tcl`` names (x 60 to 172 um, y 36 to 52 um, and the column over launch block 0 down to y = 20 um), where the wide buses enter the band. The second routing stage of the repaired RTL stopped with 95% of its markers in three spots of that edge, mostly M2 end-of-line keep-outs and shorts between the read buffer's own nets, in spots that the repairs and the tree's gates had raised to 50 to 68% cell area and 13 to 15 signal pins per um2 (run records "Second routing stage of the repaired RTL" and "Density screen"). With only those spots screened, the first routing part of 9d78dfb moved its markers into the gaps between them, to x 72 to 120 um, where the cell area reached 63 to 83% (run record "Route of the screened placement"), so the screen now covers the whole edge. The screen keeps its share from the placer and every later repair, and stays in the layout as decaps. The cells keep clear of the taps, and the spots lie outside every placement region. A partial placement blockage would have served the placer the same way, but the placer counted its area into every placement region as well and stopped on the read lanes (GPL-0301).
 - ``repair_design`` fixes slew, capacitance, fanout and long wires. Setup repair follows it with ideal clocks, on the worst path of each group as after the tree, since each port budget counts from the clock edge here as it counts from the tree's mean arrival later. Hold repair waits for the tree. On the frozen RTL, setup repair took placement from -427 ps to -15 ps after legalization, for 307 resized cells and 3 buffers (runs/18_placement_setup_repair.rst).
 - Detailed placement legalizes, mirrors cells to shorten wires, and fails on any placement violation.
 
@@ -356,7 +356,7 @@ The ``core_clk`` tree starts with a trunk that ``cts.tcl`` places itself: two H 
 - ``scan.py restitch`` then orders every chain again. The chains keep their strips, but the flops that share a clock net follow each other, and the groups run in the order of the location chain. Most shift paths then join two flops on one leaf, which see no skew and need no hold buffer. Repair buffers that the new order leaves without loads are removed.
 - ``cts_repair.tcl`` legalizes the tree and runs ``repair_design`` once with the case analysis on ``scan_en`` lifted. Held at 0, the test enable shows no edge to repair, and on fcc6c10 3,664 test-enable pins were over the slew limit, 2.27 ns at the fabric data gates that the split had added. It then repairs setup on the worst path of each group and then hold at SS and FF together with a 10 ps margin. The write-lane outputs are left out of that hold repair, because with both corners loaded the forwarded clock's latency mixes the corners, and a buffer there would widen the lane's spread. Their window is judged one corner at a time by the sign-off command and ``targets.tcl``. ``shift_repair.tcl`` then repairs hold in ``shift`` with the same delay cells and a 10 ps margin, at most 5% of the cells in buffers. The ``core_clk`` registers see the same tree in both modes, so this mostly concerns the read lanes' registers, which take a different clock in each.
 - ``launch.tcl`` then rebuilds each write lane's launch cells as the plan derives them ("Write lanes"). Every bit gets the same flop, inverter and port buffer, placed under its own pin, and the lane's flops and forwarding gate hang on 13 leaves of one branch buffer, which takes the net that fed the gate's branch. The chain hops inside the lane follow the new placement, and the valid bit's NOR2 gets a ``scan_mode`` buffer of its own. The flops are ``SDFHx1`` in SLVT and the inverters ``INVx2`` and port buffers ``BUFx4`` in LVT (``launch_masters.tcl``). Later repairs may swap or size any of these cells by its own path's slack: the repair at global route of 5a017fe's first routing part had swapped 99 of the two lanes' inverters to SLVT, swapped or resized port buffers and upsized 8 flops, so that lane 1's late spread reached 60.5 ps at SS, its earliest bit (``pc1_wr_data[216]``) behind an ``SDFHx4`` and a ``BUFx6f``. ``grt_repair.tcl`` and ``eco.tcl`` therefore give every launch cell its lane's master back after their repairs (``restore_launch_masters``), before their legalization. A do-not-touch mark would instead stop any step that rewires one of their pins (ODB-0370), as the chain hops and the valid bit's mask buffer of this step do. The step ends with ``repair_design``, because a flop under its pin can stand as far as the block's width (57 um) from where global placement had put it, next to the logic that feeds it. It stops if a lane port is not a port buffer behind an inverter (a NOR2 on the valid) behind a lane flop, or if a lane's chains do not account for every flop.
-- Hold buffers join no region. The legalizer may move a cell up to 600 rows, so that the read-lane regions' hold buffers find room beside them.
+- A hold buffer on a read lane's port net joins the lane's region, and other hold buffers join no region. Outside the region, the lane's buffers stood on its flanks up to 50 um from their bits (read lane 1's upper bits east of its edge at x = 287.6 um, among the fabric port's cells), so each port net left the region and came back. With placement estimates on the tree's database of 9d78dfb that gave read pin skew of 109.0 and 100.4 ps at SS, and 61.9 and 21.9 ps with the buffers joined (run record "Route of the screened placement"). The 263 and 262 buffers (``HB4xp67``) add under 2% to regions at 74% cell area. The legalizer may move a cell up to 600 rows.
 
 Routing
 -------

@@ -2,7 +2,7 @@
 # The detailed route of the read buffer's slot registers stalled where the
 # wide buses enter the south band: over the west end of read lane 0 and
 # twice over launch block 0, at the north edge of the band (second routing
-# stage of the repaired RTL: 95% of 721 markers in these three spots, most
+# stage of the repaired RTL: 95% of 721 markers in three spots there, most
 # of them M2 end-of-line keep-outs and shorts between signal nets). Global
 # placement had filled them to its target, and the repairs and the tree's
 # gates then raised them to 50 to 68% cell area and 13 to 15 signal pins

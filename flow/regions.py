@@ -294,11 +294,7 @@ def join_buffers(block):
         for inst in block.getInsts():
             if inst.getGroup() is not None or not inst.getMaster().getName().startswith(BUFFER_PREFIXES):
                 continue
-            # The regions are sized for their registers and tree buffers.
-            # Hold buffers would overfill them, so they stay outside, beside
-            # the region's edge.
-            if inst.getName().split("/")[-1].startswith("hold"):
-                continue
+            hold = inst.getName().split("/")[-1].startswith("hold")
             homes = set()
             for iterm in inst.getITerms():
                 if iterm.getSigType() in SUPPLY or iterm.getNet() is None:
@@ -310,6 +306,13 @@ def join_buffers(block):
                 for bterm in net.getBTerms():
                     owners = [name for name, box in boxes.items() if port_in_region(bterm, box)]
                     homes.add(owners[0] if owners else None)
+            # Hold buffers join only a read lane, where they sit on the port
+            # nets between pin and capture flop. Left outside, they stood
+            # beside the lane's flanks, up to 50 um from their bits, which
+            # spread the pin skew and crowded the port nets at the edges.
+            # The data path region is left without them, to keep its room.
+            if hold and not (len(homes) == 1 and None not in homes and next(iter(homes)).startswith("read_lane")):
+                continue
             if len(homes) == 1 and None not in homes:
                 home = homes.pop()
                 groups[home].addInst(inst)
