@@ -206,7 +206,7 @@ The cause was read from the two ends of lane 0's spread at SS on the same parasi
 
 The routing and DRC markers lie in the same places as the route's own: the two packed spots of the slot table (x 51 to 62 um, y 26 to 43 um) and the channel's mouth (x 96 to 119 um, y 62 to 75 um). Every DRC marker drawn lies in the slot table's spots.
 
-The route map of the final DEF (``flow/route_map.py``, committed as runs/route_map.png) gives the routed track use at 5 um::
+The route map of the final DEF (``flow/route_map.py``, committed at the time as runs/route_map.png) gives the routed track use at 5 um::
 
     layer  dir   mean    p99    max   >70%  across    wire um
     M2     H    18.3%  45.1%  56.1%      0    0.0%     270899

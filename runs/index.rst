@@ -508,3 +508,12 @@ Runs
      - 955 router markers after iteration 11 (1,198 on 5a017fe)
      - 18,673 (placed), 20,954 after the repair at global route
      - 30_density_screen.rst
+   * - route of the screened placement (9d78dfb, c3eb06a), sign-off on its first part (8d5e126), trial of hold buffers joined to the read lanes at placement
+     - first routing part (iterations 0 to 15), fill, GDS, final reports, targets, lane reports, netlist simulations and sign-off run, without the ECO stage; second stage running
+     - -141.7 (``core_clk``, SS, extracted, before any repair)
+     - -9,780 (sign-off, SS, extracted)
+     - -12.8 ps at FF, -1.9 ps at TT (extracted)
+     - 0
+     - 375 router markers after the first part, 181 after iteration 13 of the second stage; sign-off: 365 routing, 24 DRC in 116 windows, 62 LVS shorts
+     - 20,954 (sign-off)
+     - 31_screened_route.rst
