@@ -143,7 +143,7 @@ The flow was finished from the first part's database, as in the run record "Seco
      - 13.1%
      - 13.0% (16,057 of 123,956 cells)
 
-The write lanes now keep their masters through the repairs, and both lanes' spreads lie under 25 ps at SS (17.6 ps at FF at most), so the row for lane 1's late spread leaves ``signoff/pending``. The worst setup paths run from channel 1's ``pattern_select_q`` in ``hbm_cmd`` through a fanout of 26 and two long ``BUFx16f`` wires (122 ps on one) to write lane 1's launch flops, whose clock (271.7 ps) arrives 66 ps before the source's (337.5 ps). After the repair at global route the block's worst setup was -12.2 ps on global-route estimates, and no repair has run on extracted parasitics. The VSS drop peaks at the same node as on 5a017fe, where the rows end beside an SRAM near the north edge (14.4 mV there, 18.7 mV here) with the same total power (109.3 mW).
+The write lanes now keep their masters through the repairs, and both lanes' spreads lie under 25 ps at SS (17.6 ps at FF at most), so the row for lane 1's late spread leaves ``signoff/pending``. The worst setup paths run from channel 1's ``pattern_select_q`` in ``hbm_cmd`` through a fanout of 26 and two long ``BUFx16f`` wires (122 ps on one) to write lane 1's launch flops, whose clock (271.7 ps) arrives 66 ps before the source's (337.5 ps). After the repair at global route the block's worst setup was -12.2 ps on global-route estimates, and no repair has run on extracted parasitics. The VSS drop peaks at the same node as on 5a017fe (14.4 mV there, 18.7 mV here), with the same total power (109.3 mW). The node lies at the west end of the rows at x = 95.0 um, east of the pin room in front of read-buffer bank 0's lower SRAM (x 53.6 to 86.9 um), just above the data path region.
 
 ``make scan_sim`` and ``make xsim`` on c3eb06a pass on this database's netlist::
 
@@ -177,3 +177,32 @@ Pictures
 --------
 
 runs/routed.png and runs/route_map.png are drawn from this run's final database (``layout_image.py`` and ``route_map.py`` of the final reports). The route map shows the highest M2 to M4 use along the north edge of the south band from x = 40 to 180 um and around the read buffer's data path region.
+
+Flow run of 4558db4
+-------------------
+
+``make build/flow/5_1_grt.odb NUM_THREADS=6`` from synthesis of 4558db4 started after the sign-off run. The wider screen places 1,943 decaps (1,128 before). Signal pins per um2 after global placement, from the scratch script of the previous record (decaps counted in the cell area, not in the pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - build of 0.30 (three spots)
+     - 4558db4 (whole edge)
+   * - x 72 to 84, y 36 to 48
+     - 10.1
+     - 5.6
+   * - x 84 to 96, y 36 to 48
+     - 9.2
+     - 5.9
+   * - x 96 to 108, y 36 to 48
+     - 11.5
+     - 6.3
+   * - x 108 to 120, y 36 to 48
+     - 10.6
+     - 7.7
+   * - x 200 to 212, y 36 to 48, for comparison
+     - 10.8
+     - 11.3
+
+After the tree and its repairs the region join took 263 hold buffers into read lane 0 and 261 into read lane 1, and every load of a ``pc1_rd_data`` port now stands within 5 um of its pin in x (244 of 256 were farther on the routed build). ``lane_reports.tcl`` with placement estimates on ``4_2_cts_repaired.odb`` at SS passes every figure: read pin skew 33.3 and 20.5 ps, read setup margins +257.8 and +256.8 ps, hold margins +182.7 and +192.3 ps, write spreads 9.4 to 15.3 ps. The repair after the tree ends at -48.4 ps of setup. Global routing was still running when this record was written.

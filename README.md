@@ -22,7 +22,7 @@ The RTL was frozen at 73dfc0f, and the seven repairs are the only changes since.
 | hold at SS and FF | no violation | -12.8 ps at FF (61 endpoints in each mode) and -1.9 ps at TT, on scan inputs, on the first routing part of 9d78dfb before any repair on extracted parasitics (missed); -23.0 ps at FF in `shift` on the clean route of 874ec36 | `signoff run` on 8d5e126, runs/31_screened_route.rst |
 | utilization at the floorplan | 52% | 52.0%; 57.8% placed; 62.3% routed on 9d78dfb (cells, taps and macros over the core) | runs/17_pin_edges_and_compact_gates.rst, `make targets` on c3eb06a |
 | SLVT share | at most 35% of cells | 13.0% routed (16,057 of 123,956 cells) on 9d78dfb; 12.0% on 874ec36 | `make targets` on c3eb06a |
-| static IR drop per rail | at most 2.5% at the workload's power | 2.12% on VDD and 2.67% on VSS on the first routing part of 9d78dfb (VSS missed, at the row ends beside an SRAM near the north edge, the node that read 2.07% on 5a017fe); 1.94% and 2.33% on 874ec36 | `signoff run` on 8d5e126 |
+| static IR drop per rail | at most 2.5% at the workload's power | 2.12% on VDD and 2.67% on VSS on the first routing part of 9d78dfb (VSS missed, at the west end of the rows east of a read-buffer SRAM's pin room, the node that read 2.07% on 5a017fe); 1.94% and 2.33% on 874ec36 | `signoff run` on 8d5e126 |
 | scan chains | 32, at most 800 flops each | 32, longest 800, 24,706 flops, shifting correctly in the netlist of the first routing part of 9d78dfb; the four epoch flops and the fabric port's registered reset kept off them | `make scan_sim` on c3eb06a |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors are listed | `signoff run` on 8d5e126 |
 | RTL coverage | 90% of lines and of branches | 99.5% of lines, 98.9% of branches (on 9d78dfb; the check passes on 8d5e126) | `signoff run --only coverage` on 9d78dfb |
@@ -44,7 +44,7 @@ Open:
 - The route of the RTL with all seven repairs is not finished. With the density screen over three spots at the north edge of the south band, its first part left 375 markers (570 on 5a017fe): 137 in the gaps between the spots over read lane 0, and 236 at the south-east corner of read lane 1 (runs/31_screened_route.rst). Its second stage, from that database, went from 387 to 181 in 14 iterations and was still running when this was written.
 - The markers at the south-east corner, 62 LVS shorts between read lane 1's port nets and the read pin skew (156.2 and 204.3 ps at SS) come from the hold buffers of the read lanes' port nets, which stood on the regions' flanks up to 50 um from their bits. 4558db4 lets them join their lane's region, and widens the density screen to the whole north edge of the band. A trial at placement gave read pin skew of 61.9 and 21.9 ps at SS. Neither change has been routed, and a flow run from synthesis with both was started after the sign-off run.
 - Setup at SS misses by 141.7 ps on the first routing part (265 endpoints), on paths from `hbm_cmd` channel 1's pattern select to write lane 1's launch flops, and hold at FF by 12.8 ps on scan inputs. No repair has run on extracted parasitics: the ECO stage routes its changes with the second stage's router, which has not converged on this RTL. 164 pins are over the slew limit at SS.
-- Static IR drop on VSS is 2.67% against 2.5%, at the node where the rows end beside an SRAM near the north edge (2.07% there on 5a017fe, with the same total power).
+- Static IR drop on VSS is 2.67% against 2.5%, at the west end of the rows east of read-buffer bank 0's pin room (2.07% there on 5a017fe, with the same total power).
 - The `core_clk` tree misses skew (111.9 ps) and insertion (394.9 ps) at SS and meets both at FF (76.4 and 260.5 ps). On the route of 874ec36 it read 122.4 and 410.2 ps at SS.
 - On 874ec36, the only finished route, 31 routing rule violations and 6 M5.W.3 markers remained on the clock trunk's double-width wires. The repaired RTL's tree uses the default M5 width on the trunk, and its routes show no M5.W.3 marker in the windows drawn.
 - A double error in a tag entry cannot be located, so the frame tag as read decides ("Interface of the slice", "Metadata errors"). An entry that another frame's lookup meets first is dropped, and its own frame's changes held only in the tag cache are lost. Its later requests read older values of their own lines from its HBM word.
