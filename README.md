@@ -6,7 +6,7 @@
 
 **Not signed off.** The RTL carries seven repairs made after layout, each with a bench case that fails before it ("Design review", section "Repairs after layout"). The last full sign-off run, on the first routing part of that RTL (runs/31_screened_route.rst), gives `SIGNOFF FAIL`. The bench on RTL and netlists, coverage, mutants, equivalence, crossings, clocks, constraints, power and the grid and macro checks pass. The misses are the router's 375 unfinished markers (routing, DRC and 62 LVS shorts, most of them in one column at the south-east corner of read lane 1), setup at SS (-141.7 ps, 265 endpoints, before any repair on extracted parasitics, since the ECO stage was not run), hold at FF (-12.8 ps), 164 pins over the slew limit, static IR drop on VSS (2.67% against 2.5%), `core_clk` skew and insertion at SS, and read pin skew. Every miss stands in `signoff/pending` with its figure.
 
-The markers at the south-east corner and the read pin skew have one cause. The hold buffers of the read lanes' port nets were kept out of the lane regions and stood on the regions' flanks, up to 50 um from their bits. The flow now lets them join their lane (4558db4), which in a trial at placement took read pin skew at SS from 109.0 and 100.4 ps to 61.9 and 21.9 ps. The density screen now covers the whole north edge of the south band, where the other markers lie. Neither change has been routed.
+The markers at the south-east corner and the read pin skew have one cause. The hold buffers of the read lanes' port nets were kept out of the lane regions and stood on the regions' flanks, up to 50 um from their bits. The flow now lets them join their lane (4558db4), and a flow run with that change reads 33.3 and 20.5 ps of read pin skew at SS after the tree, against 109.0 and 100.4 ps before it (placement estimates). The density screen now covers the whole north edge of the south band, where the other markers lie. Neither change has been routed.
 
 The RTL was frozen at 73dfc0f, and the seven repairs are the only changes since. Layout figures marked 874ec36 belong to the frozen RTL, whose route of 874ec36 is the only one that the router finished.
 
@@ -42,7 +42,7 @@ Done: the specification (doc/), two Murphi models of the protocol and the lookup
 
 Open:
 - The route of the RTL with all seven repairs is not finished. With the density screen over three spots at the north edge of the south band, its first part left 375 markers (570 on 5a017fe): 137 in the gaps between the spots over read lane 0, and 236 at the south-east corner of read lane 1 (runs/31_screened_route.rst). Its second stage, from that database, went from 387 to 181 in 14 iterations and was still running when this was written.
-- The markers at the south-east corner, 62 LVS shorts between read lane 1's port nets and the read pin skew (156.2 and 204.3 ps at SS) come from the hold buffers of the read lanes' port nets, which stood on the regions' flanks up to 50 um from their bits. 4558db4 lets them join their lane's region, and widens the density screen to the whole north edge of the band. A trial at placement gave read pin skew of 61.9 and 21.9 ps at SS. Neither change has been routed, and a flow run from synthesis with both was started after the sign-off run.
+- The markers at the south-east corner, 62 LVS shorts between read lane 1's port nets and the read pin skew (156.2 and 204.3 ps at SS) come from the hold buffers of the read lanes' port nets, which stood on the regions' flanks up to 50 um from their bits. 4558db4 lets them join their lane's region, and widens the density screen to the whole north edge of the band. A flow run of 4558db4 from synthesis reads 33.3 and 20.5 ps of read pin skew at SS after the tree (placement estimates), with 5.6 to 7.7 signal pins per um2 in the band's former gaps at global placement, against 9.2 to 11.5 (runs/31_screened_route.rst). It has not been routed.
 - Setup at SS misses by 141.7 ps on the first routing part (265 endpoints), on paths from `hbm_cmd` channel 1's pattern select to write lane 1's launch flops, and hold at FF by 12.8 ps on scan inputs. No repair has run on extracted parasitics: the ECO stage routes its changes with the second stage's router, which has not converged on this RTL. 164 pins are over the slew limit at SS.
 - Static IR drop on VSS is 2.67% against 2.5%, at the west end of the rows east of read-buffer bank 0's pin room (2.07% there on 5a017fe, with the same total power).
 - The `core_clk` tree misses skew (111.9 ps) and insertion (394.9 ps) at SS and meets both at FF (76.4 and 260.5 ps). On the route of 874ec36 it read 122.4 and 410.2 ps at SS.
