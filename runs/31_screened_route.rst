@@ -1,7 +1,7 @@
 Route of the screened placement
 ===============================
 
-Run: ``make build/flow/5_2_route.odb ROUTE_THREADS=14`` again from the saved ``5_1_grt.odb`` of the build of 0.30 in the previous record (RTL of 9d78dfb, flow scripts of c3eb06a), since the first attempt ended with its session and left no database. Then ``make final ECO=0 FINAL_ROUTE=build/flow/5_2_route.odb``, ``make targets``, ``make lane_reports TRIAL_PARASITICS=``, ``make scan_sim`` and ``make xsim`` with the same settings, and ``signoff run signoff/msc_slice.toml --record -j 6`` on 8d5e126. The second routing stage (``make build/flow/5_2_route_done.odb``, 8 threads) started beside them from the same first part.
+Run: ``make build/flow/5_2_route.odb ROUTE_THREADS=14`` again from the saved ``5_1_grt.odb`` of the build of 0.30 in the previous record (RTL of 9d78dfb, flow scripts of c3eb06a), since the first attempt was stopped before it wrote its database. Then ``make final ECO=0 FINAL_ROUTE=build/flow/5_2_route.odb``, ``make targets``, ``make lane_reports TRIAL_PARASITICS=``, ``make scan_sim`` and ``make xsim`` with the same settings, and ``signoff run signoff/msc_slice.toml --record -j 6`` on 8d5e126. The second routing stage (``make build/flow/5_2_route_done.odb``, 8 threads) started beside them from the same first part.
 
 First routing part
 ------------------
